@@ -1,0 +1,129 @@
+Cashew-POL design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the
+requirements and the plan. Each finding below was shown with a concrete failing case. A second
+reading of the plan against the requirements added the findings R2-1 to R2-5. Bench runs are named
+by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A clk_pix reset in mid-line clears the FIFO, the line's last beat is never made, and the
+       stitcher joins two lines. A clk_fab reset alone, or a long stall, has the same effect.
+     - serious
+     - ``out_first`` is carried in the FIFO word and at the port. After any clear or overflow the
+       write side drops beats until the next first beat. The stall budget is stated.
+     - ``test=pixreset``, ``test=fabreset``, ``test=stalls``
+   * - DR-2
+     - Unloaded calibration words fail parity and set the flag on the first line (X in four-state
+       simulation), and with a two-line delay the first lines read aligner slots never written.
+     - serious
+     - ``cal_enable`` resets to 0, parity is checked only for emitted lines, and no line is emitted
+       until calibration is enabled and the aligner is primed, also after a delay change.
+     - ``test=delay``, four-state reset script (tests/xcheck)
+   * - DR-3
+     - Stage clock gates enabled by valid never load reset values, and clearing the FIFO write
+       pointer at the first reset edge makes the read side see a pointer jump.
+     - serious
+     - Gates in front of registers with reset values are enabled by enable or reset. FIFO pointers
+       are cleared only by the clear handshake.
+     - ``test=resets``, gate-level runs of sign-off from all ones and random starts
+   * - DR-4
+     - A reserved-track blockage of plus and minus 0.048 um is a wide shape, so no M7 track between
+       reserved ones stays legal.
+     - serious
+     - The blockage is the reserved wire's own footprint (plus and minus 0.016 um).
+     - floorplan check in CI (scripts/check_floorplan.tcl), rule check on the routed database
+   * - DR-5
+     - ICGx1 at the leaves gives 77 ps of clock slew against 60 ps, and 72 gated subtrees gave 84 ps
+       of skew.
+     - serious
+     - The tree builder buffers and balances each gated subtree, the wrapper may use any ICG size,
+       and each SRAM clock pin gets its own leaf buffer.
+     - clock tree stage, skew and slew measured at the first tree
+   * - DR-6
+     - Without a locked figure, ten SRAMs count as 28 mW in the IR analysis instead of 40 mW.
+     - serious
+     - The limits add 1.2 mW to each SRAM. Our own check fails if an SRAM's row in the power
+       instance table is under 4 mW.
+     - SRAM power check under ``make signoff``
+   * - DR-7
+     - The locked cell count of 96,000 lets synthesis reach 144,000 cells.
+     - serious
+     - Not changed. The 48,000 is an estimate and the ceiling covers the spread of synthesis
+       settings. The first synthesis count is recorded and LANES chosen against it.
+     - first synthesis count in runs/
+   * - DR-8
+     - With S0 = S1 = S2 = 0 a restoring divider sets every quotient bit, so a black pixel reads
+       DoLP 4,095.
+     - minor
+     - S0 = 0 gives DoLP 0 and AoP 0.
+     - ``test=arith``, model self-checks
+   * - DR-9
+     - ``rst_fab_n`` was planned on the east edge, against the pin-side rule.
+     - minor
+     - Both resets enter on the west edge.
+     - floorplan check in CI
+   * - DR-10
+     - The CORDIC row of the latency table summed to 9 cycles, not 8.
+     - minor
+     - The row now counts the magnitude path, with AoP rounding beside the divider.
+     - latency script (tests/latency)
+   * - DR-11
+     - Lane 1 has about 300 um from the interpolator to its multipliers with no register.
+     - minor
+     - Both lanes have a transport register there and one on the way east.
+     - latency script, placed timing
+   * - DR-12
+     - The egress rate and the order of reads and writes in the two-slot ring were unstated.
+     - minor
+     - The egress sends one beat a cycle, and each aligner word is read before it is overwritten.
+     - ``test=delay``, ``test=workload``
+   * - DR-13
+     - The line-rate goal rules out ``LANES = 1``.
+     - minor
+     - Not changed. The throughput requirement is two sites a cycle, so ``LANES = 2`` is built.
+     - ``test=workload`` (``FIGURE line_rate_khz``)
+   * - R2-1
+     - The FIFO overflows at beat 300 of a line, about 280 beats including ``out_first`` have left,
+       and no beat with ``out_last`` follows. A 16-entry FIFO cannot promise whole lines.
+     - serious
+     - The interface states that a cut line ends without ``out_last`` and that ``out_first`` before
+       ``out_last`` tells the receiver to drop the partial line.
+     - ``test=stalls``, ``test=fabreset``, ``test=pixreset``
+   * - R2-2
+     - In capture (``test_mode`` = 1, ``scan_en`` = 0) clk_pix drives both trees, but no mode
+       checked hold from clk_pix flops to flops of the clk_fab tree, which gets the edge late.
+     - serious
+     - The shift mode leaves ``scan_en`` free, so capture paths across the two trees are timed at
+       10 ns with clk_pix propagated through both, with no exception between them.
+     - shift-mode timing at sign-off (after the clock tree). A capture simulation with back-annotated
+       delays is not built yet.
+   * - R2-3
+     - A clk_pix reset that ends just after a packet header makes the parser take coefficient data
+       as a header, or drops packets sent straight after reset.
+     - serious
+     - Headers have their own word type (3). After a reset, packets are taken at once and payload
+       words are ignored until a header arrives.
+     - ``test=pixreset``
+   * - R2-4
+     - A calibration load in the last blanking cycle meets the next line's first fetch on the
+       single port, so either the load is lost or the first site is wrong.
+     - serious
+     - Loads and fetches take the same registers from the input port to the macro, so they reach it
+       in different cycles and the load lands first.
+     - ``test=config``
+   * - R2-5
+     - Stalls of 15 low, 15 high and 15 low cycles overflow the FIFO although each stall is within
+       the stated 20 cycles.
+     - serious
+     - The interface states a running stall budget that counts refill and pointer latency.
+     - ``test=stalls``

@@ -1,0 +1,278 @@
+Cashew-POL plan
+===============
+
+Cashew-POL turns one 2,048-column segment of a dual-line polarization sensor into calibrated Stokes
+figures. Every ``clk_pix`` cycle brings two sites, and every site leaves the block as S0, DoLP and
+AoP in a 160-bit beat on ``clk_fab``. The block is one flat level, ``cashew_pol``, laid out as a 6:1
+strip in ASAP7 with ten ``fakeram_256x128`` macros. Eight copies of it stack between the sensor
+receiver and the line stitcher, so its long edges abut its neighbours and carry no pins.
+
+What is seen at the ports and registers is specified in the interface document. This document
+explains how the block is built and derives its sizes and margins.
+
+Data flow
+---------
+
+The block is built with ``LANES = 2``. Lane 0 takes the even column of each input word and lane 1
+the odd one, so each lane sees 1,024 columns a line, one a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Function
+   * - ingress
+     - ``pol_ingress``
+     - 1
+     - input port registers, word type decode, line framing and priming, packet parser, register
+       file, status flags, lane split
+   * - aligner
+     - ``pol_align``
+     - per lane
+     - packs line A samples ten to a word into its SRAM and reads them back one or two lines later
+   * - interpolator
+     - ``pol_interp``
+     - 1
+     - fills the two missing angles of each site from its neighbours, across lanes and cycles
+   * - calibration
+     - ``pol_calib``
+     - per lane
+     - fetches the column's coefficient word from four SRAM banks, checks parity, applies the 3x4
+       matrix
+   * - CORDIC
+     - ``pol_cordic``
+     - per lane
+     - vectoring on (S1, S2) for magnitude and angle
+   * - divider
+     - ``pol_divide``
+     - per lane
+     - DoLP as magnitude over S0 times the CORDIC gain, AoP rounding
+   * - packer
+     - ``pol_pack``
+     - 1
+     - four sites into one beat, with the first and last flags of a line
+   * - FIFO
+     - ``pol_cdc_fifo``
+     - 1
+     - asynchronous FIFO from clk_pix to clk_fab, Gray pointers, 16 entries of 162 bits
+   * - egress
+     - ``pol_egress``
+     - 1
+     - registered valid/ready output, status synchronizers
+
+Cells and macros are kept out of the units by wrappers: ``pol_sram_256x128``, ``pol_clock_gate``,
+``pol_clock_mux``, ``pol_sync`` and ``pol_reset_sync``.
+
+The interpolator is shared by both lanes because lane 1's right neighbour is lane 0 of the next
+cycle, and lane 0's left neighbour is lane 1 of the previous cycle. It therefore holds lane 1 for one
+cycle until its right neighbour arrives.
+
+Latency
+-------
+
+Edge 0 is the ``clk_pix`` edge at which the input port register takes the word with a site's line B
+sample. The requirement allows 42 cycles to the FIFO write, and the pipeline takes 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Output edge
+   * - decode and lane split
+     - 1
+     - 1
+   * - aligner (line B waits for line A's SRAM read)
+     - 2
+     - 3
+   * - interpolator (one cycle of right-neighbour lookahead)
+     - 2
+     - 5
+   * - transport to the lane's calibration
+     - 1
+     - 6
+   * - calibration (products, partial sums, final sum, saturation)
+     - 4
+     - 10
+   * - CORDIC (quadrant fold, 14 micro-rotations at two a cycle)
+     - 8
+     - 18
+   * - divider (12 quotient bits at two a cycle, saturation), AoP beside it
+     - 7
+     - 25
+   * - transport east
+     - 1
+     - 26
+   * - packing
+     - 1
+     - 27
+   * - FIFO write
+     - 1
+     - 28
+
+The first pair of sites of a beat waits one more cycle for the second pair, so a lane 0 site is
+written at edge 29 of its own word. Both lanes have the same pipeline, including both transport
+registers, so they stay in step. The 13 spare cycles can buy more registers where a carry chain or a
+long wire does not close.
+
+Coefficient words are fetched from the ingress output at edge 1 of the same word. The fetch uses the
+address register (edge 2), the macro (edge 3), a capture register at the macro's pins (edge 4) and a
+transport register (edge 5), so the word meets its site at the calibration's first stage.
+Calibration loads pass through exactly the same registers. A load and a fetch come from different
+input words, so they reach the single port in different cycles, and a load in the last blanking
+cycle is written before the first fetch of the next line.
+
+Memories
+--------
+
+All ten memories are ``fakeram_256x128`` (16.72 x 84 um, one read/write port, 218 ps clock to
+output). The kit gives only a typical view, so its timing is derated by 10%, and figures that rest on
+it are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Word
+     - Use
+   * - aligner
+     - 1 per lane
+     - ten 12-bit line A samples (120 bits)
+     - two line slots of 103 words, at addresses 0 and 128
+   * - calibration
+     - 4 per lane
+     - twelve 9-bit coefficients and nine parity bits (117 bits)
+     - bank ``k`` of a lane holds lane columns ``256k`` to ``256k + 255``
+
+A lane has 1,024 columns a line, so an aligner slot needs ``ceil(1024 / 10) = 103`` words, and two
+slots fit in 256 words. Each aligner writes one word and reads one word in every ten cycles, at fixed
+different phases, so its single port never sees both. With a two-line delay, line ``L`` reads the
+slot that it then overwrites, and word ``w`` is read before the current line's word ``w`` is written.
+Word 0 of the next line is read during blanking, which is why the blanking must be at least 16
+cycles.
+
+Each calibration bank is read once a cycle during active pixels, in one bank of four at a time, and
+written only by calibration loads.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``clk_pix``
+     - west
+     - 1.000 ns (func), 10.0 ns (shift)
+     - 30 / 8 ps
+     - everything up to the FIFO write side
+   * - ``clk_fab``
+     - east
+     - 1.600 ns (func)
+     - 50 / 8 ps
+     - FIFO read side and egress
+
+The two clocks are asynchronous. In ``shift`` mode the only clock is ``clk_pix`` at 10 ns, and
+``pol_clock_mux`` (selected by ``test_mode``) drives the clk_fab tree from it. ``scan_en`` is left
+free in that mode, so that both the shift paths and the capture paths between the two trees are timed
+on the same clock, with hold checked across them.
+
+The line rate follows from the pixel clock: ``1 GHz / (1,024 + 80) = 905.8 kHz``. Beats are written
+at one every two ``clk_pix`` cycles during active pixels, which is 500 million a second against the
+625 million that ``clk_fab`` can send, or 0.8 of the egress rate.
+
+Resets
+------
+
+Each domain has its own reset, synchronized by ``pol_reset_sync``. ASAP7 scan flops have no
+asynchronous reset, so every register resets synchronously and the clocks must run during reset. A
+clock gate in front of registers that have a reset value is enabled by its enable or the domain's
+reset, so that the reset value is loaded. Wide data registers are left without reset, and their
+contents are never used without a valid flag.
+
+The FIFO pointers and their synchronizers are kept out of both domain resets. A reset of either
+domain raises a clear request in both, each side stops, and each zeroes its own pointer only after
+it has seen the other side stop. This keeps a jumping pointer from ever being sampled. The
+handshake sets the minimum reset length of the interface document.
+
+FIFO depth and the stall budget
+-------------------------------
+
+The FIFO has 16 entries of 162 bits (160 data bits and the first and last flags). During active
+pixels it fills at 0.8 beats per ``clk_fab`` cycle while ``out_ready`` is low and drains at 0.2 beats
+per cycle while it is high. Up to 4 entries are taken by the pointer synchronizers, which show the
+write side a read pointer that is two to three cycles old, and by the burst of the write side. That
+leaves a budget of 12 beats, which is 15 ``clk_fab`` cycles of ``out_ready`` low from an empty FIFO.
+
+Floorplan
+---------
+
+The die is six times as wide as it is tall. The core is sized so that the scan-inserted synthesized
+cells plus the macros fill 52% of it, with padding not counted. The ten macros cover
+``10 x 16.72 x 84 = 14,045 um2``.
+
+A macro is 84 um tall, more than the strip's height, so all ten are turned by 90 degrees into two
+rows along the long edges. North macros are placed ``W`` (pins facing south) and south macros ``E``
+(pins facing north), so every macro's pins face the channel between the rows.
+
+::
+
+    north edge (abuts the next strip, no pins)
+   +----+--------+--------+--------+--------+--------+------+
+   |    | ALN0 W | CAL0.0 | CAL0.1 | CAL1.0 | CAL1.1 |      |
+   | in |--pins--+--pins--+--pins--+--pins--+--pins--+ pack |
+   | cfg| align  | lane 0 calib,   | lane 1 calib,   | FIFO |
+   |    | interp | CORDIC, divider | CORDIC, divider | fab  |
+   |    |--pins--+--pins--+--pins--+--pins--+--pins--+      |
+   |    | ALN1 E | CAL0.2 | CAL0.3 | CAL1.2 | CAL1.3 |      |
+   +----+--------+--------+--------+--------+--------+------+
+    west: pix_*, clk_pix, resets, scan_in          east: out_*, clk_fab, scan_out
+
+Each lane's calibration, CORDIC and divider sit in the channel between that lane's four banks, so no
+coefficient word travels more than about one macro length. The interpolator's output for lane 1
+travels about 300 um to its calibration, and the polar results of lane 0 travel about 250 um to the
+packer, so each has a transport register. Pins are ordered along the short edges to follow the lane
+and site order of the registers that they meet.
+
+Manufacturability rules
+-----------------------
+
+The product's yield rules tighten the kit's rules, and the flow applies them from the installed kit.
+
+- Clock nets above the final buffer level are routed on M6 and M7 only, with via stacks at the pins.
+- Scan flops, full adders and every cell with five or more signal pins get one placement site of
+  padding on each side, set by master in every Vt flavour, so repair and ECO placement keep it.
+- Every fifth M7 track, counted from the die's west edge with the platform's M7 offset (0.016 um) and
+  pitch (0.064 um), is reserved for the chip's nets that cross all eight strips. The router sees each
+  reserved wire as a blockage of its own footprint (centre plus and minus 0.016 um), so the tracks on
+  either side stay legal and four tracks in five are free. The chip must place the block at an x that
+  is a multiple of 0.32 um, which is five M7 pitches.
+- A wide M7 strap does not fit between reserved tracks, so M7 carries only minimum-width power
+  connectors on free tracks.
+
+Clock, power and scan
+---------------------
+
+``clk_pix`` enters at mid-height on the west edge, and its trunk runs east along the channel on M6
+with branches on M7. The tree builder buffers and balances the subtree under each clock gate. The
+SRAM clock pins are disconnected during tree building and then each is hung on its own leaf buffer of
+the register tree, so they are balanced with the flops. The skew budget over every ``clk_pix`` sink,
+SRAM clock pins included, is 80 ps at every corner, and the clock slew limit at the typical corner is
+60 ps. ``clk_fab`` enters at mid-height on the east edge and clocks only the east end.
+
+The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 connectors, M8 straps along the strip
+and M9 straps across it. M9 is the block's supply pin layer. Static IR drop is limited to 3% of the
+supply on each rail, with each SRAM counted at 4 mW.
+
+Every flop is a scan flop, swapped in after synthesis, in eight chains balanced to within one flop.
+Chains run from ``scan_in`` on the west edge to ``scan_out`` on the east edge, stitched by placement.
+A synchronizer's stages are chained in order and no chain ends on a first stage. Where a chain passes
+from the clk_pix tree to the clk_fab tree, a lockup latch holds the shifted bit. Clock gates take
+``scan_en`` on their test enable.

@@ -1,0 +1,7 @@
+module pol_reset_sync (
+    input  logic clk,
+    input  logic rst_n,
+    output logic rst
+);
+
+endmodule

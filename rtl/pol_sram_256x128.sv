@@ -1,0 +1,10 @@
+module pol_sram_256x128 (
+    input  logic         clk,
+    input  logic         enable,
+    input  logic         write,
+    input  logic [7:0]   address,
+    input  logic [127:0] write_data,
+    output logic [127:0] read_data
+);
+
+endmodule
