@@ -179,16 +179,20 @@ configuration packets may be sent. Blanking must be at least 16 cycles, counted 
 the last pixel word to the cycle before the next start-of-line word.
 
 A line is sent out (emitted) when, at its start-of-line word, the calibration-enable bit is set and
-the aligner is primed. The aligner is primed once it has received, without a break, as many complete
-lines as the line delay since the last event of this list:
+the aligner is primed, which means that the priming count is at least the line delay. The count rises
+by one when a line completes, that is, when its 1,024th word arrives. It is set to zero by:
 
 - the end of a clk_pix reset,
-- a change of the line delay, which takes effect at the next start-of-line word,
-- a cut line, a long line or a short blanking (below).
+- a start-of-line word whose line delay differs from the previous line's (a change of the line delay
+  takes effect at the next start-of-line word),
+- a cut line, at the word that cuts it,
+- a pixel word outside a line,
+- a start-of-line word after a short blanking (below).
 
-A line is counted as complete when its 1,024th word arrives. Lines that are not emitted still pass
-through the aligner. For example, with a line delay of two, the third complete line after reset is
-the first one that can be emitted.
+Where the count is zeroed at a start-of-line word, the line that starts there is not emitted but is
+counted once it completes. Lines that are not emitted still pass through the aligner. For example,
+with a line delay of two, the first two lines after a reset only prime the aligner and the third can
+be emitted.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -208,14 +212,14 @@ Every case below sets the framing flag (``stat_err[2]``).
        line, which is not emitted.
    * - A pixel word (type 0) outside a line, which includes the words of a line whose start-of-line
        word was lost
-     - The word is discarded.
+     - The word is discarded, and the priming count restarts.
    * - A start-of-line word less than 16 cycles after the end of the previous line
      - The new line is processed but not emitted, and the priming count restarts.
    * - A configuration packet that is cut, or malformed (see Configuration packets)
      - As stated there.
 
-Because a line is at most 1,024 words, a long line is seen as a cut line followed by pixel words
-outside a line.
+Because a line is exactly 1,024 words, a long line is a complete line followed by pixel words
+outside a line. It is emitted whole, and the extra words are discarded as above.
 
 Output beats
 ------------
@@ -264,7 +268,7 @@ Header fields:
    * - 7:0
      - number of columns minus one (calibration load)
 
-A register write is the header alone. A calibration load of ``n`` columns carries ``3n`` payload
+A register write is the header alone. Header bits outside the fields of its opcode are ignored. A calibration load of ``n`` columns carries ``3n`` payload
 words, three for each column in column order, starting at the first column and wrapping from 2,047
 to 0. The 117-bit calibration word of a column is ``{w2[20:0], w1, w0}`` where ``w0`` is the first of
 its three payload words. Bits 47:21 of ``w2`` are ignored.
@@ -385,12 +389,12 @@ Calibration
 For each row ``r``, ``acc[r] = sum over i of m[r][i] * I[i]``, exact (24 bits signed), and
 ``S[r] = (acc[r] + 32) >> 6``. S0 is then clamped to 0 to 65,535 and S1 and S2 to -32,768 to
 32,767. With the nominal word (S0 row 32, 32, 32, 32; S1 row 64, 0, -64, 0; S2 row 0, 64, 0, -64)
-the result is ``S0 = (I0 + I45 + I90 + I135) / 2``, ``S1 = I0 - I90`` and ``S2 = I45 - I135``.
+the result is ``S0 = (I0 + I45 + I90 + I135 + 1) >> 1``, ``S1 = I0 - I90`` and ``S2 = I45 - I135``.
 
 Polar conversion
 ~~~~~~~~~~~~~~~~
 
-A CORDIC in vectoring mode works on ``x = 4 * S1`` and ``y = 4 * S2`` with a 16-bit angle ``z``,
+A CORDIC in vectoring mode works on ``x = 64 * S1`` and ``y = 64 * S2`` with a 16-bit angle ``z``,
 in which 65,536 units make a full turn. First the vector is folded into the right half-plane: if
 ``x < 0`` then ``x = -x``, ``y = -y`` and ``z = 32768``, else ``z = 0``. Then, for ``i`` = 0 to 13:
 
@@ -399,13 +403,14 @@ in which 65,536 units make a full turn. First the vector is folded into the righ
 
 both updates of a step reading the values from before the step, and ``z`` wrapping modulo 65,536.
 ``T[i] = round(65536 * atan(2^-i) / (2 * pi))``, which is 8192, 4836, 2555, 1297, 651, 326, 163, 81,
-41, 20, 10, 5, 3, 1. The magnitude ``X`` is the final ``x``, 4 times the vector's length times the
-CORDIC gain of about 1.6468. It needs 21 bits.
+41, 20, 10, 5, 3, 1. The magnitude ``X`` is the final ``x``, 64 times the vector's length times the
+CORDIC gain of about 1.6468, and needs 24 bits with its sign. The six guard bits keep the angle
+error of small vectors to about 10 codes, since each arithmetic shift of a negative ``y`` rounds down.
 
 The angle of polarization is half the vector's angle, so one 12-bit code covers 180 degrees and
 ``AoP = ((z + 8) >> 4) mod 4096``.
 
-The divider compares ``X`` with ``D = (S0 * 6745) >> 10``, which is S0 times 4 times the CORDIC gain.
+The divider compares ``X`` with ``D = (S0 * 6745) >> 6``, which is S0 times 64 times the CORDIC gain.
 
 - If ``S0 = 0``: DoLP = 0 and AoP = 0.
 - Else if ``X >= D``: DoLP = 4,095.
