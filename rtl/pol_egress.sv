@@ -1,3 +1,7 @@
+// Registered valid/ready output on clk_fab and the status flag synchronizers.
+// The output register sends one beat a cycle while out_ready is high. A skid register takes the beat
+// that the FIFO hands over in the cycle out_ready falls, so out_ready only reaches the load enables and
+// fifo_ready comes straight from a flop.
 module pol_egress (
     input  logic         clk,
     input  logic         rst,
@@ -15,5 +19,68 @@ module pol_egress (
     input  logic         out_ready,
     output logic [2:0]   stat_err
 );
+
+    logic         skid_valid;
+    logic [161:0] skid_word;
+    logic         fifo_take;
+    logic         output_free;
+    logic         output_load;
+    logic         skid_load;
+    logic [161:0] next_word;
+
+    assign fifo_ready  = ~skid_valid;
+    assign fifo_take   = fifo_valid & ~skid_valid;
+    assign output_free = ~out_valid | out_ready;
+    assign output_load = output_free & (skid_valid | fifo_take);
+    assign skid_load   = fifo_take & ~output_free;
+    assign next_word   = skid_valid ? skid_word : fifo_word;
+
+    // valid and framing flags
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_valid  <= 1'b0;
+            out_first  <= 1'b0;
+            out_last   <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (output_free) begin
+                out_valid <= skid_valid | fifo_take;
+            end
+            if (output_load) begin
+                out_first <= next_word[161];
+                out_last  <= next_word[160];
+            end
+            if (output_free) begin
+                skid_valid <= 1'b0;
+            end else if (fifo_take) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    // This unit has no scan_en, so the data registers use load enables instead of clock gates.
+    always_ff @(posedge clk) begin
+        if (output_load) begin
+            out_data <= next_word[159:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (skid_load) begin
+            skid_word <= fifo_word;
+        end
+    end
+
+    // status flags
+    for (genvar flag = 0; flag < 3; flag++) begin : g_status
+        pol_sync #(
+            .RESET_VALUE (0)
+        ) u_sync (
+            .clk (clk),
+            .rst (rst),
+            .in  (stat_flags[flag]),
+            .out (stat_err[flag])
+        );
+    end
 
 endmodule

@@ -1,3 +1,4 @@
+// Single-port 256x128 SRAM of the kit
 module pol_sram_256x128 (
     input  logic         clk,
     input  logic         enable,
@@ -6,5 +7,14 @@ module pol_sram_256x128 (
     input  logic [127:0] write_data,
     output logic [127:0] read_data
 );
+
+  fakeram_256x128 u_macro (
+      .rd_out (read_data),
+      .addr_in(address),
+      .we_in  (write),
+      .wd_in  (write_data),
+      .clk    (clk),
+      .ce_in  (enable)
+  );
 
 endmodule
