@@ -80,6 +80,7 @@ module cashew_pol #(
   ) u_ingress (
       .clk          (clk_pix),
       .rst          (rst_pix),
+      .scan_en      (scan_en),
       .pix_valid    (pix_valid),
       .pix_type     (pix_type),
       .pix_data     (pix_data),
@@ -152,6 +153,7 @@ module cashew_pol #(
     pol_align u_align (
         .clk       (clk_pix),
         .rst       (rst_pix),
+        .scan_en   (scan_en),
         .delay_two (delay_two),
         .line_cut  (line_cut),
         .in_valid  (site_valid),
@@ -245,6 +247,7 @@ module cashew_pol #(
   ) u_interp (
       .clk       (clk_pix),
       .rst       (rst_pix),
+      .scan_en   (scan_en),
       .in_valid  (aligned_valid[0]),
       .in_first  (aligned_first[0]),
       .in_last   (aligned_last[0]),
@@ -274,6 +277,7 @@ module cashew_pol #(
   ) u_pack (
       .clk       (clk_pix),
       .rst       (rst_pix),
+      .scan_en   (scan_en),
       .in_valid  (result_valid[0]),
       .in_first  (result_first[0]),
       .in_last   (result_last[0]),
@@ -311,6 +315,7 @@ module cashew_pol #(
   pol_egress u_egress (
       .clk       (clk_fab_tree),
       .rst       (rst_fab),
+      .scan_en   (scan_en),
       .fifo_valid(fifo_valid),
       .fifo_word (fifo_word),
       .fifo_ready(fifo_ready),

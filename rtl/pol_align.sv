@@ -8,6 +8,7 @@
 module pol_align (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        delay_two,
     // The ring needs no action on a cut, since the ingress restarts priming and a cut line is not
     // read back for an emitted line.
@@ -47,11 +48,22 @@ module pol_align (
   assign word = in_first ? 7'd0 : word_next;
   assign word_full = sample == WriteSample;
 
-  always_ff @(posedge clk) begin
+  // The sample position, the slot and the middle stage share one gate, because they change only
+  // with a sample or in reset.
+  logic stage_clk;
+
+  pol_clock_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (rst | in_valid),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
       sample_next <= 4'd0;
       word_next <= 7'd0;
-    end else if (in_valid) begin
+    end else begin
       sample_next <= word_full ? 4'd0 : sample + 4'd1;
       word_next <= word + {6'd0, word_full};
     end
@@ -62,25 +74,35 @@ module pol_align (
   logic slot;
   logic read_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
       slot <= 1'b0;
-    end else if (in_valid & in_first) begin
+    end else if (in_first) begin
       slot <= ~slot;
     end
   end
 
   assign read_slot = delay_two ? slot : ~slot;
 
-  // pack register
+  // pack register, one gate for each sample since each is written once in ten cycles
   logic [11:0] pack [Samples];
 
   for (genvar s = 0; s < Samples; s++) begin : g_pack
-    always_ff @(posedge clk) begin
-      if (in_valid & (sample == 4'(s))) begin
-        pack[s] <= in_a;
-      end
+    logic        pack_clk;
+    logic [11:0] stored;
+
+    pol_clock_gate u_pack_gate (
+        .clk        (clk),
+        .enable     (in_valid & (sample == 4'(s))),
+        .test_enable(scan_en),
+        .gated_clk  (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      stored <= in_a;
     end
+
+    assign pack[s] = stored;
   end
 
   // SRAM port
@@ -136,16 +158,22 @@ module pol_align (
   // Read data is X except in the cycle after a read, so only a registered read flag loads it.
   logic        read_made;
   logic [11:0] held [Samples];
+  logic        held_clk;
 
   always_ff @(posedge clk) begin
     read_made <= ~rst & sram_enable & ~sram_write;
   end
 
+  pol_clock_gate u_held_gate (
+      .clk        (clk),
+      .enable     (read_made),
+      .test_enable(scan_en),
+      .gated_clk  (held_clk)
+  );
+
   for (genvar s = 0; s < Samples; s++) begin : g_held
-    always_ff @(posedge clk) begin
-      if (read_made) begin
-        held[s] <= read_data[12*s +: 12];
-      end
+    always_ff @(posedge held_clk) begin
+      held[s] <= read_data[12*s +: 12];
     end
   end
 
@@ -164,13 +192,22 @@ module pol_align (
     stage_emit <= ~rst & in_emit;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     stage_column <= in_column;
     stage_b <= in_b;
     stage_sample <= sample;
   end
 
   // output stage, edge 3
+  logic output_clk;
+
+  pol_clock_gate u_output_gate (
+      .clk        (clk),
+      .enable     (stage_valid),
+      .test_enable(scan_en),
+      .gated_clk  (output_clk)
+  );
+
   always_ff @(posedge clk) begin
     out_valid <= ~rst & stage_valid;
     out_first <= ~rst & stage_first;
@@ -178,7 +215,7 @@ module pol_align (
     out_emit <= ~rst & stage_emit;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     out_column <= stage_column;
     out_b <= stage_b;
     out_a <= held[stage_sample];

@@ -214,7 +214,9 @@ module pol_cdc_fifo #(
             word <= write_word;
         end
 
-        assign entry_word[index] = word;
+        always_comb begin
+            entry_word[index] = word;
+        end
     end
 
     // read side handshake

@@ -1,10 +1,11 @@
 // Registered valid/ready output on clk_fab and the status flag synchronizers.
 // The output register sends one beat a cycle while out_ready is high. A skid register takes the beat
-// that the FIFO hands over in the cycle out_ready falls, so out_ready only reaches the load enables and
-// fifo_ready comes straight from a flop.
+// that the FIFO hands over in the cycle out_ready falls, so out_ready only reaches the clock gate
+// enables and fifo_ready comes straight from a flop.
 module pol_egress (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     input  logic         fifo_valid,
     input  logic [161:0] fifo_word,
@@ -58,17 +59,30 @@ module pol_egress (
         end
     end
 
-    // This unit has no scan_en, so the data registers use load enables instead of clock gates.
-    always_ff @(posedge clk) begin
-        if (output_load) begin
-            out_data <= next_word[159:0];
-        end
+    // output and skid data
+    logic output_clk;
+    logic skid_clk;
+
+    pol_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    pol_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        out_data <= next_word[159:0];
     end
 
-    always_ff @(posedge clk) begin
-        if (skid_load) begin
-            skid_word <= fifo_word;
-        end
+    always_ff @(posedge skid_clk) begin
+        skid_word <= fifo_word;
     end
 
     // status flags

@@ -9,6 +9,7 @@ module pol_ingress #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     // west port
     input  logic        pix_valid,
@@ -118,16 +119,6 @@ module pol_ingress #(
   assign register_address = port_data[43:40];
   assign register_write = header_word & ~in_line & (opcode == OpcodeRegister);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cal_enable <= 1'b0;
-      line_delay <= 1'b0;
-    end else if (register_write & (register_address == AddressCtrl)) begin
-      cal_enable <= port_data[0];
-      line_delay <= port_data[1];
-    end
-  end
-
   assign status_clear = (register_write & (register_address == AddressStatusClear)) ? port_data[2:0] : 3'b000;
 
   // priming and emit decision
@@ -149,8 +140,20 @@ module pol_ingress #(
   end
 
   // site stream
+  logic site_load;
+  logic site_clk;
+
+  assign site_load = line_word | start_word;
+
+  pol_clock_gate u_site_gate (
+      .clk        (clk),
+      .enable     (rst | site_load),
+      .test_enable(scan_en),
+      .gated_clk  (site_clk)
+  );
+
   always_ff @(posedge clk) begin
-    site_valid <= ~rst & (line_word | start_word);
+    site_valid <= ~rst & site_load;
     site_first <= ~rst & start_word;
     site_last <= ~rst & line_end;
     line_cut <= ~rst & cut;
@@ -166,17 +169,17 @@ module pol_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge site_clk) begin
     if (rst | start_word) begin
       site_column <= 10'd0;
-    end else if (line_word) begin
+    end else begin
       site_column <= site_column + 10'd1;
     end
   end
 
   // lane split
   for (genvar lane = 0; lane < LANES; lane++) begin : g_split
-    always_ff @(posedge clk) begin
+    always_ff @(posedge site_clk) begin
       site_a[lane] <= port_data[24*lane +: 12];
       site_b[lane] <= port_data[24*lane + 12 +: 12];
     end
@@ -221,7 +224,29 @@ module pol_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // register file and load position
+  // The register file shares its gate with the load position, because two flops alone would not
+  // pay for a gate and both groups change only on configuration words.
+  logic config_clk;
+
+  pol_clock_gate u_config_gate (
+      .clk        (clk),
+      .enable     (rst | register_write | load_start | column_done),
+      .test_enable(scan_en),
+      .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      cal_enable <= 1'b0;
+      line_delay <= 1'b0;
+    end else if (register_write & (register_address == AddressCtrl)) begin
+      cal_enable <= port_data[0];
+      line_delay <= port_data[1];
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       load_column <= 11'd0;
       load_remaining <= 8'd0;
@@ -235,18 +260,48 @@ module pol_ingress #(
   end
 
   // calibration word, one payload word at a time
-  always_ff @(posedge clk) begin
-    if (payload_taken & (load_phase == 2'd0)) begin
-      cal_word[47:0] <= port_data;
-    end
-    if (payload_taken & (load_phase == 2'd1)) begin
-      cal_word[95:48] <= port_data;
-    end
-    if (column_done) begin
-      cal_word[116:96] <= port_data[20:0];
-      cal_address <= load_column[10:1];
-    end
+  logic [47:0] word_low;
+  logic [47:0] word_middle;
+  logic [20:0] word_high;
+  logic        word_low_clk;
+  logic        word_middle_clk;
+  logic        word_high_clk;
+
+  pol_clock_gate u_word_low_gate (
+      .clk        (clk),
+      .enable     (payload_taken & (load_phase == 2'd0)),
+      .test_enable(scan_en),
+      .gated_clk  (word_low_clk)
+  );
+
+  pol_clock_gate u_word_middle_gate (
+      .clk        (clk),
+      .enable     (payload_taken & (load_phase == 2'd1)),
+      .test_enable(scan_en),
+      .gated_clk  (word_middle_clk)
+  );
+
+  pol_clock_gate u_word_high_gate (
+      .clk        (clk),
+      .enable     (column_done),
+      .test_enable(scan_en),
+      .gated_clk  (word_high_clk)
+  );
+
+  always_ff @(posedge word_low_clk) begin
+    word_low <= port_data;
   end
+
+  always_ff @(posedge word_middle_clk) begin
+    word_middle <= port_data;
+  end
+
+  always_ff @(posedge word_high_clk) begin
+    word_high <= port_data[20:0];
+    cal_address <= load_column[10:1];
+  end
+
+  assign cal_word = {word_high, word_middle, word_low};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_write
     always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module pol_interp #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        in_valid,
     input  logic        in_first,
@@ -40,6 +41,24 @@ module pol_interp #(
   logic [11:0] stage_b [LANES];
   logic [11:0] previous_a;
   logic [11:0] previous_b;
+  logic        stage_clk;
+  logic        output_clk;
+
+  pol_clock_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (in_valid),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk)
+  );
+
+  // A word that is not the first of its line always follows a valid word, so the previous word
+  // needs to be taken only when the middle stage is valid.
+  pol_clock_gate u_output_gate (
+      .clk        (clk),
+      .enable     (stage_valid),
+      .test_enable(scan_en),
+      .gated_clk  (output_clk)
+  );
 
   always_ff @(posedge clk) begin
     stage_valid <= ~rst & in_valid;
@@ -48,12 +67,15 @@ module pol_interp #(
     stage_emit <= ~rst & in_emit;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     stage_column <= in_column;
     for (int lane = 0; lane < LANES; lane++) begin
       stage_a[lane] <= in_a[lane];
       stage_b[lane] <= in_b[lane];
     end
+  end
+
+  always_ff @(posedge output_clk) begin
     previous_a <= stage_a[LANES-1];
     previous_b <= stage_b[LANES-1];
   end
@@ -90,7 +112,7 @@ module pol_interp #(
     out_emit <= ~rst & stage_emit;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     out_column <= stage_column;
     out_i0[0] <= stage_a[0];
     out_i135[0] <= stage_b[0];

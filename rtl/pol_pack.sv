@@ -7,6 +7,7 @@ module pol_pack #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     input  logic         in_valid,
     input  logic         in_first,
@@ -44,15 +45,21 @@ module pol_pack #(
         end
     end
 
-    // This unit has no scan_en, so its data registers use load enables instead of clock gates.
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            transport_first <= in_first;
-            transport_last  <= in_last;
-            transport_emit  <= in_emit;
-            for (int lane = 0; lane < LANES; lane++) begin
-                transport_sites[40*lane +: 40] <= {in_aop[lane], in_dolp[lane], in_s0[lane]};
-            end
+    logic transport_clk;
+
+    pol_clock_gate u_transport_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (transport_clk)
+    );
+
+    always_ff @(posedge transport_clk) begin
+        transport_first <= in_first;
+        transport_last  <= in_last;
+        transport_emit  <= in_emit;
+        for (int lane = 0; lane < LANES; lane++) begin
+            transport_sites[40*lane +: 40] <= {in_aop[lane], in_dolp[lane], in_s0[lane]};
         end
     end
 
@@ -77,18 +84,37 @@ module pol_pack #(
     end
 
     // beat register, low half and first flag from the even cycle
-    always_ff @(posedge clk) begin
-        if (even_load) begin
-            beat_word[161]           <= transport_first;
-            beat_word[HALF_BITS-1:0] <= transport_sites;
-        end
+    logic                 beat_first;
+    logic                 beat_last;
+    logic [HALF_BITS-1:0] beat_low;
+    logic [HALF_BITS-1:0] beat_high;
+    logic                 beat_low_clk;
+    logic                 beat_high_clk;
+
+    pol_clock_gate u_beat_low_gate (
+        .clk         (clk),
+        .enable      (even_load),
+        .test_enable (scan_en),
+        .gated_clk   (beat_low_clk)
+    );
+
+    pol_clock_gate u_beat_high_gate (
+        .clk         (clk),
+        .enable      (odd_load),
+        .test_enable (scan_en),
+        .gated_clk   (beat_high_clk)
+    );
+
+    always_ff @(posedge beat_low_clk) begin
+        beat_first <= transport_first;
+        beat_low   <= transport_sites;
     end
 
-    always_ff @(posedge clk) begin
-        if (odd_load) begin
-            beat_word[160]                     <= transport_last;
-            beat_word[2*HALF_BITS-1:HALF_BITS] <= transport_sites;
-        end
+    always_ff @(posedge beat_high_clk) begin
+        beat_last <= transport_last;
+        beat_high <= transport_sites;
     end
+
+    assign beat_word = {beat_first, beat_last, beat_high, beat_low};
 
 endmodule
