@@ -250,7 +250,9 @@ def case_delay():
     s = Stimulus(505)
     s.reset(40)
     s.idle(20)
-    s.full_load(s.near_nominal_table())
+    table = s.near_nominal_table()
+    table[1000] ^= 1 << 20
+    s.full_load(table)
     s.idle(80)
 
     # L0 and L1 without cal_enable
@@ -317,7 +319,8 @@ def arith_row(rng):
 def case_arith():
     s = Stimulus(606)
     table = arith_table(s.rng)
-    bad_columns = {0: 5, 130: 108, 777: 40, 1500: 115, 2047: 100}
+    # odd columns only, so a parity error seen only by lane 1 is tested here and lane 0 in case_delay
+    bad_columns = {1: 5, 131: 108, 777: 40, 1501: 115, 2047: 100}
     for column, bit in bad_columns.items():
         table[column] ^= 1 << bit
     preamble(s, table)
@@ -448,7 +451,7 @@ EXPECTED_LINES = {
     "pixreset": "-E-EEc-E-E",
 }
 
-EXPECTED_FLAGS = {"workload": 0, "stream": 0, "config": 0, "framing": 4, "delay": 0, "arith": 1, "pixreset": 4}
+EXPECTED_FLAGS = {"workload": 0, "stream": 0, "config": 0, "framing": 4, "delay": 1, "arith": 1, "pixreset": 4}
 
 
 def write_case(name, stimulus, model):

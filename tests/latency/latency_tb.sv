@@ -157,8 +157,8 @@ module latency_tb;
     end
     repeat (100) @(negedge clk_pix);
 
-    $display("latency lane0 %0d lane1 %0d (%0d and %0d columns, %0d beats, limit %0d)",
-             worst[0], worst[1], measured[0], measured[1], beats_seen, limit);
+    $display("%0d beats, %0d and %0d columns measured, limit %0d", beats_seen, measured[0], measured[1], limit);
+    $display("latency lane0 %0d lane1 %0d", worst[0], worst[1]);
     if (beats_seen == beat_count && measured[0] == beat_count * 2 && measured[1] == beat_count * 2
         && worst[0] > 0 && worst[0] <= limit && worst[1] > 0 && worst[1] <= limit)
       $display("LATENCY PASS");

@@ -9,7 +9,7 @@ mkdir -p "$build"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module latency_tb --Mdir "$build" -o Vlatency \
-    sim/fakeram_256x128.sv $files tests/latency/latency_tb.sv > "$build/build.log" 2>&1
+    tests/xcheck/kit_cells.v sim/fakeram_256x128.sv $files tests/latency/latency_tb.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
     tail -20 "$build/build.log"
     echo "LATENCY FAIL"

@@ -54,10 +54,15 @@ module xcheck_tb;
     forever #0.8 clk_fab = ~clk_fab;
   end
 
+  // Icarus misjudges $isunknown of a concatenation, so the outputs are gathered first
+  logic [5:0] controls;
+
+  assign controls = {out_valid, out_first, out_last, stat_err};
+
   always @(posedge clk_fab) begin
     if (checking) begin
       fab_edges++;
-      if ($isunknown({out_valid, out_first, out_last, stat_err})) begin
+      if ($isunknown(controls)) begin
         if (unknown_edges < 5)
           $display("%0.3f ns: valid %b first %b last %b stat_err %b", $realtime, out_valid,
                    out_first, out_last, stat_err);

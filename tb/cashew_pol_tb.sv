@@ -1,0 +1,754 @@
+// Self-checking top-level testbench of Cashew-POL
+module cashew_pol_tb;
+
+  localparam int STIMULUS_DEPTH = 65536;
+  localparam int BEAT_DEPTH = 32768;
+  localparam int LINE_DEPTH = 256;
+  localparam int ERROR_LIMIT = 10;
+  localparam real FAB_PERIOD_NS = 1.6;
+  localparam real FAB_OFFSET_NS = 0.37;
+
+  // line states of the checker
+  localparam int LINE_NONE = 0;
+  localparam int LINE_CUT = 1;
+  localparam int LINE_WHOLE = 2;
+
+  logic         clk_pix;
+  logic         rst_pix_n;
+  logic         rst_fab_n;
+  logic         pix_valid;
+  logic [1:0]   pix_type;
+  logic [47:0]  pix_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic         clk_fab;
+  logic         out_valid;
+  logic         out_first;
+  logic         out_last;
+  logic [159:0] out_data;
+  logic         out_ready;
+  logic [2:0]   stat_err;
+  logic [7:0]   scan_out;
+
+  cashew_pol dut (
+    .clk_pix   (clk_pix),
+    .rst_pix_n (rst_pix_n),
+    .rst_fab_n (rst_fab_n),
+    .pix_valid (pix_valid),
+    .pix_type  (pix_type),
+    .pix_data  (pix_data),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .clk_fab   (clk_fab),
+    .out_valid (out_valid),
+    .out_first (out_first),
+    .out_last  (out_last),
+    .out_data  (out_data),
+    .out_ready (out_ready),
+    .stat_err  (stat_err),
+    .scan_out  (scan_out)
+  );
+
+  // run setup
+  string test_name;
+  string case_name;
+  real   period_ns;
+  real   reset_ns;
+  real   watchdog_ns;
+  bit    setup_done;
+  bit    strict;
+  bit    ready_pattern;
+  logic [2:0] expected_flags;
+
+  // case files
+  logic [51:0]  stimulus [STIMULUS_DEPTH];
+  logic [161:0] expected [BEAT_DEPTH];
+  logic [31:0]  counts [2];
+  logic [31:0]  flag_word [1];
+  int stimulus_count;
+  int beat_count;
+
+  // expected lines and what became of them
+  int  line_count;
+  int  line_start [LINE_DEPTH];
+  int  line_length [LINE_DEPTH];
+  int  line_state [LINE_DEPTH];
+  int  line_beats [LINE_DEPTH];
+  bit  line_seen [LINE_DEPTH];
+  real line_time [LINE_DEPTH];
+  bit  allow_loss [LINE_DEPTH];
+  bit  must_cut [LINE_DEPTH];
+  bit  must_skip [LINE_DEPTH];
+
+  // start-of-line words of the stimulus, and the beats that a cut line can still send
+  int sol_count;
+  int sol_cycle [LINE_DEPTH];
+  int sol_beats [LINE_DEPTH];
+  int stimulus_line;
+  int unlisted_count;
+
+  // receiver
+  int  next_line;
+  int  current_line;
+  int  position;
+  bit  in_line;
+  bit  unlisted;
+  logic [161:0] unlisted_beats [512];
+  int  beats_received;
+  bit  armed;
+  int  fab_low_edges;
+  int  fab_high_edges;
+  bit  holding;
+  logic [161:0] held_beat;
+
+  int  pix_cycle;
+  bit  stimulus_done;
+  int  error_count;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count > ERROR_LIMIT)
+      return;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (error_count == ERROR_LIMIT) begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic real max_real(input real a, input real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic string describe(input logic [161:0] want, input logic [161:0] seen);
+    for (int m = 0; m < 4; m++) begin
+      if (want[40 * m +: 40] != seen[40 * m +: 40])
+        return $sformatf("site %0d S0 %0d DoLP %0d AoP %0d, seen S0 %0d DoLP %0d AoP %0d", m,
+                         want[40 * m +: 16], want[40 * m + 16 +: 12], want[40 * m + 28 +: 12],
+                         seen[40 * m +: 16], seen[40 * m + 16 +: 12], seen[40 * m + 28 +: 12]);
+    end
+    return $sformatf("first %b last %b, seen first %b last %b", want[161], want[160], seen[161], seen[160]);
+  endfunction
+
+  // A whole line that does not match the next expected line is compared with it beat by beat.
+  function automatic void report_unexpected_line();
+    int shown;
+
+    if (!strict || next_line >= line_count) begin
+      fail("a whole line arrived that is not expected");
+      return;
+    end
+    shown = 0;
+    for (int j = 0; j < 512; j++) begin
+      if (unlisted_beats[j] != expected[line_start[next_line] + j]) begin
+        if (shown < 3)
+          fail($sformatf("line %0d beat %0d: expected %s", next_line, j,
+                         describe(expected[line_start[next_line] + j], unlisted_beats[j])));
+        shown++;
+      end
+    end
+    $display("line %0d differs in %0d of 512 beats", next_line, shown);
+    line_state[next_line] = LINE_CUT;
+    next_line++;
+  endfunction
+
+  // clocks
+  initial begin
+    clk_pix = 1'b0;
+    wait (setup_done);
+    forever #(period_ns / 2.0) clk_pix = ~clk_pix;
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    wait (setup_done);
+    #(FAB_OFFSET_NS);
+    forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
+  end
+
+  // pixel stream, one stimulus line per clk_pix cycle
+  task automatic apply_word(input logic [51:0] word);
+    rst_pix_n = word[51];
+    pix_valid = word[50];
+    pix_type = word[49:48];
+    pix_data = word[47:0];
+  endtask
+
+  initial begin
+    wait (setup_done);
+    pix_cycle = 0;
+    apply_word(stimulus[0]);
+    for (int i = 1; i < stimulus_count; i++) begin
+      @(negedge clk_pix);
+      pix_cycle = i;
+      apply_word(stimulus[i]);
+    end
+    @(negedge clk_pix);
+    pix_cycle = stimulus_count;
+    apply_word({1'b1, 1'b0, 2'b00, 48'h0});
+    stimulus_done = 1'b1;
+  end
+
+  // out_ready drive, changed on the falling edge
+  task automatic drive_ready(input logic value, input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_fab);
+      out_ready = value;
+    end
+  endtask
+
+  initial begin
+    wait (setup_done);
+    if (ready_pattern) begin
+      forever begin
+        drive_ready(1'b1, 4);
+        drive_ready(1'b0, 1);
+      end
+    end
+  end
+
+  // checker
+  // A cut line sends the beats that it completed, which the case files do not list. Such a line
+  // is accepted when a cut line of the stimulus, in order, has at least that many beats.
+  function automatic void end_unlisted_line();
+    int i;
+
+    i = stimulus_line;
+    while (i < sol_count && (sol_beats[i] >= 512 || sol_beats[i] < position))
+      i++;
+    if (i >= sol_count) begin
+      fail($sformatf("a cut line of %0d beats matches no cut line of the stimulus from line %0d on",
+                     position, stimulus_line));
+    end else begin
+      $display("%0.3f ns: cut line of %0d beats, stimulus line %0d", $realtime, position, i);
+      stimulus_line = i + 1;
+    end
+    unlisted_count++;
+  endfunction
+
+  function automatic void cut_line(input string reason);
+    if (in_line) begin
+      in_line = 1'b0;
+      if (unlisted) begin
+        end_unlisted_line();
+      end else begin
+        line_state[current_line] = LINE_CUT;
+        line_beats[current_line] = position;
+        if (strict)
+          fail($sformatf("line %0d cut at beat %0d (%s)", current_line, position, reason));
+      end
+    end
+  endfunction
+
+  function automatic void start_listed_line();
+    while (stimulus_line < sol_count && sol_beats[stimulus_line] < 512)
+      stimulus_line++;
+    stimulus_line++;
+  endfunction
+
+  function automatic void take_beat(input logic [161:0] beat);
+    int k;
+    logic [161:0] want;
+
+    beats_received++;
+
+    if (beat[161]) begin
+      cut_line("out_first before out_last");
+      k = next_line;
+      if (!strict)
+        while (k < line_count && beat != expected[line_start[k]])
+          k++;
+      if (k < line_count && beat == expected[line_start[k]]) begin
+        current_line = k;
+        next_line = k + 1;
+        unlisted = 1'b0;
+        line_seen[k] = 1'b1;
+        line_time[k] = $realtime;
+        line_state[k] = LINE_CUT;
+        start_listed_line();
+      end else begin
+        unlisted = 1'b1;
+        unlisted_beats[0] = beat;
+      end
+      position = 1;
+      in_line = 1'b1;
+    end else begin
+      if (!in_line) begin
+        fail($sformatf("beat without out_first after a line ended or was cut: %h", beat));
+        return;
+      end
+      if (unlisted) begin
+        if (position < 512)
+          unlisted_beats[position] = beat;
+      end else begin
+        want = expected[line_start[current_line] + position];
+        if (beat != want)
+          fail($sformatf("line %0d beat %0d: expected %s", current_line, position, describe(want, beat)));
+      end
+      position++;
+    end
+
+    if (in_line && !unlisted && position == line_length[current_line]) begin
+      line_state[current_line] = LINE_WHOLE;
+      in_line = 1'b0;
+    end
+    if (in_line && unlisted && (beat[160] || position >= 512)) begin
+      in_line = 1'b0;
+      if (position == 512 && beat[160])
+        report_unexpected_line();
+      else
+        fail($sformatf("a line that is not expected ends with beat %0d: out_last %b", position - 1, beat[160]));
+    end
+  endfunction
+
+  always @(posedge clk_fab) begin
+    if (setup_done) begin
+      if (rst_fab_n) begin
+        fab_high_edges++;
+        fab_low_edges = 0;
+      end else begin
+        fab_low_edges++;
+        fab_high_edges = 0;
+      end
+      if (fab_low_edges >= 4)
+        armed = 1'b1;
+
+      if (armed) begin
+        if ($isunknown({out_valid, out_first, out_last, stat_err}))
+          fail($sformatf("unknown control output: valid %b first %b last %b stat_err %b",
+                         out_valid, out_first, out_last, stat_err));
+
+        // clk_fab reset
+        if (fab_low_edges >= 4) begin
+          if (out_valid !== 1'b0)
+            fail("out_valid high while rst_fab_n is low");
+          if (stat_err !== 3'b000)
+            fail($sformatf("stat_err %b while rst_fab_n is low", stat_err));
+        end
+        if (fab_low_edges == 4)
+          cut_line("clk_fab reset");
+        if (fab_high_edges >= 1 && fab_high_edges <= 3 && out_valid !== 1'b0)
+          fail($sformatf("out_valid high at clk_fab edge %0d after rst_fab_n rose", fab_high_edges));
+
+        // handshake
+        if (holding && rst_fab_n) begin
+          if (out_valid !== 1'b1)
+            fail("out_valid fell before the beat was taken");
+          else if ({out_first, out_last, out_data} !== held_beat)
+            fail($sformatf("beat changed before it was taken: %h then %h", held_beat,
+                           {out_first, out_last, out_data}));
+        end
+        holding = out_valid && !out_ready && rst_fab_n;
+        held_beat = {out_first, out_last, out_data};
+
+        if (out_valid && out_ready)
+          take_beat({out_first, out_last, out_data});
+      end
+    end
+  end
+
+  // case files
+  task automatic load_case();
+    string path;
+
+    path = {"tests/cases/", case_name, "/"};
+    counts[0] = 0;
+    counts[1] = 0;
+    flag_word[0] = 0;
+    $readmemh({path, "count.hex"}, counts);
+    $readmemh({path, "flags.hex"}, flag_word);
+    stimulus_count = counts[0];
+    beat_count = counts[1];
+    if (stimulus_count < 1 || stimulus_count > STIMULUS_DEPTH)
+      $fatal(1, "BENCH FAIL: %scount.hex gives %0d stimulus lines", path, stimulus_count);
+    if (beat_count > BEAT_DEPTH)
+      $fatal(1, "BENCH FAIL: %scount.hex gives %0d beats", path, beat_count);
+    // all ones marks a line that the file did not fill
+    for (int i = 0; i < stimulus_count; i++)
+      stimulus[i] = '1;
+    $readmemh({path, "stimulus.hex"}, stimulus, 0, stimulus_count - 1);
+    if (stimulus[stimulus_count - 1] == '1)
+      $fatal(1, "BENCH FAIL: %sstimulus.hex is shorter than count.hex says", path);
+    if (beat_count > 0) begin
+      for (int i = 0; i < beat_count; i++)
+        expected[i] = '1;
+      $readmemh({path, "expected.hex"}, expected, 0, beat_count - 1);
+      if (expected[beat_count - 1] == '1)
+        $fatal(1, "BENCH FAIL: %sexpected.hex is shorter than count.hex says", path);
+    end
+    expected_flags = flag_word[0][2:0];
+
+    // expected lines, split at out_first
+    line_count = 0;
+    for (int b = 0; b < beat_count; b++) begin
+      if (expected[b][161]) begin
+        if (line_count >= LINE_DEPTH)
+          $fatal(1, "BENCH FAIL: more than %0d expected lines", LINE_DEPTH);
+        line_start[line_count] = b;
+        line_length[line_count] = 0;
+        line_count++;
+      end
+      if (line_count == 0)
+        $fatal(1, "BENCH FAIL: expected beat 0 lacks out_first");
+      line_length[line_count - 1]++;
+    end
+
+    $display("case %s: %0d stimulus cycles, %0d beats in %0d lines, flags %b",
+             case_name, stimulus_count, beat_count, line_count, expected_flags);
+  endtask
+
+  // lines of the stimulus, each with the beats that it completes
+  task automatic scan_stimulus();
+    int words;
+
+    sol_count = 0;
+    words = 0;
+    for (int i = 0; i < stimulus_count; i++) begin
+      if (stimulus[i][51:48] == 4'b1101) begin
+        if (sol_count >= LINE_DEPTH)
+          $fatal(1, "BENCH FAIL: more than %0d lines in the stimulus", LINE_DEPTH);
+        sol_cycle[sol_count] = i;
+        sol_beats[sol_count] = 0;
+        sol_count++;
+        words = 1;
+      end else if (words > 0 && words < 1024 && stimulus[i][51:48] == 4'b1100) begin
+        words++;
+        sol_beats[sol_count - 1] = words / 2;
+      end else begin
+        words = 0;
+      end
+    end
+    $display("stimulus: %0d lines, %0d of them cut", sol_count, count_cut_lines());
+  endtask
+
+  function automatic int count_cut_lines();
+    int n;
+
+    n = 0;
+    for (int i = 0; i < sol_count; i++)
+      if (sol_beats[i] < 512)
+        n++;
+    return n;
+  endfunction
+
+  // clk_fab reset of the minimum length
+  task automatic pulse_fab_reset();
+    rst_fab_n = 1'b0;
+    #(reset_ns);
+    rst_fab_n = 1'b1;
+  endtask
+
+  function automatic void target_current_line(input string what);
+    if (!in_line)
+      fail($sformatf("%s did not find a line in progress", what));
+    else
+      must_cut[current_line] = 1'b1;
+  endfunction
+
+  // rst_fab_n alone, mid-line, the second time with beats waiting in the FIFO
+  task automatic run_fabreset();
+    int targets [2] = '{4, 10};
+
+    foreach (targets[i]) begin
+      wait (line_seen[targets[i]]);
+      #(300.0 + 0.41 * i);
+      if (i == 1)
+        drive_ready(1'b0, 10);
+      target_current_line("clk_fab reset");
+      $display("clk_fab reset at %0.3f ns in line %0d beat %0d, out_ready %b", $realtime, current_line,
+               position, out_ready);
+      if (i == 1) begin
+        fork
+          pulse_fab_reset();
+          begin
+            drive_ready(1'b0, 10);
+            drive_ready(1'b1, 1);
+          end
+        join
+      end else begin
+        pulse_fab_reset();
+      end
+    end
+  endtask
+
+  // out_ready stalls, first within the budget, then beyond it
+  task automatic run_stalls();
+    wait (line_seen[3]);
+    #(500.07);
+    $display("stalls within the budget from %0.3f ns", $realtime);
+    repeat (30) begin
+      drive_ready(1'b0, 15);
+      drive_ready(1'b1, 60);
+    end
+    drive_ready(1'b1, 100);
+    if (stat_err[1] !== 1'b0)
+      fail("overflow flag set by stalls within the budget");
+
+    wait (line_seen[9]);
+    #(200.07);
+    target_current_line("stall beyond the budget");
+    $display("stall beyond the budget at %0.3f ns in line %0d beat %0d", $realtime, current_line, position);
+    drive_ready(1'b0, 15);
+    drive_ready(1'b1, 15);
+    drive_ready(1'b0, 15);
+    drive_ready(1'b1, 21);
+    if (stat_err[1] !== 1'b1)
+      fail("overflow flag not set by a stall beyond the budget");
+  endtask
+
+  // rst_fab_n swept over the start of a line, then both resets together
+  int first_emitted;
+  int both_line;
+  int both_cycle;
+
+  task automatic run_resets();
+    int k;
+    real line_ns;
+    real start_ns;
+    real assert_ns;
+
+    for (int i = 0; i < 8; i++) begin
+      k = 2 * i + 1;
+      wait (line_seen[k]);
+      line_ns = (sol_cycle[k + 1 + first_emitted] - sol_cycle[k + first_emitted]) * period_ns;
+      start_ns = line_time[k] + line_ns;
+      assert_ns = start_ns + (i - 5) * FAB_PERIOD_NS + 0.11 + 0.17 * i;
+      #(assert_ns - $realtime);
+      allow_loss[k + 1] = 1'b1;
+      $display("clk_fab reset at %0.3f ns, %0.3f ns from the expected start of line %0d",
+               $realtime, assert_ns - start_ns, k + 1);
+      pulse_fab_reset();
+    end
+
+    wait (pix_cycle == both_cycle);
+    rst_fab_n = 1'b0;
+    $display("both resets at %0.3f ns in line %0d beat %0d", $realtime, current_line, position);
+    wait (pix_cycle == both_cycle + 32);
+    rst_fab_n = 1'b1;
+  endtask
+
+  // A clk_pix reset of the minimum length is placed in the stimulus, with a CTRL write late in the
+  // next blanking that enables lines again with the two-line delay. The line in progress is cut, and
+  // the next two lines only prime the aligner.
+  task automatic place_pix_reset(input int line, input int cycle);
+    int header_cycle;
+
+    header_cycle = sol_cycle[line] + 1024 + 56;
+    if (line + 3 >= sol_count || line < first_emitted || header_cycle < cycle + 40
+        || header_cycle > sol_cycle[line + 1] - 8 || stimulus[header_cycle][50] !== 1'b0)
+      $fatal(1, "BENCH FAIL: no room for a clk_pix reset in line %0d", line);
+
+    for (int i = cycle; i < cycle + 32; i++)
+      stimulus[i][51] = 1'b0;
+
+    // cal_enable and a two-line delay
+    stimulus[header_cycle] = {1'b1, 1'b1, 2'd3, 4'd1, 4'd0, 8'h00, 32'h0000_0003};
+
+    must_cut[line - first_emitted] = 1'b1;
+    must_skip[line + 1 - first_emitted] = 1'b1;
+    must_skip[line + 2 - first_emitted] = 1'b1;
+  endtask
+
+  // both resets mid-line near the end of the stream
+  task automatic prepare_resets();
+    first_emitted = sol_count - line_count;
+    both_line = sol_count - 5;
+    if (first_emitted < 0 || both_line - first_emitted < 17)
+      $fatal(1, "BENCH FAIL: stream case too short for the reset run");
+    both_cycle = sol_cycle[both_line] + 400;
+    place_pix_reset(both_line, both_cycle);
+
+    // the rest of the cut line arrives as pixel words outside a line
+    expected_flags = 3'b100;
+  endtask
+
+  // rst_pix_n while the end of a line is still on its way to the FIFO, one clk_pix cycle later each
+  // time, alone at first and then overlapped by rst_fab_n
+  int pixsweep_cycle [5];
+  int pixsweep_fab_offset [5] = '{0, 0, 16, -16, 31};
+
+  task automatic prepare_pixsweep();
+    int line;
+
+    first_emitted = sol_count - line_count;
+    if (first_emitted < 0 || sol_count < 23)
+      $fatal(1, "BENCH FAIL: stream case too short for the clk_pix reset sweep");
+    for (int i = 0; i < 5; i++) begin
+      line = 3 + 4 * i;
+      pixsweep_cycle[i] = sol_cycle[line] + 1024 + 5 + i;
+      place_pix_reset(line, pixsweep_cycle[i]);
+      $display("clk_pix reset from cycle %0d, %0d cycles after the end of line %0d", pixsweep_cycle[i], 5 + i,
+               line - first_emitted);
+    end
+    expected_flags = 3'b000;
+  endtask
+
+  task automatic run_pixsweep();
+    for (int i = 2; i < 5; i++) begin
+      wait (pix_cycle == pixsweep_cycle[i] + pixsweep_fab_offset[i]);
+      $display("clk_fab reset from cycle %0d", pix_cycle);
+      pulse_fab_reset();
+    end
+  endtask
+
+  // end of run
+  task automatic final_checks();
+    int whole;
+    int cut;
+    int missing;
+    real rate;
+    int rate_lines;
+    real first_ns;
+    real last_ns;
+
+    if (in_line)
+      fail($sformatf("line unfinished at the end, %0d beats received", position));
+    if (out_valid !== 1'b0)
+      fail("a beat is still offered at the end");
+
+    whole = 0;
+    cut = 0;
+    missing = 0;
+    rate_lines = 0;
+    for (int k = 0; k < line_count; k++) begin
+      case (line_state[k])
+        LINE_WHOLE: whole++;
+        LINE_CUT: cut++;
+        default: missing++;
+      endcase
+      if (line_state[k] == LINE_CUT && !strict)
+        $display("line %0d cut after %0d beats", k, line_beats[k]);
+      if (line_state[k] == LINE_NONE && !strict)
+        $display("line %0d not sent", k);
+      if (line_state[k] != LINE_WHOLE && !allow_loss[k] && !must_cut[k] && !must_skip[k])
+        fail($sformatf("line %0d %s", k, (line_state[k] == LINE_CUT) ? "cut" : "missing"));
+      if (must_cut[k] && line_state[k] == LINE_WHOLE)
+        fail($sformatf("line %0d arrived whole although it was cut", k));
+      if (must_skip[k] && line_state[k] != LINE_NONE)
+        fail($sformatf("line %0d was sent although it is not emitted", k));
+      if (line_seen[k]) begin
+        if (rate_lines == 0)
+          first_ns = line_time[k];
+        last_ns = line_time[k];
+        rate_lines++;
+      end
+    end
+
+    if (stat_err !== expected_flags)
+      fail($sformatf("stat_err %b at the end, expected %b", stat_err, expected_flags));
+
+    $display("run %s: %0d beats, lines whole %0d cut %0d missing %0d of %0d, %0d cut lines not listed, stat_err %b",
+             test_name, beats_received, whole, cut, missing, line_count, unlisted_count, stat_err);
+
+    if (test_name == "workload") begin
+      if (rate_lines < 2) begin
+        fail("too few lines for the line rate");
+      end else begin
+        rate = (rate_lines - 1) * 1.0e6 / (last_ns - first_ns);
+        $display("FIGURE line_rate_khz %0.1f", rate);
+      end
+    end
+  endtask
+
+  initial begin
+    setup_done = 1'b0;
+    stimulus_done = 1'b0;
+    error_count = 0;
+    armed = 1'b0;
+    holding = 1'b0;
+    held_beat = '0;
+    in_line = 1'b0;
+    unlisted = 1'b0;
+    stimulus_line = 0;
+    unlisted_count = 0;
+    next_line = 0;
+    current_line = 0;
+    position = 0;
+    beats_received = 0;
+    fab_low_edges = 0;
+    fab_high_edges = 0;
+    pix_cycle = 0;
+    for (int k = 0; k < LINE_DEPTH; k++) begin
+      line_state[k] = LINE_NONE;
+      line_beats[k] = 0;
+      line_seen[k] = 1'b0;
+      line_time[k] = 0.0;
+      allow_loss[k] = 1'b0;
+      must_cut[k] = 1'b0;
+      must_skip[k] = 1'b0;
+    end
+
+    rst_fab_n = 1'b0;
+    rst_pix_n = 1'b0;
+    pix_valid = 1'b0;
+    pix_type = 2'b00;
+    pix_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    out_ready = 1'b1;
+
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    case (test_name)
+      "workload", "config", "framing", "delay", "arith", "pixreset": case_name = test_name;
+      "fabreset", "stalls", "resets", "pixsweep": case_name = "stream";
+      default: $fatal(1, "BENCH FAIL: unknown test %s", test_name);
+    endcase
+    strict = (case_name != "stream");
+    ready_pattern = strict && test_name != "workload";
+    load_case();
+    if (test_name == "stalls")
+      expected_flags = expected_flags | 3'b010;
+    scan_stimulus();
+    if (test_name == "resets") begin
+      prepare_resets();
+      scan_stimulus();
+    end
+    if (test_name == "pixsweep") begin
+      prepare_pixsweep();
+      scan_stimulus();
+    end
+
+    // a reset lasts 32 clk_pix cycles and 20 clk_fab cycles, whichever is longer
+    reset_ns = max_real(32.0 * period_ns, 20.0 * FAB_PERIOD_NS);
+    watchdog_ns = stimulus_count * period_ns + 20000.0;
+    $display("run %s on case %s, clk_pix %0.3f ns, clk_fab %0.3f ns", test_name, case_name,
+             period_ns, FAB_PERIOD_NS);
+    setup_done = 1'b1;
+
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL watchdog at %0.3f ns", $realtime);
+        $finish;
+      end
+      begin
+        #(max_real(48.0 * period_ns, reset_ns + 8.0) + 0.13);
+        rst_fab_n = 1'b1;
+      end
+      case (test_name)
+        "fabreset": run_fabreset();
+        "stalls": run_stalls();
+        "resets": run_resets();
+        "pixsweep": run_pixsweep();
+        default: ;
+      endcase
+    join_none
+
+    wait (stimulus_done);
+    repeat (500) @(posedge clk_fab);
+    final_checks();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule
