@@ -474,6 +474,10 @@ clk_pix reset that can be emitted is the one that starts after the line delay's 
 lines, and after the packet that sets ``cal_enable``.
 
 ``out_valid`` rises no earlier than the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises.
+After ``rst_fab_n`` rises, the write side takes beats again within 4 ``clk_fab`` and 4 ``clk_pix``
+cycles, so every line whose beat 0 would reach ``out_first`` at least 12 ``clk_fab`` cycles after
+``rst_fab_n`` rises is sent whole. ``out_valid`` and ``stat_err`` fall within 3 ``clk_fab`` edges of
+``rst_fab_n`` falling.
 
 FIFO clear
 ~~~~~~~~~~

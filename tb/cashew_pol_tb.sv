@@ -4,6 +4,7 @@ module cashew_pol_tb;
   localparam int STIMULUS_DEPTH = 65536;
   localparam int BEAT_DEPTH = 32768;
   localparam int LINE_DEPTH = 256;
+  localparam int CHECK_DEPTH = 1024;
   localparam int ERROR_LIMIT = 10;
   localparam real FAB_PERIOD_NS = 1.6;
   localparam real FAB_OFFSET_NS = 0.37;
@@ -69,6 +70,11 @@ module cashew_pol_tb;
   logic [31:0]  flag_word [1];
   int stimulus_count;
   int beat_count;
+
+  // flag checkpoints, {stimulus line, expected flags}
+  logic [35:0]  checks [CHECK_DEPTH];
+  int check_count;
+  int next_check;
 
   // expected lines and what became of them
   int  line_count;
@@ -176,14 +182,26 @@ module cashew_pol_tb;
     pix_data = word[47:0];
   endtask
 
+  // The case places a checkpoint only where the flags have been settled long enough to
+  // cross into clk_fab, so stat_err is sampled in the same cycle as the stimulus line.
+  function automatic void check_flags(input int line);
+    while (next_check < check_count && int'(checks[next_check][35:4]) == line) begin
+      if (stat_err !== checks[next_check][2:0])
+        fail($sformatf("stat_err %b at stimulus line %0d, expected %b", stat_err, line, checks[next_check][2:0]));
+      next_check++;
+    end
+  endfunction
+
   initial begin
     wait (setup_done);
     pix_cycle = 0;
     apply_word(stimulus[0]);
+    check_flags(0);
     for (int i = 1; i < stimulus_count; i++) begin
       @(negedge clk_pix);
       pix_cycle = i;
       apply_word(stimulus[i]);
+      check_flags(i);
     end
     @(negedge clk_pix);
     pix_cycle = stimulus_count;
@@ -380,6 +398,26 @@ module cashew_pol_tb;
     end
     expected_flags = flag_word[0][2:0];
 
+    // Runs that stall or reset clk_fab change the flags themselves, so only the other
+    // runs take the checkpoints, and for them the file must be there.
+    check_count = 0;
+    if (strict) begin
+      int handle;
+
+      handle = $fopen({path, "checks.hex"}, "r");
+      if (handle == 0)
+        $fatal(1, "BENCH FAIL: %schecks.hex is missing", path);
+      $fclose(handle);
+      for (int i = 0; i < CHECK_DEPTH; i++)
+        checks[i] = '1;
+      $readmemh({path, "checks.hex"}, checks);
+      while (check_count < CHECK_DEPTH && checks[check_count] != '1)
+        check_count++;
+      for (int i = 0; i < check_count; i++)
+        if (int'(checks[i][35:4]) >= stimulus_count || (i > 0 && checks[i][35:4] <= checks[i - 1][35:4]))
+          $fatal(1, "BENCH FAIL: %schecks.hex line %0d is out of order or beyond the stimulus", path, i);
+    end
+
     // expected lines, split at out_first
     line_count = 0;
     for (int b = 0; b < beat_count; b++) begin
@@ -395,8 +433,8 @@ module cashew_pol_tb;
       line_length[line_count - 1]++;
     end
 
-    $display("case %s: %0d stimulus cycles, %0d beats in %0d lines, flags %b",
-             case_name, stimulus_count, beat_count, line_count, expected_flags);
+    $display("case %s: %0d stimulus cycles, %0d beats in %0d lines, flags %b, %0d flag checkpoints",
+             case_name, stimulus_count, beat_count, line_count, expected_flags, check_count);
   endtask
 
   // lines of the stimulus, each with the beats that it completes
@@ -447,9 +485,19 @@ module cashew_pol_tb;
       must_cut[current_line] = 1'b1;
   endfunction
 
-  // rst_fab_n alone, mid-line, the second time with beats waiting in the FIFO
+  // rst_fab_n alone, mid-line, the second time with beats waiting in the FIFO, and then ending
+  // shortly before the first beat of a line. After rst_fab_n rises, its synchronizer, the read
+  // side's step back to run and the write side's view of it take at most 4 clk_fab and 4 clk_pix
+  // cycles, and the first beat needs 4 more clk_fab cycles to reach the port. So a line whose
+  // first beat is due at least 12 clk_fab cycles after rst_fab_n rises must arrive whole.
+  real release_margins [2] = '{20.23, 23.41};
+
   task automatic run_fabreset();
     int targets [2] = '{4, 10};
+    int k;
+    int first_line;
+    real line_ns;
+    real start_ns;
 
     foreach (targets[i]) begin
       wait (line_seen[targets[i]]);
@@ -470,6 +518,18 @@ module cashew_pol_tb;
       end else begin
         pulse_fab_reset();
       end
+    end
+
+    first_line = sol_count - line_count;
+    foreach (release_margins[i]) begin
+      k = 13 + 3 * i;
+      wait (line_seen[k]);
+      line_ns = (sol_cycle[k + 1 + first_line] - sol_cycle[k + first_line]) * period_ns;
+      start_ns = line_time[k] + line_ns;
+      #(start_ns - release_margins[i] - reset_ns - $realtime);
+      $display("clk_fab reset at %0.3f ns, ending %0.3f ns before the expected start of line %0d",
+               $realtime, release_margins[i], k + 1);
+      pulse_fab_reset();
     end
   endtask
 
@@ -607,6 +667,8 @@ module cashew_pol_tb;
       fail($sformatf("line unfinished at the end, %0d beats received", position));
     if (out_valid !== 1'b0)
       fail("a beat is still offered at the end");
+    if (next_check != check_count)
+      fail($sformatf("%0d of %0d flag checkpoints were not reached", check_count - next_check, check_count));
 
     whole = 0;
     cut = 0;
@@ -664,6 +726,8 @@ module cashew_pol_tb;
     stimulus_line = 0;
     unlisted_count = 0;
     next_line = 0;
+    next_check = 0;
+    check_count = 0;
     current_line = 0;
     position = 0;
     beats_received = 0;
