@@ -157,6 +157,11 @@ cycles.
 Each calibration bank is read once a cycle during active pixels, in one bank of four at a time, and
 written only by calibration loads.
 
+Macro bit 0 is left unused. On a turned macro the router finds no access point for ``rd_out[0]``,
+the pin nearest the macro's corner, in any orientation (run ``pin-access-1``). The wrapper
+``pol_sram_256x128`` therefore stores word bits 126 to 0 on macro bits 127 to 1, which leaves room
+for the 120-bit aligner word and the 117-bit calibration word.
+
 Clocks
 ------
 
