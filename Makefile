@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit
 TIME := /usr/bin/env time -f '%e s %M kB'
 
 # Checks of the sign-off command that CI runs besides the flow
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/$(DESIGN).func.sdc
