@@ -1,0 +1,72 @@
+Cashew-POL integration notes
+============================
+
+Eight copies of ``cashew_pol`` stack north to south between the sensor receiver and the line
+stitcher. Each copy is a 6:1 strip with its inputs on the west edge and its outputs on the east
+edge, and its north and south edges abut the neighbouring copies and carry no signal pins.
+
+Placement
+---------
+
+The block must be placed at an x that is a multiple of 0.32 um, which is five M7 pitches, so that
+its reserved M7 tracks fall on the chip's tracks. Every M7 track whose index from the block's west
+edge is a multiple of five is kept free of block shapes, and the chip may route its north-south nets
+that cross all eight strips there. The block's signals use M1 to M7. M8 and M9 carry power, and the
+supply pins are the M9 straps that run across the strip.
+
+Pins
+----
+
+The pin order on each short edge is written by ``flow/floorplan.tcl`` and follows the lane and site
+order of the registers that the pins meet. ``clk_pix`` is at mid-height on the west edge and
+``clk_fab`` at mid-height on the east edge. Every input is timed as if driven by
+``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - ``pix_valid``, ``pix_type``, ``pix_data``
+     - input delay 400 ps from clk_pix
+   * - ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``stat_err``
+     - output delay 800 ps to clk_fab
+   * - ``out_ready``
+     - input delay 800 ps from clk_fab
+   * - ``rst_pix_n``, ``rst_fab_n``
+     - asynchronous, at most 1.0 ns to the first synchronizer stage
+   * - ``scan_in``, ``scan_out``
+     - 40% and 50% of the 10 ns shift period
+   * - ``scan_en``, ``test_mode``
+     - static in each mode
+
+Resets and start-up
+-------------------
+
+Both resets must be asserted together at power-up, with both clocks running, for at least 32
+``clk_pix`` cycles and 20 ``clk_fab`` cycles. The FIFO clear handshake starts from an unknown state
+only when it sees both resets. After that, either reset may be asserted alone, for the same minimum
+length. The block sends nothing until a packet sets ``cal_enable`` and the aligner holds the
+delayed line, so the first emitted line after a clk_pix reset is the second line (one-line delay) or
+the third line (two-line delay) after ``cal_enable`` is set.
+
+Receiving beats
+---------------
+
+The receiver must drop a partial line. A line cut by a reset, an overflow or a framing error ends
+without ``out_last``, and the next beat that arrives carries ``out_first``. ``stat_err`` tells why
+(bit 0 parity, bit 1 overflow, bit 2 framing), and the flags stay set until a ``STATUS_CLEAR``
+packet or a clk_pix reset.
+
+``out_ready`` may be low for at most 15 ``clk_fab`` cycles in a row from an empty FIFO while pixels
+are active. Stalls add up: count 0.8 beats for each low cycle during active pixels and take away
+0.2 for each high cycle (1.0 in blanking). The FIFO loses nothing while that count stays at or under
+12 beats.
+
+Scan
+----
+
+Every flop is a scan flop in one of eight chains from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge. Shift with ``test_mode`` = 1 and ``scan_en`` = 1 on ``clk_pix`` at
+up to 100 MHz. ``test_mode`` = 1 also clocks the clk_fab logic from ``clk_pix``. In functional use
+both are 0.

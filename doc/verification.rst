@@ -1,0 +1,165 @@
+Cashew-POL verification
+=======================
+
+The block is verified against a bit-exact reference model and a self-checking top-level testbench.
+The model (``model/cashew_model.py``) was written from the interface specification before the RTL.
+``model/gen_cases.py`` turns it into the bench's stimulus and expected beats under
+``tests/cases/``, and the generated files say so in their first line. The testbench
+(``tb/cashew_pol_tb.sv``) was written from the specification and those cases, by someone other than
+the RTL's authors, and sees only the block's ports.
+
+Reference model
+---------------
+
+The model works a word at a time and gives the beats and the status flags that must leave the
+block. It covers packets and their malformed cases, the register file, line framing and priming,
+resets of clk_pix given cycle by cycle, the aligner, the interpolator with its segment edges,
+calibration with parity, the CORDIC, the divider and packing. It does not model internal timing, the
+clk_fab side (stalls, overflow and clk_fab resets) or scan. ``python3 model/test_model.py`` runs its
+self-checks.
+
+``model/accuracy.py`` compares the integer arithmetic with floating point over 100,000 random
+sites with near-nominal calibration. Errors are in output codes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sites
+     - DoLP max
+     - DoLP rms
+     - AoP max
+     - AoP rms
+   * - all (S0 above 0)
+     - 63.35
+     - 1.38
+     - 10.00
+     - 0.44
+   * - S0 and vector length at least 256
+     - 1.02
+     - 0.52
+     - 0.66
+     - 0.30
+
+The large DoLP errors all come from very small S0, where the rounding of S0 itself dominates.
+
+Testbench runs
+--------------
+
+Each run is a plusargs entry in ``design.json``. The checker takes the expected lines in order. A
+run that cuts lines itself (clk_fab reset, overflow) may lose a line or end one early without
+``out_last``, and every beat that arrives must still equal the expected beat at its place. The bench
+also checks the valid/ready rules at the port, that ``out_valid`` and ``stat_err`` are 0 in clk_fab
+reset, and ``stat_err`` at checkpoints that the model places where the flags are stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it shows
+   * - ``test=workload``
+     - workload
+     - a full calibration load, then 12 lines with 80-cycle blanking and ``out_ready`` always high;
+       prints ``FIGURE line_rate_khz`` measured at the port, and gives the activity for power
+   * - ``test=config``
+     - config
+     - every packet form, a load in the last blanking cycle before a line, a configuration word
+       during active pixels, a reserved opcode, stray payload, cut packets, unused addresses,
+       ``STATUS_CLEAR``, a two-line delay
+   * - ``test=framing``
+     - framing
+     - a short line, a line cut by a start-of-line word, pixel words outside a line, a lost
+       start-of-line word, a start-of-line word 15 cycles after a line
+   * - ``test=delay``
+     - delay
+     - line delay changes and priming, no beat before ``cal_enable`` and priming, a parity error
+       seen by lane 0
+   * - ``test=arith``
+     - arith
+     - black pixels, saturated samples, clamps of S0, S1 and S2, DoLP 4,095, S1 = S2 = 0, and one
+       parity error at a time in each group of each lane
+   * - ``test=pixreset``
+     - pixreset
+     - a clk_pix reset of minimum length in mid-line, a header in the first cycle that is taken, a
+       reset that ends just after a load's header, two resets back to back
+   * - ``test=fabreset``
+     - stream
+     - clk_fab resets alone in mid-line and close before a line's first beat, with a transfer in the
+       first cycle after each
+   * - ``test=stalls``
+     - stream
+     - ``out_ready`` patterns within the stall budget across line ends, then one beyond it, which
+       must set the overflow flag and cut one line
+   * - ``test=resets``
+     - stream
+     - clk_fab resets swept over eight phases of a transfer, and both resets together in mid-line
+   * - ``test=pixsweep``
+     - stream
+     - clk_pix resets at five phases after a line's input ends, three of them overlapped by a
+       clk_fab reset
+
+All ten runs together simulate in about 3 s of wall time in Verilator.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - ``tests/latency/run.sh``
+     - cycles from the input port register to the FIFO write for every column of the workload, for
+       both lanes, against 42
+   * - ``tests/xcheck/run.sh``
+     - a four-state Icarus run from all-X registers with both resets at minimum length and a line
+       before calibration is loaded: no control output is unknown at any clk_fab edge after reset
+   * - ``scripts/check_rules.tcl``
+     - the manufacturability rules on the routed database
+   * - ``scripts/check_skew.tcl``
+     - clk_pix skew over every sink and clock slew at each corner
+   * - ``scripts/check_vt.tcl``
+     - SLVT share of instances
+   * - ``scripts/check_sram_power.py``
+     - every SRAM counted at 4 mW or more in the power instance table, with the limits' addition
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, reserved tracks, pin sides, macro orientation, routing layers
+
+Each was seen to fail once on a bad input, as recorded with the change that added it.
+
+Mutants and coverage
+--------------------
+
+The mutants check of ``signoff`` draws 30 mutants over all modules and 20 more in control logic.
+With the flag checkpoints and the per-group parity steps, the benches catch 30 of 30 and 18 of 20,
+and cover every counted line and branch of the RTL. The two control mutants that survive cannot
+change a port output, as argued below. Both were also run against every bench run with a hash of all
+ports at every clk_fab edge, which was the same as without the mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port can show it
+   * - ``pol_calib``, lane 1, ``valid[2]`` inverted in the clock-gate enable ``site_active``
+     - The enable then differs in two states only. With the pipeline empty it adds clock edges to
+       data registers whose values are never used. With exactly one site at stage 2 and nothing else
+       in flight, it holds that site until the next valid. A beat needs two consecutive valid
+       cycles, so such a site never reaches the FIFO, and the half beat that it leaves is reloaded
+       before any write.
+   * - ``pol_cdc_fifo``, the read side leaves STOP without waiting for the write side
+     - The read side then zeroes its pointer one clk_fab cycle early. The write side sees STOP
+       first, since both cross through synchronizers of the same depth and STOP lasts a clk_fab
+       cycle, which is longer than a clk_pix cycle, so it leaves RUN before the zero can be seen.
+       ``read_valid`` is 0 in STOP and ZERO. With resets of at least the minimum length both
+       versions are in the same state at release. A difference would need a reset shorter than the
+       minimum or clk_pix slower than clk_fab, which was reasoned about and not simulated.
+
+Not tested
+----------
+
+- Data of a cut line's partial beats, which the bench accepts without comparing.
+- ``period_ns`` other than 1.0 and clocks drifting against each other. clk_fab is exactly 1.6 ns,
+  so the clocks repeat their relation every 8 ns, and the reset sweeps vary the phase on purpose.
+- Resets shorter than the minimum length.
+- Scan, until the chains are stitched.
