@@ -47,8 +47,8 @@ Both resets must be asserted together at power-up, with both clocks running, for
 ``clk_pix`` cycles and 20 ``clk_fab`` cycles. The FIFO clear handshake starts from an unknown state
 only when it sees both resets. After that, either reset may be asserted alone, for the same minimum
 length. The block sends nothing until a packet sets ``cal_enable`` and the aligner holds the
-delayed line, so the first emitted line after a clk_pix reset is the second line (one-line delay) or
-the third line (two-line delay) after ``cal_enable`` is set.
+delayed line. After a clk_pix reset the first line that can be emitted is the second (one-line
+delay) or the third (two-line delay), and only once ``cal_enable`` is set.
 
 Receiving beats
 ---------------
