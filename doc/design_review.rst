@@ -3,7 +3,10 @@ Cashew-POL design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding below was shown with a concrete failing case. A second
-reading of the plan against the requirements added the findings R2-1 to R2-5. Bench runs are named
+reading of the plan against the requirements added the findings R2-1 to R2-5, and a review of the
+changed plan (header word type, cut lines, equal load and fetch paths, running stall budget, CORDIC
+guard bits, priming, clear handshake, unused macro bit 0, capture timing in shift mode) added R3-1 to
+R3-12. Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -127,3 +130,63 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - serious
      - The interface states a running stall budget that counts refill and pointer latency.
      - ``test=stalls``
+   * - R3-1
+     - ``out_ready`` low for 15 cycles at the end of a line's input and 20 more in blanking keeps the count of the stall budget at 12, yet the pipeline still writes 14 beats after the input ends and 11 are lost.
+     - serious
+     - The budget counts over the window in which the FIFO is written, 29 to 1,051 clk_pix cycles after the start-of-line word.
+     - specification fix; ``test=stalls`` patterns are safe or unsafe in either window
+   * - R3-2
+     - A line cut at an even word leaves a complete beat whose odd column has no right neighbour, and its content was undefined.
+     - serious
+     - The last column before a cut is treated like column 2,047.
+     - not checked: the bench accepts a cut line's beats without comparing their data (listed)
+   * - R3-3
+     - A tree tuned to 60 ps of clock slew at TT reads about 91 ps at SS.
+     - serious
+     - Not changed. Sign-off's limit is 60 ps at the typical corner, and the SDC sets no clock-path transition limit, so the requirement to meet it at the slow corner does not apply. Our own check reports the slew at SS and FF as well.
+     - ``scripts/check_skew.tcl``
+   * - R3-4
+     - Under a long clk_fab reset the write side would resume after the handshake, fill the FIFO and set the overflow flag.
+     - serious
+     - The RTL already resumes each side only once both resets have ended. The specification now says so.
+     - not yet a bench run with a long clk_fab reset (listed)
+   * - R3-5
+     - A read-ahead of the aligner in blanking could meet the next line's word 0 write after a short blanking.
+     - serious
+     - Holds for the built design: the read-ahead is issued in the first blanking cycle, and the next line writes word 0 only at its tenth sample. The plan now says so.
+     - ``test=framing`` (a line 15 cycles after the previous one, then emitted lines)
+   * - R3-6
+     - The coefficient's transport register (edge 5) and the site's (edge 6) are one cycle apart in the plan's text.
+     - minor
+     - The calibration has a coefficient register at edge 6 beside the site's. The plan now names it.
+     - every bench run that emits lines
+   * - R3-7
+     - The short-blanking rule was off by one between "at least 16 cycles" and "less than 16 cycles after the end".
+     - minor
+     - Stated as a cycle count: a start-of-line word at most 16 cycles after the last pixel word is a framing error.
+     - ``test=framing`` (15 and 16 blanking cycles)
+   * - R3-8
+     - A flag set and cleared 1 ns later can be missed at ``stat_err``.
+     - minor
+     - Stated: a flag cleared within 2 clk_fab cycles of being set may not show.
+     - specification fix
+   * - R3-9
+     - A ``CTRL`` header in the last blanking cycle before a line had no stated outcome.
+     - minor
+     - Stated: a header at least 8 cycles before the line applies to it, and closer than that the order is free.
+     - the model refuses closer headers, so no case relies on the order
+   * - R3-10
+     - ``out_valid`` can fall at the 4th clk_fab edge when the reset lands in the setup window.
+     - minor
+     - One edge of allowance stated.
+     - ``test=fabreset`` allows 3 edges and checks from the 4th
+   * - R3-11
+     - "Every fifth M7 track" could be read as tracks 4, 9 and so on.
+     - minor
+     - The plan gives the positions, ``x = 0.016 + 0.32n`` um from the west edge.
+     - floorplan check in CI
+   * - R3-12
+     - Clock pins on M4 put a lower-layer shape on a clock net above the final buffer level.
+     - minor
+     - Not yet changed. The rule check allows the via stack and landing at a pin, which covers the pin shape. Moving both clock pins to M6 is open.
+     - ``scripts/check_rules.tcl``

@@ -213,7 +213,8 @@ Every case below sets the framing flag (``stat_err[2]``).
    * - A pixel word (type 0) outside a line, which includes the words of a line whose start-of-line
        word was lost
      - The word is discarded, and the priming count restarts.
-   * - A start-of-line word less than 16 cycles after the end of the previous line
+   * - A start-of-line word with fewer than 16 blanking cycles before it, that is, at most 16
+       cycles after the previous line's last pixel word
      - The new line is processed but not emitted, and the priming count restarts.
    * - A configuration packet that is cut, or malformed (see Configuration packets)
      - As stated there.
@@ -323,8 +324,11 @@ Registers are written by packets only and cannot be read back. All are reset by 
      - a 1 clears the matching flag of ``stat_err``
 
 Writes take effect in the cycle after the header has been registered, except that ``cal_enable``
-and ``line_delay`` are sampled at each start-of-line word and hold for that line. A flag that is set
-in the same cycle as its clear stays set.
+and ``line_delay`` are sampled at each start-of-line word and hold for that line. A ``CTRL`` write
+whose header comes at least 8 cycles before a start-of-line word applies to that line. For a header
+closer to the line the order is free, and the line uses either the old or the new value. A flag that is set
+in the same cycle as its clear stays set. A flag that is cleared within 2 ``clk_fab`` cycles of
+being set may not show at ``stat_err``.
 
 Status flags
 ------------
@@ -381,7 +385,8 @@ column has ``I0 = A(c)`` and ``I135 = B(c)``, and takes ``I45`` and ``I90`` from
 column has ``I45 = A(c)`` and ``I90 = B(c)``, and takes ``I0`` and ``I135`` from its neighbors. A
 missing intensity is ``(left + right + 1) >> 1``, where left and right are that angle's samples of
 columns ``c - 1`` and ``c + 1``. Column 0 has no left neighbor and column 2,047 no right one, so there
-the single neighbor is used for both.
+the single neighbor is used for both. The last column before a cut is treated like column 2,047,
+since its right neighbor never arrives.
 
 Calibration
 ~~~~~~~~~~~
@@ -431,9 +436,11 @@ high.
 FIFO and the stall budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Beats cross to clk_fab through a FIFO of 16 entries. Let a stall count ``B`` start at 0, rise by 0.8
-for each ``clk_fab`` cycle with ``out_ready`` low while pixels are active, and fall by 0.2 for each
-cycle with it high (by 1.0 in blanking), never below 0. No beat is lost while ``B`` stays at or below
+Beats cross to clk_fab through a FIFO of 16 entries. Beats of a line are written into it from 29 to
+1,051 ``clk_pix`` cycles after the line's start-of-line word was taken, so that is the window in
+which the FIFO fills, not the line's input. Let a stall count ``B`` start at 0, rise by 0.8 for each
+``clk_fab`` cycle with ``out_ready`` low inside that window, and fall by 0.2 for each cycle with it
+high inside the window (by 1.0 outside it), never below 0. No beat is lost while ``B`` stays at or below
 12 beats. For example, 15 cycles low, 60 high and 15 low is safe, and 15 low, 15 high and 15 low is
 not. The 12 leave 4 entries for the pointer synchronizers and the write burst.
 
@@ -477,15 +484,16 @@ lines, and after the packet that sets ``cal_enable``.
 After ``rst_fab_n`` rises, the write side takes beats again within 4 ``clk_fab`` and 4 ``clk_pix``
 cycles, so every line whose beat 0 would reach ``out_first`` at least 12 ``clk_fab`` cycles after
 ``rst_fab_n`` rises is sent whole. ``out_valid`` and ``stat_err`` fall within 3 ``clk_fab`` edges of
-``rst_fab_n`` falling.
+``rst_fab_n`` falling, or 4 where the fall lands in the flops' setup window.
 
 FIFO clear
 ~~~~~~~~~~
 
 The FIFO pointers and their synchronizers are not reset by either domain reset. A reset of either
 domain raises a clear request in both domains. Each side stops, and each side zeroes its pointer only
-once it sees that the other side has stopped. Each side resumes once its own reset has ended, the
-other side's pointer copy reads zero, and the other side has finished its own clear. So neither side
+once it sees that the other side has stopped. Each side resumes once both resets have ended, the
+other side's pointer copy reads zero, and the other side has finished its own clear. The write side
+therefore takes no beat during a long clk_fab reset. So neither side
 ever samples a pointer that jumps. The handshake completes within the minimum reset length. Beats are
 dropped on the write side from the request until the next beat 0 of an emitted line after the
 clear, and the framing, overflow and parity flags are not set by this.

@@ -118,8 +118,9 @@ registers, so they stay in step. The 13 spare cycles can buy more registers wher
 long wire does not close.
 
 Coefficient words are fetched from the ingress output at edge 1 of the same word. The fetch uses the
-address register (edge 2), the macro (edge 3), a capture register at the macro's pins (edge 4) and a
-transport register (edge 5), so the word meets its site at the calibration's first stage.
+address register (edge 2), the macro (edge 3), a capture register at the macro's pins (edge 4), a
+transport register (edge 5) and a coefficient register (edge 6) beside the site's transport
+register, so the word and its site enter the products stage together.
 Calibration loads pass through exactly the same registers. A load and a fetch come from different
 input words, so they reach the single port in different cycles, and a load in the last blanking
 cycle is written before the first fetch of the next line.
@@ -151,8 +152,9 @@ A lane has 1,024 columns a line, so an aligner slot needs ``ceil(1024 / 10) = 10
 slots fit in 256 words. Each aligner writes one word and reads one word in every ten cycles, at fixed
 different phases, so its single port never sees both. With a two-line delay, line ``L`` reads the
 slot that it then overwrites, and word ``w`` is read before the current line's word ``w`` is written.
-Word 0 of the next line is read during blanking, which is why the blanking must be at least 16
-cycles.
+Word 0 of the next line is read in the first blanking cycle after a line's last word. The next
+line writes its word 0 only at its tenth sample, so this read meets no write even when the blanking
+is shorter than the 16 cycles that the interface requires.
 
 Each calibration bank is read once a cycle during active pixels, in one bank of four at a time, and
 written only by calibration loads.
@@ -255,7 +257,8 @@ The product's yield rules tighten the kit's rules, and the flow applies them fro
 - Scan flops, full adders and every cell with five or more signal pins get one placement site of
   padding on each side, set by master in every Vt flavour, so repair and ECO placement keep it.
 - Every fifth M7 track, counted from the die's west edge with the platform's M7 offset (0.016 um) and
-  pitch (0.064 um), is reserved for the chip's nets that cross all eight strips. The router sees each
+  pitch (0.064 um), is reserved. These are the tracks at ``x = 0.016 + 0.32n`` um from the west edge,
+  track 0 included. They are for the chip's nets that cross all eight strips. The router sees each
   reserved wire as a blockage of its own footprint (centre plus and minus 0.016 um), so the tracks on
   either side stay legal and four tracks in five are free. The chip must place the block at an x that
   is a multiple of 0.32 um, which is five M7 pitches.
@@ -269,8 +272,9 @@ Clock, power and scan
 with branches on M7. The tree builder buffers and balances the subtree under each clock gate. The
 SRAM clock pins are disconnected during tree building and then each is hung on its own leaf buffer of
 the register tree, so they are balanced with the flops. The skew budget over every ``clk_pix`` sink,
-SRAM clock pins included, is 80 ps at every corner, and the clock slew limit at the typical corner is
-60 ps. ``clk_fab`` enters at mid-height on the east edge and clocks only the east end.
+SRAM clock pins included, is 80 ps at every corner. The clock slew limit of sign-off is 60 ps at the
+typical corner, and our own check reports the slew at the slow and fast corners too. The SDC sets no
+clock-path transition limit of its own. ``clk_fab`` enters at mid-height on the east edge and clocks only the east end.
 
 The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 connectors, M8 straps along the strip
 and M9 straps across it. M9 is the block's supply pin layer. Static IR drop is limited to 3% of the
