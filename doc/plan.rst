@@ -159,10 +159,6 @@ is shorter than the 16 cycles that the interface requires.
 Each calibration bank is read once a cycle during active pixels, in one bank of four at a time, and
 written only by calibration loads.
 
-Macro bit 0 is left unused. On a turned macro the router finds no access point for ``rd_out[0]``,
-the pin nearest the macro's corner, in any orientation (run ``pin-access-1``). The wrapper
-``pol_sram_256x128`` therefore stores word bits 126 to 0 on macro bits 127 to 1, which leaves room
-for the 120-bit aligner word and the 117-bit calibration word.
 
 Clocks
 ------
@@ -225,28 +221,44 @@ The die is six times as wide as it is tall. The core is sized so that the scan-i
 cells plus the macros fill 52% of it, with padding not counted. The ten macros cover
 ``10 x 16.72 x 84 = 14,045 um2``.
 
-A macro is 84 um tall, more than the strip's height, so all ten are turned by 90 degrees into two
-rows along the long edges. North macros are placed ``W`` (pins facing south) and south macros ``E``
-(pins facing north), so every macro's pins face the channel between the rows.
+The macros stand upright. The plan first turned all ten by 90 degrees into two rows along the long
+edges, because a strip sized from the estimated 6,500 um2 of cells would have been only 81 um tall.
+A detailed route of a turned macro's pins then found no access point on any of them (runs
+``pin-access-1`` and ``pin-access-2``). The kit's abstract covers the whole macro with an M4
+obstruction, and a turned macro's M4 pins can only be left by a via up to M5, whose M4 enclosure
+reaches into it. Upright, the pins are left by M4 in its preferred direction, which the same run
+showed to work. The synthesized cells take about 9,300 um2, so the 52% outline is about 86.5 um tall
+and an 84 um macro fits with about 1.2 um to spare above and below. The strips above and below each
+macro are blocked for placement.
+
+The macros stand in five pairs. In each pair the west macro is placed ``MY`` (pins facing east) and
+the east macro ``R0`` (pins facing west), so both face the logic channel between them. Neighbouring
+pairs stand back to back.
 
 ::
 
     north edge (abuts the next strip, no pins)
-   +----+--------+--------+--------+--------+--------+------+
-   |    | ALN0 W | CAL0.0 | CAL0.1 | CAL1.0 | CAL1.1 |      |
-   | in |--pins--+--pins--+--pins--+--pins--+--pins--+ pack |
-   | cfg| align  | lane 0 calib,   | lane 1 calib,   | FIFO |
-   |    | interp | CORDIC, divider | CORDIC, divider | fab  |
-   |    |--pins--+--pins--+--pins--+--pins--+--pins--+      |
-   |    | ALN1 E | CAL0.2 | CAL0.3 | CAL1.2 | CAL1.3 |      |
-   +----+--------+--------+--------+--------+--------+------+
-    west: pix_*, clk_pix, resets, scan_in          east: out_*, clk_fab, scan_out
+   +----+----+--------+----+----+--------+----+----+--------+----+----+--------+----+----+--------+----+------+
+   |    | A  | align  | A  | C  | lane 0 | C  | C  | lane 0 | C  | C  | lane 1 | C  | C  | lane 1 | C  |      |
+   | in | L  | interp | L  | A  | calib  | A  | A  | CORDIC | A  | A  | calib  | A  | A  | CORDIC | A  | pack |
+   | cfg| N  |        | N  | L  |        | L  | L  | divide | L  | L  |        | L  | L  | divide | L  | FIFO |
+   |    | 0  |        | 1  | 0.0|        | 0.1| 0.2|        | 0.3| 1.0|        | 1.1| 1.2|        | 1.3| fab  |
+   +----+----+--------+----+----+--------+----+----+--------+----+----+--------+----+----+--------+----+------+
+    west: pix_*, clk_pix, resets, scan_in                                         east: out_*, clk_fab, scan_out
 
-Each lane's calibration, CORDIC and divider sit in the channel between that lane's four banks, so no
-coefficient word travels more than about one macro length. The interpolator's output for lane 1
-travels about 300 um to its calibration, and the polar results of lane 0 travel about 250 um to the
-packer, so each has a transport register. Pins are ordered along the short edges to follow the lane
-and site order of the registers that they meet.
+Each lane's four calibration banks stand in two neighbouring pairs. The coefficient select and the
+products sit in the first channel and the CORDIC and divider in the second, so the read data of the
+second pair's banks cross one back-to-back pair of macros, about 50 um. Signals cross the macros on
+M5 to M7, since the macros obstruct only M1 to M4, and east-west wires over a macro use M6. The
+widest crossings are the calibration load word (117 bits) from the ingress to the four calibration
+channels, the interpolator's output for lane 1, and the polar results of lane 0 on their way to the
+packer, about 270 um, so each of the last two has a transport register. Pins are ordered along the
+short edges to follow the lane and site order of the registers that they meet.
+
+The outline only just admits upright macros. At 52% starting utilization the core is
+``sqrt((cells + 14,045) / 0.52 / 6)`` um tall, which reaches 84.6 um (the macro and a row on each
+side) at about 8,300 um2 of scan-inserted cells. The RTL must not shrink below that before the
+outline is fixed, or the strip would be too thin for the macros.
 
 Manufacturability rules
 -----------------------
@@ -268,7 +280,7 @@ The product's yield rules tighten the kit's rules, and the flow applies them fro
 Clock, power and scan
 ---------------------
 
-``clk_pix`` enters at mid-height on the west edge, and its trunk runs east along the channel on M6
+``clk_pix`` enters at mid-height on the west edge, and its trunk runs east along the strip on M6
 with branches on M7. The tree builder buffers and balances the subtree under each clock gate. The
 SRAM clock pins are disconnected during tree building and then each is hung on its own leaf buffer of
 the register tree, so they are balanced with the flops. The skew budget over every ``clk_pix`` sink,
