@@ -492,6 +492,95 @@ module cashew_pol_tb;
   // first beat is due at least 12 clk_fab cycles after rst_fab_n rises must arrive whole.
   real release_margins [2] = '{20.23, 23.41};
 
+  // A clk_fab reset of about three lines, held while clk_pix keeps emitting. The write side must
+  // take no beat until both resets have ended, so the FIFO cannot overflow behind the stopped read
+  // side. The reset ends shortly before the first beat of a line is due, which must then arrive
+  // whole, as must the line after it. Lines due during the reset may be lost.
+  localparam real LONG_RESET_MARGIN_NS = 21.07;
+
+  bit  long_released;
+  int  long_line;
+  int  long_second_line;
+  real long_release_ns;
+  real long_check_ns;
+
+  // expected start of line k, from the start of an earlier line
+  function automatic real due_time(input int line, input int k);
+    int first_line;
+
+    first_line = sol_count - line_count;
+    return line_time[line] + (sol_cycle[k + first_line] - sol_cycle[line + first_line]) * period_ns;
+  endfunction
+
+  task automatic long_fab_reset(input int line);
+    int valid_edges;
+    int fab_edges;
+    int due_count;
+    real due_ns;
+
+    if (line + 5 >= line_count)
+      $fatal(1, "BENCH FAIL: stream case too short for the long clk_fab reset");
+    wait (line_seen[line]);
+    #(300.29);
+    target_current_line("long clk_fab reset");
+    long_release_ns = due_time(line, line + 3) - LONG_RESET_MARGIN_NS;
+    $display("long clk_fab reset at %0.3f ns in line %0d beat %0d", $realtime, current_line, position);
+
+    // out_valid low from the fourth edge
+    valid_edges = 0;
+    fab_edges = 0;
+    rst_fab_n = 1'b0;
+    while ($realtime + FAB_PERIOD_NS < long_release_ns) begin
+      @(posedge clk_fab);
+      fab_edges++;
+      if (fab_edges >= 4 && out_valid !== 1'b0)
+        valid_edges++;
+    end
+    #(long_release_ns - $realtime);
+    rst_fab_n = 1'b1;
+    if (valid_edges > 0)
+      fail($sformatf("out_valid high at %0d clk_fab edges during the long clk_fab reset", valid_edges));
+
+    // lines lost to the reset
+    due_count = 0;
+    long_second_line = -1;
+    for (int k = line + 1; long_second_line < 0; k++) begin
+      due_ns = due_time(line, k);
+      if (due_ns < long_release_ns + 12.0 * FAB_PERIOD_NS)
+        allow_loss[k] = 1'b1;
+      if (due_ns > long_release_ns)
+        due_count++;
+      if (due_count == 2) begin
+        long_second_line = k;
+        long_check_ns = due_time(line, k + 1) + 100.0;
+      end
+    end
+    $display("long clk_fab reset released at %0.3f ns after %0d clk_fab edges, %0.3f ns before line %0d is due",
+             $realtime, fab_edges, due_time(line, line + 3) - $realtime, line + 3);
+    long_line = line;
+    long_released = 1'b1;
+  endtask
+
+  // whole lines after the long reset, checked beside the rest of the run
+  initial begin
+    int whole_after;
+
+    @(posedge long_released);
+    #(long_check_ns - $realtime);
+    whole_after = 0;
+    for (int k = long_line + 1; k <= long_second_line; k++) begin
+      if (line_state[k] == LINE_WHOLE && line_time[k] > long_release_ns)
+        whole_after++;
+      else if (!allow_loss[k] || k == long_second_line)
+        fail($sformatf("line %0d not whole after the long clk_fab reset", k));
+    end
+    $display("%0.3f ns: %0d whole lines since the long clk_fab reset", $realtime, whole_after);
+    if (whole_after < 1)
+      fail("no whole line after the long clk_fab reset");
+    if (stat_err[1] !== 1'b0)
+      fail("overflow flag set by the long clk_fab reset");
+  end
+
   task automatic run_fabreset();
     int targets [2] = '{4, 10};
     int k;
@@ -518,6 +607,8 @@ module cashew_pol_tb;
       end else begin
         pulse_fab_reset();
       end
+      if (i == 0)
+        long_fab_reset(5);
     end
 
     first_line = sol_count - line_count;
@@ -717,6 +808,7 @@ module cashew_pol_tb;
   initial begin
     setup_done = 1'b0;
     stimulus_done = 1'b0;
+    long_released = 1'b0;
     error_count = 0;
     armed = 1'b0;
     holding = 1'b0;
@@ -769,6 +861,8 @@ module cashew_pol_tb;
     load_case();
     if (test_name == "stalls")
       expected_flags = expected_flags | 3'b010;
+    if (test_name == "fabreset")
+      expected_flags[1] = 1'b0;
     scan_stimulus();
     if (test_name == "resets") begin
       prepare_resets();
