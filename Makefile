@@ -22,11 +22,17 @@ TIME := /usr/bin/env time -f '%e s %M kB'
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 SETTINGS := flow/settings.tcl
+STAGE_SETTINGS = $(SETTINGS) $(addprefix flow/settings/,$(addsuffix .tcl,$(1)))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
-.PHONY: all synth scan floorplan pdn place check-floorplan early pin-access-trial ci clean FORCE
-all: place
+.PHONY: all synth scan floorplan pdn place stitch cts grt route final skew-cts check-floorplan early \
+	pin-access-trial signoff ci clean FORCE
+all: final
+
+# SRAM abstract with room for vias on the turned pins
+MACRO_LEF := $(BUILD)/fakeram_256x128.lef
+MACRO_PIN_CLEARANCE := 0.144
 
 # Content stamps
 # A stage reruns when the contents of its inputs change, not their dates: each stamp holds the
@@ -38,15 +44,30 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) design.json flow/synth.tcl $(SETTINGS),LANES=$(LANES) FLOW_HOME=$(FLOW_HOME))
-$(STAMPS)/scan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/scan.tcl $(SETTINGS))
+	$(call stamp,$(RTL_FILES) design.json flow/synth.tcl $(call STAGE_SETTINGS,synth),LANES=$(LANES) FLOW_HOME=$(FLOW_HOME))
+$(STAMPS)/scan.sha: $(BUILD)/1_synth.v $(MACRO_LEF) FORCE
+	$(call stamp,$< $(MACRO_LEF) flow/scan.tcl $(call STAGE_SETTINGS,scan))
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth_scan.odb FORCE
-	$(call stamp,$< flow/floorplan.tcl $(SETTINGS))
+	$(call stamp,$< flow/floorplan.tcl $(call STAGE_SETTINGS,floorplan))
 $(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(SETTINGS))
+	$(call stamp,$< flow/pdn.tcl $(call STAGE_SETTINGS,floorplan pdn))
 $(STAMPS)/place.sha: $(BUILD)/2_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC))
+	$(call stamp,$< flow/place.tcl flow/reports.tcl $(call STAGE_SETTINGS,place) $(FUNC_SDC))
+$(STAMPS)/stitch.sha: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl $(call STAGE_SETTINGS,stitch))
+$(STAMPS)/cts.sha: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/reports.tcl $(call STAGE_SETTINGS,cts) $(FUNC_SDC))
+$(STAMPS)/grt.sha: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< flow/global_route.tcl flow/reports.tcl $(call STAGE_SETTINGS,route) $(FUNC_SDC))
+$(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl $(call STAGE_SETTINGS,route))
+$(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/gds.py $(call STAGE_SETTINGS,route))
+
+# Run-time copy of the SRAM abstract
+$(MACRO_LEF): flow/macro_lef.tcl Makefile
+	@mkdir -p $(BUILD)
+	tclsh flow/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $@ $(MACRO_PIN_CLEARANCE)
 
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -67,11 +88,43 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(TIME) $(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -40 $(BUILD)/logs/3_place.log; exit 1)
 	@cat $(BUILD)/reports/3_place.txt
 
+$(BUILD)/3_scan.odb: $(STAMPS)/stitch.sha
+	$(TIME) $(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD)/logs/3_scan.log; exit 1)
+	@cat $(BUILD)/reports/scan_chains.txt
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	$(TIME) $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -40 $(BUILD)/logs/4_cts.log; exit 1)
+	@cat $(BUILD)/reports/4_cts.txt
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(TIME) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 || (tail -40 $(BUILD)/logs/5_1_grt.log; exit 1)
+	@cat $(BUILD)/reports/5_1_grt.txt
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
+	$(TIME) $(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(BUILD)/logs/5_2_route.log; exit 1)
+	@grep -E "DRT-0199|Total wire length|Total number of vias" $(BUILD)/logs/5_2_route.log | tail -3
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha
+	$(TIME) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -40 $(BUILD)/logs/6_final.log; exit 1)
+	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$(BUILD)/6_final.gds \
+	  -rd image=$(BUILD)/6_final.png > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
+	@cat $(BUILD)/reports/6_final.txt
+
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_synth_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 place: $(BUILD)/3_place.odb
+stitch: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+
+# First clock tree: skew and slew on placement-estimated parasitics
+skew-cts: $(BUILD)/4_cts.odb
+	ODB=$(BUILD)/4_cts.odb SPEF_SS=$(BUILD)/4_cts.spef SPEF_FF=$(BUILD)/4_cts.spef SPEF_TT=$(BUILD)/4_cts.spef \
+	  $(OPENROAD) scripts/check_skew.tcl 2>&1 | tee $(BUILD)/reports/4_cts_check_skew.txt; exit $${PIPESTATUS[0]}
 
 # Checks on the placed design
 check-floorplan: $(BUILD)/3_place.odb
@@ -83,6 +136,26 @@ early: $(BUILD)/3_place.odb
 pin-access-trial: $(BUILD)/3_place.odb
 	$(TIME) $(OPENROAD) flow/pin_access_trial.tcl > $(BUILD)/logs/pin_access_trial.log 2>&1 || (tail -40 $(BUILD)/logs/pin_access_trial.log; exit 1)
 	@grep -E "DRT-0199|DRT-0198|violation|Total wire length" $(BUILD)/logs/pin_access_trial.log | tail -8
+
+# Sign-off: the command in full, then our own checks. Every check runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+FINAL_SPEF := SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef SPEF_TT=$(BUILD)/6_final.spef
+signoff: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports; failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" > $(BUILD)/reports/signoff_$$name.txt 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/reports/signoff_$$name.txt; \
+	  [ $$status -eq 0 ] || failed="$$failed $$name"; }; \
+	run command signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); \
+	run rules env ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_rules.tcl; \
+	run skew env ODB=$(BUILD)/6_final.odb $(FINAL_SPEF) $(OPENROAD) scripts/check_skew.tcl; \
+	run vt env ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl; \
+	run sram_power python3 scripts/check_sram_power.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_CONFIG); \
+	run floorplan env CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	run latency tests/latency/run.sh; \
+	run xcheck tests/xcheck/run.sh; \
+	run scan tests/scan/run.sh; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
 
 # Continuous integration
 ci:

@@ -149,7 +149,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - Under a long clk_fab reset the write side would resume after the handshake, fill the FIFO and set the overflow flag.
      - serious
      - The RTL already resumes each side only once both resets have ended. The specification now says so.
-     - not yet a bench run with a long clk_fab reset (listed)
+     - ``test=fabreset`` (a 3 us clk_fab reset over two lines)
    * - R3-5
      - A read-ahead of the aligner in blanking could meet the next line's word 0 write after a short blanking.
      - serious

@@ -20,7 +20,8 @@ foreach name $trial_macros {
   puts "pin_access_trial: $name [$inst getOrient]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set keep [$net getName] 1
     }
   }

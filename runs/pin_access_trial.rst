@@ -59,3 +59,74 @@ leave ``rd_out[0]`` unused through the SRAM wrapper, which the aligner (120 bits
 macros upright, which the final outline (core 86.13 um tall against the macro's 84 um) now only
 just permits. Either changes the plan and goes to review. The trial is repeated on the chosen
 floorplan before the outline is fixed.
+
+Second run: macro bit 0 unused
+==============================
+
+The SRAM wrapper now leaves macro bit 0 unused. The flow was run again from synthesis
+(``make place``: 69,038 cells at synthesis, 72,579 placed, die 521.6 x 86.94 um, utilization
+52.45%) and ``make pin-access-trial`` was repeated on that placement (run ``pin-access-2``)::
+
+    [INFO DRT-0165] Start pin access.
+    [ERROR DRT-0073] No access point for g_lane\[0\].u_align.u_sram.u_macro/rd_out[0] (fakeram_256x128).
+    [ERROR DRT-0073] No access point for g_lane\[0\].u_calib.g_bank\[2\].u_sram.u_macro/rd_out[0] (fakeram_256x128).
+
+Synthesis keeps a net on every macro output, so ``rd_out[0]`` still had a net with the macro pin
+as its only member, and the router looks for an access point on every connected pin. The trial
+now keeps only nets with two or more members (505 of the two macros' nets). The router then
+stopped on the next pin::
+
+    [ERROR DRT-0073] No access point for g_lane\[0\].u_align.u_sram.u_macro/rd_out[1] (fakeram_256x128).
+
+Diagnosis
+---------
+
+The router stops at the first pin without an access point, so the first run could not show
+whether other pins had one. A scratch loop disconnected each reported pin and ran ``pin_access``
+again: ``rd_out[1]``, ``rd_out[2]`` and so on to ``rd_out[25]`` failed in turn, one per round.
+No signal pin of a turned macro has an access point, and bit 0 was only the first in the list.
+
+The pins are 24 x 24 nm squares on M4 at the macro's edge. The kit's abstract covers the whole
+macro with an M4 obstruction and starts its M4 supply stripes 24 nm from the pin edge. In R0 the
+router leaves each pin by M4 in its preferred direction, away from the macro. Turned, the only
+way out is a via up to M5, and the via's M4 enclosure reaches into the obstruction, or for every
+fourth pin (in line with the end of a supply stripe) too close to the stripe.
+
+=========================================================== ============================
+Abstract (scratch copies, same placement)                    First pin without access
+=========================================================== ============================
+kit's LEF                                                    ``rd_out[1]`` (``rd_out[0]`` unused)
+M4 obstruction from x = 0.120 um                             ``rd_out[4]`` (end of a VDD stripe)
+M4 obstruction and supply stripes from x = 0.120 / 0.144 um  none
+M4 obstruction and supply stripes from x = 0.144 um          none
+=========================================================== ============================
+
+Fix
+---
+
+``flow/macro_lef.tcl`` writes a run-time copy of the abstract to
+``build/cashew_pol/fakeram_256x128.lef`` in which the M4 obstruction and the 219 M4 supply
+stripes start 0.144 um from the pin edge. Pins, size and all other layers are the kit's. Every
+stage reads this copy, and the sign-off configuration names it under ``[[macro]]``. The macro has
+no layout in the kit, so the change is to its abstract only, and a real macro would have to give
+the same clearance at its pins for a turned placement.
+
+Run ``pin-access-3`` (``make pin-access-trial`` on the placement with the new abstract)::
+
+    pin_access_trial: 505 macro nets kept, 70491 other nets removed
+    [INFO DRT-0078]   Complete 4291 pins.
+    [INFO DRT-0199]   Number of violations = 225.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 30945 um.
+    Total number of vias = 4982.
+
+=============================== ================================= =============================
+Run                             Abstract                          Result
+=============================== ================================= =============================
+``pin-access-1``                kit's LEF                         DRT-0073 on ``rd_out[0]``
+``pin-access-2``                kit's LEF, bit 0 unused           DRT-0073 on ``rd_out[0]``, then ``rd_out[1]``
+``pin-access-3``                run-time copy, 0.144 um clearance routed, 0 violations, 2 min 32 s
+=============================== ================================= =============================
+
+With the new abstract the unused bit 0 is no longer needed for routing. The wrapper still leaves
+it unused, which costs nothing, since no word needs more than 120 bits.

@@ -6,6 +6,14 @@ synth = "build/cashew_pol/1_synth.v"
 odb = "build/cashew_pol/6_final.odb"
 gds = "build/cashew_pol/6_final.gds"
 
+# Supply feed points for the IR check
+# The chip's bumps are taken on a 50 um square grid, VDD and VSS in alternate columns, so each
+# rail has a bump every 100 um along the strip and every 50 um across it (rows 25 um either side
+# of mid-height). Each bump feeds the M9 strap of its rail that lies under it.
+[power]
+sources.VDD = [["M9", 33.88, 18.47], ["M9", 136.28, 18.47], ["M9", 213.08, 18.47], ["M9", 315.48, 18.47], ["M9", 417.88, 18.47], ["M9", 33.88, 68.47], ["M9", 136.28, 68.47], ["M9", 213.08, 68.47], ["M9", 315.48, 68.47], ["M9", 417.88, 68.47]]
+sources.VSS = [["M9", 81.88, 18.47], ["M9", 184.28, 18.47], ["M9", 286.68, 18.47], ["M9", 363.48, 18.47], ["M9", 465.88, 18.47], ["M9", 81.88, 68.47], ["M9", 184.28, 68.47], ["M9", 286.68, 68.47], ["M9", 363.48, 68.47], ["M9", 465.88, 68.47]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cashew_pol.func.sdc"]
@@ -16,6 +24,7 @@ sdc = ["constraints/cashew_pol.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/cashew_pol/fakeram_256x128.lef"
 model = ["sim/fakeram_256x128.sv"]
 
 [[inserted]]
@@ -23,6 +32,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode low"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch in each scan chain where it passes from the clk_pix tree to the clk_fab tree"
 
 # Resets
 [[crossing]]
