@@ -6,7 +6,7 @@ requirements and the plan. Each finding below was shown with a concrete failing 
 reading of the plan against the requirements added the findings R2-1 to R2-5, and a review of the
 changed plan (header word type, cut lines, equal load and fetch paths, running stall budget, CORDIC
 guard bits, priming, clear handshake, unused macro bit 0, capture timing in shift mode) added R3-1 to
-R3-12. Bench runs are named
+R3-12. The change to upright macros was reviewed in turn (R4-1 to R4-3). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -190,3 +190,18 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - Not yet changed. The rule check allows the via stack and landing at a pin, which covers the pin shape. Moving both clock pins to M6 is open.
      - ``scripts/check_rules.tcl``
+   * - R4-1
+     - The plan's outline formula ignored the die margins and whole rows, so at its threshold of 8,300 um2 the macro would fit with 0.12 um per side.
+     - minor
+     - The threshold is 314 rows, reached at about 8,500 um2 of scan-inserted cells, and the spare today is 0.93 um per side.
+     - floorplan check in CI (fails below 314 rows)
+   * - R4-2
+     - The plan put a capture register at every macro's pins, but the RTL has one per lane after the four-bank select, so a second pair's requests and read data cross a macro pair unregistered.
+     - minor
+     - The plan now describes the RTL. The read path is estimated at about 500 ps and about 640 wires cross the busiest pair against about 1,100 free M6 tracks.
+     - worst SRAM read path after placement (runs)
+   * - R4-3
+     - Pin access of upright macros was shown for one R0 macro only, never for MY or a facing pair, and perhaps with a modified abstract.
+     - minor
+     - The pin access run is repeated on a facing MY and R0 pair with the kit's own abstract before the outline is fixed.
+     - pin access trial, third run

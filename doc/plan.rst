@@ -227,8 +227,9 @@ A detailed route of a turned macro's pins then found no access point on any of t
 ``pin-access-1`` and ``pin-access-2``). The kit's abstract covers the whole macro with an M4
 obstruction, and a turned macro's M4 pins can only be left by a via up to M5, whose M4 enclosure
 reaches into it. Upright, the pins are left by M4 in its preferred direction, which the same run
-showed to work. The synthesized cells take about 9,300 um2, so the 52% outline is about 86.5 um tall
-and an 84 um macro fits with about 1.2 um to spare above and below. The strips above and below each
+works for an unturned macro. The scan-inserted cells take about 9,130 um2, so the 52% outline gives
+a die 86.94 um tall with a core of 318 rows (85.86 um), and an 84 um macro fits with 0.93 um to spare
+above and below. The strips above and below each
 macro are blocked for placement.
 
 The macros stand in five pairs. In each pair the west macro is placed ``MY`` (pins facing east) and
@@ -246,19 +247,23 @@ pairs stand back to back.
    +----+----+--------+----+----+--------+----+----+--------+----+----+--------+----+----+--------+----+------+
     west: pix_*, clk_pix, resets, scan_in                                         east: out_*, clk_fab, scan_out
 
-Each lane's four calibration banks stand in two neighbouring pairs. The coefficient select and the
-products sit in the first channel and the CORDIC and divider in the second, so the read data of the
-second pair's banks cross one back-to-back pair of macros, about 50 um. Signals cross the macros on
+Each lane's four calibration banks stand in two neighbouring pairs. A lane has one set of request
+registers and one capture register after the four-bank select, so the requests to the second pair
+and that pair's read data cross one back-to-back pair of macros unregistered, up to about 100 um
+from the far bank's pins. The read path is then about 500 ps of the 1,000 ps cycle (218 ps clock to
+output with its 10% derate, wire, select, setup, uncertainty and skew). The CORDIC and divider sit
+in the second channel. Signals cross the macros on
 M5 to M7, since the macros obstruct only M1 to M4, and east-west wires over a macro use M6. The
 widest crossings are the calibration load word (117 bits) from the ingress to the four calibration
 channels, the interpolator's output for lane 1, and the polar results of lane 0 on their way to the
 packer, about 270 um, so each of the last two has a transport register. Pins are ordered along the
 short edges to follow the lane and site order of the registers that they meet.
 
-The outline only just admits upright macros. At 52% starting utilization the core is
-``sqrt((cells + 14,045) / 0.52 / 6)`` um tall, which reaches 84.6 um (the macro and a row on each
-side) at about 8,300 um2 of scan-inserted cells. The RTL must not shrink below that before the
-outline is fixed, or the strip would be too thin for the macros.
+The outline only just admits upright macros. The floorplan script makes the die six times as wide
+as it is tall from 52% starting utilization, with margins of 1.08 um in x and 0.54 um in y, and
+rounds the core to whole 0.27 um rows. The macro and a row on each side need 314 rows (84.78 um),
+which are reached at about 8,500 um2 of scan-inserted cells. The RTL must not shrink below that
+before the outline is fixed, and the floorplan check fails on fewer rows.
 
 Manufacturability rules
 -----------------------
