@@ -227,14 +227,21 @@ A detailed route of a turned macro's pins then found no access point on any of t
 ``pin-access-1`` and ``pin-access-2``). The kit's abstract covers the whole macro with an M4
 obstruction, and a turned macro's M4 pins can only be left by a via up to M5, whose M4 enclosure
 reaches into it. Upright, the pins are left by M4 in its preferred direction, which the same run
-works for an unturned macro. The scan-inserted cells take about 9,130 um2, so the 52% outline gives
-a die 86.94 um tall with a core of 318 rows (85.86 um), and an 84 um macro fits with 0.93 um to spare
-above and below. The strips above and below each
+works for an unturned macro, and run ``pin-access-4`` routed every pin of a facing pair with the
+kit's own abstract. The scan-inserted cells take about 9,290 um2, so the 52% outline gives a die of
+523.2 x 87.21 um with a core of 319 rows (86.13 um), and an 84 um macro fits with about 1 um to spare
+above and below. Each macro's lower edge is put on the M4 track nearest the centre, so that every
+pin lies on an M4 track. The strips above and below each
 macro are blocked for placement.
 
 The macros stand in five pairs. In each pair the west macro is placed ``MY`` (pins facing east) and
 the east macro ``R0`` (pins facing west), so both face the logic channel between them. Neighbouring
-pairs stand back to back.
+pairs stand back to back, 2.16 um apart, with nothing placed between them. A placement blockage
+covers each macro over the full core height, 2.16 um into the channel on the pin side. The channel
+widths are derived in the floorplan script from the cell area of the units that each channel holds,
+so the channels fill evenly. Global placement then works at a density derived from the same figures
+(1.2 times the padded cell area over the free rows), because at a higher target the placer pushed a
+lane's calibration into its CORDIC channel.
 
 ::
 
