@@ -26,13 +26,9 @@ STAGE_SETTINGS = $(SETTINGS) $(addprefix flow/settings/,$(addsuffix .tcl,$(1)))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
-.PHONY: all synth scan floorplan pdn place stitch cts grt route final skew-cts check-floorplan early \
+.PHONY: all synth scan floorplan pdn place stitch cts grt route final eco skew-cts check-floorplan early \
 	pin-access-trial signoff ci clean FORCE
 all: final
-
-# SRAM abstract with room for vias on the turned pins
-MACRO_LEF := $(BUILD)/fakeram_256x128.lef
-MACRO_PIN_CLEARANCE := 0.144
 
 # Content stamps
 # A stage reruns when the contents of its inputs change, not their dates: each stamp holds the
@@ -45,8 +41,8 @@ endef
 
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) design.json flow/synth.tcl $(call STAGE_SETTINGS,synth),LANES=$(LANES) FLOW_HOME=$(FLOW_HOME))
-$(STAMPS)/scan.sha: $(BUILD)/1_synth.v $(MACRO_LEF) FORCE
-	$(call stamp,$< $(MACRO_LEF) flow/scan.tcl $(call STAGE_SETTINGS,scan))
+$(STAMPS)/scan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< flow/scan.tcl $(call STAGE_SETTINGS,scan))
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth_scan.odb FORCE
 	$(call stamp,$< flow/floorplan.tcl $(call STAGE_SETTINGS,floorplan))
 $(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
@@ -61,13 +57,10 @@ $(STAMPS)/grt.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/reports.tcl $(call STAGE_SETTINGS,route) $(FUNC_SDC))
 $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(call STAGE_SETTINGS,route))
+$(STAMPS)/eco.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/reports.tcl $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
 $(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.py $(call STAGE_SETTINGS,route))
-
-# Run-time copy of the SRAM abstract
-$(MACRO_LEF): flow/macro_lef.tcl Makefile
-	@mkdir -p $(BUILD)
-	tclsh flow/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $@ $(MACRO_PIN_CLEARANCE)
 
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -110,6 +103,13 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 	  -rd image=$(BUILD)/6_final.png > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
 	@cat $(BUILD)/reports/6_final.txt
 
+# Timing ECO on the routed block, only where sign-off timing needs it
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
+	$(TIME) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -40 $(BUILD)/logs/7_eco.log; exit 1)
+	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/7_eco.def -rd gds=$(BUILD)/7_eco.gds \
+	  -rd image=$(BUILD)/7_eco.png > $(BUILD)/logs/7_gds.log 2>&1 || (tail -20 $(BUILD)/logs/7_gds.log; exit 1)
+	@cat $(BUILD)/reports/7_eco.txt
+
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_synth_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -120,10 +120,11 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
+eco: $(BUILD)/7_eco.odb
 
-# First clock tree: skew and slew on placement-estimated parasitics
+# First clock tree: skew and slew on placement-estimated parasitics (one RC for every corner)
 skew-cts: $(BUILD)/4_cts.odb
-	ODB=$(BUILD)/4_cts.odb SPEF_SS=$(BUILD)/4_cts.spef SPEF_FF=$(BUILD)/4_cts.spef SPEF_TT=$(BUILD)/4_cts.spef \
+	ODB=$(BUILD)/4_cts.odb SPEF_SS=$(BUILD)/4_cts_SS.spef SPEF_FF=$(BUILD)/4_cts_FF.spef SPEF_TT=$(BUILD)/4_cts_SS.spef \
 	  $(OPENROAD) scripts/check_skew.tcl 2>&1 | tee $(BUILD)/reports/4_cts_check_skew.txt; exit $${PIPESTATUS[0]}
 
 # Checks on the placed design

@@ -1,4 +1,4 @@
-# Floorplan: outline from the scan netlist, turned macros in two rows, taps, reserved M7 tracks, pins
+# Floorplan: outline from the scan netlist, upright macro pairs, taps, reserved M7 tracks, pins
 source flow/settings.tcl
 set_thread_count $thread_count
 
@@ -64,12 +64,10 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.
   $die_width $die_height $core_width $core_height $utilization]
 
 # Macros
-# Two rows along the long edges, turned 90 degrees so that every macro's pins face the channel:
-# R90 in the north row (pins facing south), R270 in the south row (pins facing north).
-set slots {
-  north {{align 0 {}} {calib 0 0} {calib 0 1} {calib 1 0} {calib 1 1}}
-  south {{align 1 {}} {calib 0 2} {calib 0 3} {calib 1 2} {calib 1 3}}
-}
+# Five facing pairs west to east. The west macro of a pair is mirrored (MY) so that its pins face
+# east, the east one stays R0 with its pins facing west, and both face the channel between them.
+set pairs {{align 0 {}} {align 1 {}} {calib 0 0} {calib 0 1} {calib 0 2} {calib 0 3}
+  {calib 1 0} {calib 1 1} {calib 1 2} {calib 1 3}}
 set placed {}
 foreach inst $macros {
   set name [string map {\\ {}} [$inst getName]]
@@ -85,52 +83,181 @@ if {[llength $macros] != 10 || [dict size $placed] != 10} {
   error "floorplan: expected ten macros in ten slots, found [llength $macros]"
 }
 
-set macro_master [[lindex $macros 0] getMaster]
-set macro_long [um [$macro_master getHeight]]
-set macro_short [um [$macro_master getWidth]]
-set row_width [expr {5 * $macro_long + 4 * $macro_gap_x}]
-set west_space [expr {0.35 * ($core_width - $row_width)}]
-set row_x [expr {[lindex $core_box 0] + round($west_space / $site_width) * $site_width}]
-
-# Turned pins sit on M5 tracks, so the router reaches each pin straight down or up.
-set m5_offset 0.012
-set m5_pitch 0.048
-foreach {row orient y} [list \
-    north R90 [expr {[lindex $core_box 3] - $macro_short}] \
-    south R270 [lindex $core_box 1]] {
-  set x $row_x
-  foreach slot [dict get $slots $row] {
-    set inst [dict get $placed $slot]
-    $inst setOrient $orient
-    $inst setLocation [dbu $x] [dbu $y]
-    set pin [[$inst findITerm clk] getBBox]
-    set center [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-    set shift [expr {fmod($center - $m5_offset, $m5_pitch)}]
-    if {$shift > 0.0005} {
-      $inst setLocation [dbu [expr {$x + $m5_pitch - $shift}]] [dbu $y]
+# Cell area by region
+# Regions run west to east: the west end, the five channels and the east end. Cell area here
+# includes placement padding, which the flop-dense regions need more of. Named cells go by
+# their unit. The netlist's unnamed gates take the region of the cells that they drive, found by
+# walking back from the named ones, and the rest the region of their drivers.
+set region_patterns {
+  0 {{^u_ingress\.} {^u_pix_reset\.} {^cal_} {^delay_two}}
+  1 {{^g_lane\[\d+\]\.u_align\.} {^u_interp\.} {^aligned_}}
+  2 {{^g_lane\[0\]\.u_calib\.}}
+  3 {{^g_lane\[0\]\.u_cordic\.} {^g_lane\[0\]\.u_divide\.}}
+  4 {{^g_lane\[1\]\.u_calib\.}}
+  5 {{^g_lane\[1\]\.u_cordic\.} {^g_lane\[1\]\.u_divide\.}}
+  6 {{^u_pack\.} {^u_fifo\.} {^u_egress\.} {^u_fab_} {^beat_} {^out_} {^rst_fab} {^fifo_}}
+}
+set region_count 7
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {region patterns} $region_patterns {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set region_of($inst) $region
+        break
+      }
     }
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + $macro_long + $macro_gap_x}]
+    if {[info exists region_of($inst)]} {
+      break
+    }
+  }
+  lappend cells $inst
+}
+
+proc net_neighbours {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$iterm getIoType] ne $direction} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getIoType] ne $direction} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+foreach direction {OUTPUT INPUT} {
+  set open {}
+  foreach inst $cells {
+    if {![info exists region_of($inst)]} {
+      lappend open [list $inst [net_neighbours $inst $direction]]
+    }
+  }
+  while {[llength $open] > 0} {
+    set still_open {}
+    set resolved 0
+    foreach entry $open {
+      lassign $entry inst neighbours
+      set votes {}
+      foreach other $neighbours {
+        if {[info exists region_of($other)]} {
+          dict incr votes $region_of($other)
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend still_open $entry
+        continue
+      }
+      set region_of($inst) [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      incr resolved
+    }
+    set open $still_open
+    if {$resolved == 0} {
+      break
+    }
   }
 }
 
+for {set region 0} {$region < $region_count} {incr region} {
+  set region_area($region) 0.0
+}
+foreach name [padded_masters] {
+  set is_padded($name) 1
+}
+set unplaced_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set width [um [$master getWidth]]
+  if {[info exists is_padded([$master getName])]} {
+    set width [expr {$width + 2 * $padding_sites * $site_width}]
+  }
+  set area [expr {$width * [um [$master getHeight]]}]
+  if {[info exists region_of($inst)]} {
+    set region_area($region_of($inst)) [expr {$region_area($region_of($inst)) + $area}]
+  } else {
+    set unplaced_area [expr {$unplaced_area + $area}]
+  }
+}
+
+# Channel widths
+# Every macro keeps its pin-side keep-out inside its channel and half the back-to-back gap on
+# its back. What is left of the core width is shared out in proportion to each region's cells,
+# so every region starts at the same density.
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set back_keep [expr {$macro_gap_x / 2.0}]
+set fixed_width [expr {10 * ($macro_width + $macro_pin_blockage + $back_keep)}]
+set free_width [expr {$core_width - $fixed_width}]
+set assigned_area 0.0
+for {set region 0} {$region < $region_count} {incr region} {
+  set assigned_area [expr {$assigned_area + $region_area($region)}]
+}
+set report [open $report_dir/floorplan.txt a]
+puts $report [format "unassigned_cell_area_um2 %.1f" $unplaced_area]
+for {set region 0} {$region < $region_count} {incr region} {
+  set region_width($region) [expr {$free_width * $region_area($region) / $assigned_area}]
+  puts $report [format "region %d padded_cell_area_um2 %.1f free_width_um %.2f" \
+    $region $region_area($region) $region_width($region)]
+}
+close $report
+
+# Macro positions
+# Every macro pin sits on an M4 track, so the router leaves it along the track. The bottom edge
+# is the M4 track nearest to centring the macro in the core, and x is on the site grid.
+set m4_offset 0.012
+set m4_pitch 0.048
+set pin [[$macro_master findMTerm clk] getBBox]
+set pin_phase [expr {fmod(([um [$pin yMin]] + [um [$pin yMax]]) / 2.0, $m4_pitch)}]
+set centred_y [expr {[lindex $core_box 1] + ($core_height - $macro_height) / 2.0}]
+set macro_y [expr {$m4_offset - $pin_phase + round(($centred_y - $m4_offset + $pin_phase) / $m4_pitch) * $m4_pitch}]
+
+set x [expr {[lindex $core_box 0] + $region_width(0)}]
+for {set pair 0} {$pair < 5} {incr pair} {
+  set west [dict get $placed [lindex $pairs [expr {2 * $pair}]]]
+  set east [dict get $placed [lindex $pairs [expr {2 * $pair + 1}]]]
+  set x [expr {$x + $back_keep}]
+  set x [expr {[lindex $core_box 0] + round(($x - [lindex $core_box 0]) / $site_width) * $site_width}]
+  $west setOrient MY
+  $west setLocation [dbu $x] [dbu $macro_y]
+  set channel [expr {$pair + 1}]
+  set x [expr {$x + $macro_width + 2.0 * $macro_pin_blockage + $region_width($channel)}]
+  set x [expr {[lindex $core_box 0] + round(($x - [lindex $core_box 0]) / $site_width) * $site_width}]
+  $east setOrient R0
+  $east setLocation [dbu $x] [dbu $macro_y]
+  set x [expr {$x + $macro_width + $back_keep}]
+  foreach inst [list $west $east] {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts [format "floorplan: macros at y %.3f um, %.2f um below and %.2f um above in the core" $macro_y \
+  [expr {$macro_y - [lindex $core_box 1]}] [expr {[lindex $core_box 3] - $macro_y - $macro_height}]]
+
 # Keep-outs
-# Rows are cut around each macro, wider on the pin side to leave room for pin access and for
-# the hold buffers on the macro inputs, and a hard blockage records the same keep-out.
+# A hard blockage runs over the full core height at each macro, so that nothing lands in the
+# thin strips above and below it, and reaches the pin-side keep-out into the channel and half
+# the back-to-back gap behind. Rows are cut to match.
 foreach inst $macros {
   set box [$inst getBBox]
-  set pin_side [expr {[$inst getOrient] eq "R90" ? "south" : "north"}]
-  set x0 [expr {[$box xMin] - [dbu $macro_halo]}]
-  set x1 [expr {[$box xMax] + [dbu $macro_halo]}]
-  set y0 [expr {[$box yMin] - [dbu [expr {$pin_side eq "south" ? $macro_pin_blockage : $macro_halo}]]}]
-  set y1 [expr {[$box yMax] + [dbu [expr {$pin_side eq "north" ? $macro_pin_blockage : $macro_halo}]]}]
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst
+  set pin_east [expr {[$inst getOrient] eq "MY"}]
+  set x0 [expr {[$box xMin] - [dbu [expr {$pin_east ? $back_keep : $macro_pin_blockage}]]}]
+  set x1 [expr {[$box xMax] + [dbu [expr {$pin_east ? $macro_pin_blockage : $back_keep}]]}]
+  set core [$block getCoreArea]
+  odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax] $inst
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_pin_blockage
+cut_rows -halo_width_x $macro_pin_blockage -halo_width_y $macro_halo
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_pin_blockage
+  -halo_width_x $macro_pin_blockage -halo_width_y $macro_halo
 
 # Reserved M7 tracks
 # Every fifth M7 track from the die's west edge carries the chip's nets across the strip. Each

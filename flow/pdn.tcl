@@ -44,67 +44,23 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
-# Turned, the macros' M4 supply stripes run across the strip. Each stripe gets an M5 strap right
-# over it, which the M6 straps cross. pdngen finds no M4 to M6 stack on a turned macro.
+# Upright, the macros' M4 supply stripes run along the strip, VDD and VSS alternating. M5 straps
+# over each macro cross all of them and meet the core grid's M6 straps. The straps are centred on
+# the macro, so that a mirrored macro gets the same clearance at its pin edge.
 set master [[ord::get_db] findMaster $macro_name]
-set macro_height [expr {double([$master getHeight]) / $dbu}]
-foreach net [list $ground_net $supply_net] {
-  set stripes {}
-  foreach mpin [[$master findMTerm $net] getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend stripes [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-  }
-  set stripes [lsort -real $stripes]
-  set stripe_center($net) [lindex $stripes 0]
-  set stripe_pitch [expr {[lindex $stripes 1] - [lindex $stripes 0]}]
-}
+set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_strap_width 0.120
-foreach {grid orient} {macro_north R90 macro_south R270} {
-  foreach net [list $ground_net $supply_net] {
-    if {$orient eq "R90"} {
-      set center($net) [expr {fmod($macro_height - $stripe_center($net), $stripe_pitch)}]
-    } else {
-      set center($net) $stripe_center($net)
-    }
-  }
-  lassign [lsort -real [list $center($ground_net) $center($supply_net)]] first second
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $macro_name -orient $orient \
-    -grid_over_boundary
-  add_pdn_stripe -grid $grid -layer M5 -width $macro_strap_width \
-    -spacing [expr {$second - $first - $macro_strap_width}] -pitch $stripe_pitch -offset $first \
-    -starts_with [expr {$first == $center($ground_net) ? "GROUND" : "POWER"}]
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-}
-
-# Pin edges
-# The turned macros' signal pins are reached from M5 straight over them, so no supply strap may
-# end near a pin. A temporary M5 obstruction along each pin edge, from inside the macro across
-# its keep-out, makes pdngen cut the straps there.
-set pin_edge_obstructions {}
-set m5 [[[ord::get_db] getTech] findLayer M5]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set inside [expr {round($macro_pin_clearance * $dbu)}]
-  set outside [expr {round($macro_pin_blockage * $dbu)}]
-  if {[$inst getOrient] eq "R90"} {
-    set y0 [expr {[$box yMin] - $outside}]
-    set y1 [expr {[$box yMin] + $inside}]
-  } else {
-    set y0 [expr {[$box yMax] - $inside}]
-    set y1 [expr {[$box yMax] + $outside}]
-  }
-  lappend pin_edge_obstructions [odb::dbObstruction_create $block $m5 [$box xMin] $y0 [$box xMax] $y1]
-}
+set macro_strap_pitch 2.160
+set macro_strap_step [expr {$macro_strap_pitch / 2.0}]
+set macro_strap_pairs [expr {int(($macro_width - 2.0 - $macro_strap_width) / $macro_strap_pitch + 0.5)}]
+set macro_strap_offset [expr {($macro_width - (2 * $macro_strap_pairs - 1) * $macro_strap_step) / 2.0}]
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells $macro_name -orient {R0 MY}
+add_pdn_stripe -grid macro -layer M5 -width $macro_strap_width \
+  -spacing [expr {$macro_strap_step - $macro_strap_width}] -pitch $macro_strap_pitch \
+  -offset $macro_strap_offset -number_of_straps $macro_strap_pairs -starts_with GROUND
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
-
-foreach obstruction $pin_edge_obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
 
 write_db $build_dir/2_pdn.odb

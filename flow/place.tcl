@@ -39,7 +39,33 @@ repair_tie_fanout -separation 2 $tie_lo_cell/L
 repair_tie_fanout -separation 2 $tie_hi_cell/H
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# At the stock density the placer packs each unit towards its neighbours and leaves whole
+# channels nearly empty. The floorplan sized every channel for the same density, so the target
+# is that density (padded cells over the free rows) with a fifth more for repair, and the cells
+# spread over every channel.
+set dbu [$block getDbUnitsPerMicron]
+set padded [padded_masters]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set width [$master getWidth]
+  if {[$master getName] in $padded} {
+    incr width [expr {2 * $padding_sites * round($site_width * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + double($width) * [$master getHeight] / $dbu / $dbu}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set density [expr {min($place_density, 1.2 * $cell_area / $row_area)}]
+puts [format "place: %.0f um2 of padded cells on %.0f um2 of rows, target density %.3f" \
+  $cell_area $row_area $density]
+global_placement -timing_driven -density $density
 estimate_parasitics -placement
 
 # Ports

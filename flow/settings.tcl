@@ -21,8 +21,7 @@ foreach vt $vt_flavours {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
 }
 set macro_name fakeram_256x128
-# The macro's abstract is a run-time copy with room for vias on its turned pins (flow/macro_lef.tcl).
-set macro_lefs [list $build_dir/$macro_name.lef]
+set macro_lefs [list $platform_dir/lef/$macro_name.lef]
 
 # Liberty by corner; the macro has only a typical view, read at every corner
 set lib_dir $platform_dir/lib/NLDM

@@ -1,4 +1,4 @@
-// Single-port 256x128 SRAM of the kit, word bits 126:0 on macro bits 127:1
+// Single-port 256x128 SRAM of the kit
 module pol_sram_256x128 (
     input  logic         clk,
     input  logic         enable,
@@ -8,20 +8,13 @@ module pol_sram_256x128 (
     output logic [127:0] read_data
 );
 
-  // The router finds no access point on rd_out[0] of a turned macro, because it sits at the
-  // macro's corner. We leave macro bit 0 unused and shift the word up by one, so word bit 127 is
-  // not stored and reads 0. No user needs more than 120 bits.
-  logic [127:0] macro_read;
-
   fakeram_256x128 u_macro (
-      .rd_out (macro_read),
+      .rd_out (read_data),
       .addr_in(address),
       .we_in  (write),
-      .wd_in  ({write_data[126:0], 1'b0}),
+      .wd_in  (write_data),
       .clk    (clk),
       .ce_in  (enable)
   );
-
-  assign read_data = {1'b0, macro_read[127:1]};
 
 endmodule

@@ -130,3 +130,46 @@ Run                             Abstract                          Result
 
 With the new abstract the unused bit 0 is no longer needed for routing. The wrapper still leaves
 it unused, which costs nothing, since no word needs more than 120 bits.
+
+Third run: upright macros
+=========================
+
+The macros now stand upright in five facing pairs, and every stage reads the kit's own abstract
+(``fakeram_256x128.lef``) unchanged. The run-time copy of the abstract is gone from the flow, and
+the SRAM wrapper uses all 128 macro bits again. The flow was run from synthesis to placement
+(``place-3``), and ``make pin-access-trial`` routed the nets of the first calibration pair of
+lane 0 (run ``pin-access-4``): ``g_lane[0].u_calib.g_bank[0]`` placed ``MY`` with its pins facing
+east, and ``g_lane[0].u_calib.g_bank[1]`` placed ``R0`` with its pins facing west, across the
+channel between them.
+
+The trial now keeps every net on a signal pin of the two macros, including the eleven unused
+read bits of each (``rd_out[117]`` to ``rd_out[127]``), whose nets hold only the macro pin. The
+router needs an access point on each of them too, so all 534 signal pins are checked, not only
+the 512 that carry a route::
+
+    pin_access_trial: g_lane[0].u_calib.g_bank[0].u_sram.u_macro MY
+    pin_access_trial: g_lane[0].u_calib.g_bank[1].u_sram.u_macro R0
+    pin_access_trial: 534 macro signal pins (22 unused), 464 nets kept, 72837 other nets removed
+    [INFO DRT-0078]   Complete 5914 pins.
+    [INFO DRT-0199]   Number of violations = 71.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 20870 um.
+    Total number of vias = 3364.
+    pin_access_trial: access points on all 534 macro signal pins, 442 nets routed
+
+No DRT-0073 was reported, and the route closed with zero violations in 2 min 15 s. The macro pins
+lie on M4 tracks, because the floorplan puts each macro's bottom edge on the M4 track grid, and
+the router leaves every pin along its track. Most of the trial's wire is on M4 (15,100 um), which
+is the pin escape into the channel.
+
+=============================== ================================= ==========================================
+Run                             Abstract                          Result
+=============================== ================================= ==========================================
+``pin-access-4``, upright pair  kit's LEF, all 128 bits used      534 pins accessed, routed, 0 violations
+=============================== ================================= ==========================================
+
+This settles pin access for both upright orientations with the kit's abstract. The trial did not
+cover the other four pairs, whose pins have the same positions relative to their tracks, nor a
+route of the whole block.

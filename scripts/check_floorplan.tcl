@@ -47,68 +47,127 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$core_area > 0}] [format "%.2f%% of the core (start %.0f%%, padding not counted)" \
   $utilization [expr {100.0 * $start_utilization}]]
 
+# Core height
+# An upright macro and one free row above and below it need 314 rows.
+set row_count [expr {int(round(double([$core dy]) / round($row_height * $dbu)))}]
+result core-rows [expr {$row_count >= 314}] "$row_count rows of [format %.2f $row_height] um (at least 314)"
+
 # Macros
+# Five facing pairs west to east: ALN0 ALN1, CAL0.0 CAL0.1, CAL0.2 CAL0.3, CAL1.0 CAL1.1,
+# CAL1.2 CAL1.3. The west macro of each pair is MY with its pins on its east edge, the east one
+# R0 with its pins on its west edge. Every macro stands upright inside the core, fixed, with at
+# least one row free above and below it.
+set slot_order {{align 0 {}} {align 1 {}} {calib 0 0} {calib 0 1} {calib 0 2} {calib 0 3}
+  {calib 1 0} {calib 1 1} {calib 1 2} {calib 1 3}}
 set ok [expr {[llength $macros] == 10}]
 set detail "[llength $macros] macros"
+set slots {}
 foreach inst $macros {
-  set box [$inst getBBox]
-  set name [$inst getName]
-  set orient [$inst getOrient]
-  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] \
-    && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
-  set north [expr {[$box yMax] == [$core yMax]}]
-  set south [expr {[$box yMin] == [$core yMin]}]
-  if {!$inside || !($north && $orient eq "R90" || $south && $orient eq "R270")} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_lane\[(\d+)\]\.u_align\.u_sram\.u_macro$} $name -> lane]} {
+    dict set slots "align $lane {}" $inst
+  } elseif {[regexp {g_lane\[(\d+)\]\.u_calib\.g_bank\[(\d+)\]\.u_sram\.u_macro$} $name -> lane bank]} {
+    dict set slots "calib $lane $bank" $inst
+  } else {
     set ok 0
-    append detail ", $name $orient at [um [$box xMin]] [um [$box yMin]]"
+    append detail ", $name has no slot"
   }
+}
+set row [expr {round($row_height * $dbu)}]
+set previous_x -1
+foreach slot $slot_order {
+  if {![dict exists $slots $slot]} {
+    set ok 0
+    append detail ", no macro for $slot"
+    continue
+  }
+  set inst [dict get $slots $slot]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set index [lsearch -exact $slot_order $slot]
+  set pins_east [expr {$index % 2 == 0}]
+  set want [expr {$pins_east ? "MY" : "R0"}]
+  set pin [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_side [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) ? "east" : "west"}]
+  set upright [expr {[$box getDY] > [$box getDX]}]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] \
+    && [$box yMin] - [$core yMin] >= $row && [$core yMax] - [$box yMax] >= $row}]
+  set faults {}
+  if {$orient ne $want} {
+    lappend faults "$orient where $want is required"
+  }
+  if {!$upright} {
+    lappend faults "not upright"
+  }
+  if {$pin_side ne ($pins_east ? "east" : "west")} {
+    lappend faults "pins facing $pin_side"
+  }
+  if {!$inside} {
+    lappend faults "not inside the core with a row free above and below"
+  }
+  if {[llength $faults] > 0} {
+    set ok 0
+    append detail ", $name at [um [$box xMin]] [um [$box yMin]]: [join $faults {, }]"
+  }
+  if {[$box xMin] <= $previous_x} {
+    set ok 0
+    append detail ", $name out of order"
+  }
+  set previous_x [$box xMax]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     set ok 0
     append detail ", $name not fixed"
   }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       set ok 0
-      append detail ", $name overlaps [$other getName]"
+      append detail ", [$inst getName] overlaps [$other getName]"
     }
   }
 }
-result macros $ok "$detail (north row R90 flush with the core's north edge, south row R270 flush with its south edge)"
+result macros $ok "$detail (five facing pairs MY and R0, upright, pins on the channel, a row free above and below)"
 
 # Keep-outs
-# Each macro has a hard blockage of its halo, deeper on the pin side, and no row under it.
+# Each macro has a hard blockage over the full core height, reaching the pin-side keep-out into
+# its channel and half the back-to-back gap behind it, and no row within either.
 set ok 1
 set detail ""
+set pin_depth [expr {round($macro_pin_blockage * $dbu)}]
+set back_depth [expr {round($macro_gap_x / 2.0 * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
-  set pin_depth [expr {round($macro_pin_blockage * $dbu)}]
-  set halo [expr {round($macro_halo * $dbu)}]
-  set need_y0 [expr {[$box yMin] - ([$inst getOrient] eq "R90" ? $pin_depth : $halo)}]
-  set need_y1 [expr {[$box yMax] + ([$inst getOrient] eq "R270" ? $pin_depth : $halo)}]
+  set pins_east [expr {[$inst getOrient] eq "MY"}]
+  set need_x0 [expr {[$box xMin] - ($pins_east ? $back_depth : $pin_depth)}]
+  set need_x1 [expr {[$box xMax] + ($pins_east ? $pin_depth : $back_depth)}]
   set covered 0
   foreach blockage [$block getBlockages] {
     set keep [$blockage getBBox]
-    if {[$keep xMin] <= [$box xMin] - $halo && [$keep xMax] >= [$box xMax] + $halo \
-        && [$keep yMin] <= max($need_y0, [$core yMin]) && [$keep yMax] >= min($need_y1, [$core yMax])} {
+    if {[$keep xMin] <= $need_x0 && [$keep xMax] >= $need_x1 \
+        && [$keep yMin] <= [$core yMin] && [$keep yMax] >= [$core yMax]} {
       set covered 1
     }
   }
   if {!$covered} {
     set ok 0
-    append detail " [$inst getName]: no keep-out;"
+    append detail " [$inst getName]: no full-height keep-out;"
   }
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box xMax] > [$box xMin] - $halo && [$row_box xMin] < [$box xMax] + $halo \
-        && [$row_box yMax] > $need_y0 && [$row_box yMin] < $need_y1} {
+    if {[$row_box xMax] > $need_x0 && [$row_box xMin] < $need_x1} {
       set ok 0
       append detail " [$inst getName]: row [$row getName] inside the keep-out;"
+      break
     }
   }
 }
-result keep-outs $ok [expr {$ok ? "halo [format %.2f $macro_halo] um, [format %.2f $macro_pin_blockage] um on the pin side, no rows" : $detail}]
+result keep-outs $ok [expr {$ok ? "full core height, [format %.2f $macro_pin_blockage] um on the pin side, [format %.2f [expr {$macro_gap_x / 2.0}]] um behind, no rows" : $detail}]
 
 # Reserved M7 tracks
 # An obstruction of the reserved wire's own footprint over the whole die height on every fifth

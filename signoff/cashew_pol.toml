@@ -1,5 +1,7 @@
 include = "signoff/cashew_pol.limits.toml"
 design = "design.json"
+# About 90,000 cells after the tree and repair: every tool gets three times its usual time-out.
+patience = 3
 
 [files]
 synth = "build/cashew_pol/1_synth.v"
@@ -24,7 +26,7 @@ sdc = ["constraints/cashew_pol.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-lef = "build/cashew_pol/fakeram_256x128.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["sim/fakeram_256x128.sv"]
 
 [[inserted]]
@@ -61,9 +63,25 @@ reason = "Gray-coded FIFO pointers and clear handshake flags, each bit into its 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.*"]
+from = ["u_egress.g_status[*].u_sync.in"]
 to = ["*.stage1"]
 reason = "sticky status flags, each bit synchronized separately into clk_fab"
+
+# FIFO clear handshake: each domain's synchronized reset (the pix reset register is named after
+# the net that it drives) into the FIFO's two-flop synchronizer on the other side
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[0].u_align.rst", "rst_fab"]
+to = ["u_fifo.u_write_rst_sync.stage1", "u_fifo.u_read_rst_sync.stage1"]
+reason = "each domain's reset, already synchronized in its own domain, enters the other domain through a two-flop synchronizer for the FIFO clear handshake"
+
+# Scan outputs
+[[crossing]]
+scheme = "other"
+from = ["out_data"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each chain ends on a clk_fab register; scan_out is timed on clk_pix and read only in shift mode, where test_mode runs the clk_fab tree from clk_pix"
 
 # FIFO entries
 [[crossing]]

@@ -1,0 +1,76 @@
+# Timing ECO on the routed block: hold and setup repair on extracted parasitics, incremental routing
+source flow/settings.tcl
+source flow/settings/eco.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_platform_rc
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set_dont_use $dont_use_repair
+apply_padding
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+stage_report 7_eco_before
+
+# Repair
+# The filler comes out so that new buffers can be placed, and goes back after routing. Only the
+# nets whose pins changed are rerouted.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+
+# Filler, deliverables and timing, as in the finish stage
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $filler_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+}
+filler_placement [lsort -unique $fillers]
+global_connect
+check_placement -verbose
+write_db $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach cell [$lib getMasters] {
+    if {[$cell getType] in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [$cell getName]]} {
+      lappend physical_cells [$cell getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build_dir/7_eco.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+stage_report 7_eco

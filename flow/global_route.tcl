@@ -1,0 +1,71 @@
+# Global route: signals on M2 to M7, clock nets above the leaves on M6 and M7, repair on the routes
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/4_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_platform_rc
+set_dont_use $dont_use_repair
+apply_padding
+
+# Scan enable
+# Repair leaves scan_en alone while case analysis holds it, so its input buffer would drive every
+# scan flop. With scan_en free and test_mode set, as in shift mode, repair_design builds its
+# buffer tree and hold is repaired on it.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $route_hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
+stage_report 5_1_grt_scan_enable
+
+# Layers
+# The reserved M7 tracks are obstructions from the floorplan, so the router sees them already.
+# The clock range applies to nets that drive no register clock pin, which are the nets above
+# the final buffer level.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A run with overflow stops here, after writing its congestion report.
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report 5_1_grt_before_repair
+
+# Repair on the global routes, rerouting only what changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $route_hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+stage_report 5_1_grt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/5_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/5_1_grt_hold.txt
+write_guides $build_dir/5_1_grt.guide
+write_db $build_dir/5_1_grt.odb

@@ -1,0 +1,21 @@
+# Floorplan
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set start_utilization 0.52
+set aspect_ratio 6.0
+set die_x_grid 0.32
+set core_margin_x 1.080
+set core_margin_y 0.540
+set macro_gap_x 2.160
+set macro_halo 1.080
+set macro_pin_blockage 2.160
+set tap_cell TAPCELL_ASAP7_75t_$primary_tag
+set tap_distance 25
+set pin_layer M4
+set pin_pitch_tracks 6
+set reserved_layer M7
+set reserved_offset 0.016
+set reserved_pitch 0.064
+set reserved_every 5
+set reserved_half_width 0.016
