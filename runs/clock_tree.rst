@@ -1,5 +1,5 @@
 Clock tree: gated subtrees and the shift clock of the clk_fab tree
-=================================================================
+==================================================================
 
 ``flow/cts.tcl`` builds both trees with ``clock_tree_synthesis`` (LVT BUFx4, BUFx8 and BUFx12,
 sink clustering, no non-default rule), with the ten SRAM clock pins taken off the net during tree

@@ -122,3 +122,20 @@ the final buffer level kept to M6 and M7, but 58 got M4 or M5 guides away from t
 scan of the guides in ``5_1_grt.odb``), among them the clk_fab pin's net and some of the tree
 builder's delay nets. Why the router left these out of the clock range was not found in the
 time; those nets need their wires destroyed and a reroute with M6 and M7 guides.
+
+Changes made after these runs
+-----------------------------
+
+The whole sign-off run (``signoff.rst``) showed three faults of the flow that the stage scripts
+now address. They were not rerun through the stages, since the floorplan is being redone.
+
+* ``scan_en``: repair had built a chain of about 40 slew buffers (5.6 ns), which missed the
+  shift setup budget by 131 ps. ``flow/scan_stitch.tcl`` now builds the tree itself: the core is
+  cut into 32 x 8 bins, each with a BUFx12 at the centre of its loads, fed by one BUFx12 a column.
+  On the ``place-2`` placement that gave 124 bin buffers for 8,609 loads (scan flops and clock
+  gates), at most 238 on one net, legalized without failure. It has not been timed.
+* Shift-mode hold on ``scan_en``: the repair in ``flow/global_route.tcl`` now gives ``scan_en``
+  the shift constraints' minimum input delay (0 from the mean clk_pix arrival), so the SE pins'
+  hold is repaired there.
+* ``test_mode``: left unbuffered across the strip (1.32 ns slew at the clock mux). The global-route
+  stage and the ECO now free both mode inputs before ``repair_design``.

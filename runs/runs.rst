@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run below is on the turned-macro floorplan with the run-time SRAM abstract
-(``pin-access-3``). Slack is the worse of SS and FF, with 5% on-chip variation and the clock
-uncertainties. Placement and tree figures rest on placement-estimated parasitics, global-route
-figures on the global routes, and the last row on parasitics extracted with the platform's rules.
+Runs ``place-1`` to ``signoff-2`` are on the superseded turned-macro floorplan; from ``place-2`` on
+they used a run-time copy of the SRAM abstract (``pin-access-3``), which the flow no longer makes.
+Runs from ``place-3`` on are on the upright floorplan with the kit's own abstract. Slack is the
+worse of SS and FF, with 5% on-chip variation and the clock uncertainties. Placement and tree
+figures rest on placement-estimated parasitics, global-route figures on the global routes, and the
+routed rows on parasitics extracted with the platform's rules. Every figure rests on the SRAM's
+typical-only view and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +76,99 @@ figures on the global routes, and the last row on parasitics extracted with the 
      - 0
      - 11,085 um2
      - ``route.rst``
+   * - ``signoff-1``
+     - whole sign-off of ``6_final``
+     - -6.5 ps func SS, -131.2 ps shift SS (scan_en)
+     - -17.5 ps func SS, -31.4 ps shift SS
+     - 0
+     - 0 (DRC 0)
+     - 11,000 um2
+     - ``signoff.rst``
+   * - ``eco-1``
+     - ECO, stopped in detailed route (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     - ``signoff.rst``
+   * - ``eco-2``
+     - ECO routed, filled, extracted
+     - +17.1 ps / 0
+     - +7.2 ps
+     - 0
+     - 0
+     -
+     - ``signoff.rst``
+   * - ``signoff-2``
+     - whole sign-off of ``7_eco``
+     - +15.4 ps func SS, -242.5 ps shift SS (scan_en)
+     - +7.2 ps (FF)
+     - 0
+     - 0 (DRC 0)
+     - 11,012 um2
+     - ``signoff.rst``
+   * - ``synth-1``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 8,379 um2 (70,469 cells)
+     - ``synth-1.rst``
+   * - ``place-1``
+     - placement
+     - +52.1 ps / 0
+     - -13.8 ps (not repaired)
+     - 
+     - 
+     - 9,518 um2
+     - ``place-1.rst``
+   * - ``place-3``
+     - placement, upright
+     - -0.3 ps / -0.3 ps
+     - -12.1 ps (not repaired)
+     - 0 (scratch global route)
+     - 
+     - 9,593 um2
+     - ``place-3.rst``
+   * - ``pin-access-4``
+     - detailed route of one facing pair
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``pin_access_trial.rst``
+   * - ``cts-4``
+     - clock tree, upright
+     - +11.5 ps / 0
+     - +7.3 ps
+     - 
+     - 
+     - 10,909 um2
+     - ``upright-1.rst``
+   * - ``grt-3``
+     - global route, upright
+     - +3.2 ps / 0
+     - +9.2 ps
+     - 0
+     - 
+     - 11,284 um2
+     - ``upright-1.rst``
+   * - ``route-3``
+     - detailed route and finish, upright
+     - +12.4 ps / 0 (SS)
+     - -6.8 ps (FF)
+     - 0
+     - 0
+     - 11,107 um2
+     - ``upright-1.rst``
+   * - ``signoff-3``
+     - whole sign-off, upright
+     - +12.4 ps func SS, -34.0 ps shift SS
+     - -59.9 ps (shift)
+     - 0
+     - 0 (DRC 0)
+     - 11,107 um2
+     - ``upright-1.rst``

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -294,6 +296,11 @@ foreach term [$block getBTerms] {
   }
 }
 set wired 0
+# The Tcl interface has no shape iterator, so each wire is decoded: paths, junctions, shorts and
+# virtual wires name the layer of the segments that follow.
+set decoder [odb::new_dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -303,14 +310,15 @@ foreach net [$block getNets] {
     continue
   }
   incr wired
-  set decoder [odb::dbWireShapeItr]
   $decoder begin $wire
-  while {[$decoder next shape]} {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
-      set ok 0
-      append detail " [$net getName] on [$layer getName];"
-      break
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $layer_ops} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
+        set ok 0
+        append detail " [$net getName] on [$layer getName];"
+        break
+      }
     }
   }
 }
@@ -328,7 +336,8 @@ set rows {}
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  # Filler may stand in a padding gap, so it is left out of the neighbour pairs
+  if {[$master isBlock] || ![$inst isPlaced] || [string match FILLER* [$master getName]]} {
     continue
   }
   incr placed
