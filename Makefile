@@ -138,24 +138,25 @@ pin-access-trial: $(BUILD)/3_place.odb
 	$(TIME) $(OPENROAD) flow/pin_access_trial.tcl > $(BUILD)/logs/pin_access_trial.log 2>&1 || (tail -40 $(BUILD)/logs/pin_access_trial.log; exit 1)
 	@grep -E "DRT-0199|DRT-0198|violation|Total wire length" $(BUILD)/logs/pin_access_trial.log | tail -8
 
-# Sign-off: the command in full, then our own checks. Every check runs, and the target fails at
-# the end if any of them failed.
+# Sign-off: the command in full, on the database after the timing ECO, then our own checks.
+# Every check runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-FINAL_SPEF := SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef SPEF_TT=$(BUILD)/6_final.spef
-signoff: $(BUILD)/6_final.odb
+SIGNED := $(BUILD)/7_eco
+SIGNED_SPEF := SPEF_SS=$(SIGNED).spef SPEF_FF=$(SIGNED).spef SPEF_TT=$(SIGNED).spef
+signoff: $(SIGNED).odb
 	@mkdir -p $(BUILD)/reports; failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" > $(BUILD)/reports/signoff_$$name.txt 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/reports/signoff_$$name.txt; \
 	  [ $$status -eq 0 ] || failed="$$failed $$name"; }; \
-	run command signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); \
-	run rules env ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_rules.tcl; \
-	run skew env ODB=$(BUILD)/6_final.odb $(FINAL_SPEF) $(OPENROAD) scripts/check_skew.tcl; \
-	run vt env ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl; \
+	run command signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) --record; \
+	run rules env ODB=$(SIGNED).odb $(OPENROAD) scripts/check_rules.tcl; \
+	run skew env ODB=$(SIGNED).odb $(SIGNED_SPEF) $(OPENROAD) scripts/check_skew.tcl; \
+	run vt env ODB=$(SIGNED).odb $(OPENROAD) scripts/check_vt.tcl; \
 	run sram_power python3 scripts/check_sram_power.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_CONFIG); \
-	run floorplan env CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	run floorplan env CHECK_DB=$(SIGNED).odb $(OPENROAD) scripts/check_floorplan.tcl; \
 	run latency tests/latency/run.sh; \
 	run xcheck tests/xcheck/run.sh; \
-	run scan tests/scan/run.sh; \
+	run scan env NETLIST=$(SIGNED).v tests/scan/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
 
 # Continuous integration

@@ -32,14 +32,39 @@ foreach {layer adjustment} $layer_adjustments {
 stage_report 7_eco_before
 
 # Repair
-# The filler comes out so that new buffers can be placed, and goes back after routing. Only the
-# nets whose pins changed are rerouted.
+# The filler comes out so that new buffers can be placed, and goes back after routing.
 remove_fillers
 global_route -start_incremental
+
+# Mode controls
+# scan_en and test_mode are held by case analysis in functional repair, so their nets are repaired
+# with both free, and hold on scan_en as in shift mode, timed from the mean clk_pix arrival.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 1 [get_ports test_mode]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk_pix] -min 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 detailed_placement
+
 global_route -end_incremental
+
+# A detailed route of only the changed nets stopped on a pin of an untouched net whose access
+# the new cells had blocked (DRT-1231), so every signal wire is routed again on the new guides.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 
 # Filler, deliverables and timing, as in the finish stage

@@ -10,7 +10,7 @@ design = "cashew_pol"
 
 # Technology and views
 # The platform's layer map and LEF/DEF options come from its .lyt. Its LEF list is relative to
-# the DEF's folder, so the LEFs are given here by full path.
+# the DEF's folder, so the LEFs are given here by full path,.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options

@@ -22,14 +22,18 @@ set_platform_rc
 set_dont_use $dont_use_repair
 apply_padding
 
-# Scan enable
-# Repair leaves scan_en alone while case analysis holds it, so its input buffer would drive every
-# scan flop. With scan_en free and test_mode set, as in shift mode, repair_design builds its
-# buffer tree and hold is repaired on it.
+# Mode controls
+# Repair leaves scan_en and test_mode alone while case analysis holds them, so their nets (the
+# scan_en tree from the stitching stage, test_mode across the strip to the clock mux) are
+# repaired with both free. Hold is then repaired as in shift mode, with scan_en timed from the
+# mean clk_pix arrival as the shift constraints do.
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 1 [get_ports test_mode]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk_pix] -min 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $route_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]

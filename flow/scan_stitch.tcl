@@ -294,6 +294,75 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $order_file
 
+# Scan enable tree
+# Repair leaves scan_en alone while the functional constraints hold it, and later built a chain
+# of slew buffers 40 deep that missed the shift budget. The stage builds the tree itself: the
+# strip is cut into bins, each with one buffer at the centre of its loads, fed by one buffer for
+# each column of bins.
+set enable_port_net [[$block findBTerm scan_en] getNet]
+set enable_net NULL
+foreach iterm [$enable_port_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set enable_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$enable_net eq "NULL"} {
+  error "scan_stitch: no input buffer on scan_en"
+}
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set enable_loads {}
+foreach iterm [$enable_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [center [$iterm getInst]] x y
+  set column [expr {min($scan_enable_columns - 1, ($x - [$core xMin]) * $scan_enable_columns / $core_width)}]
+  set row [expr {min($scan_enable_rows - 1, ($y - [$core yMin]) * $scan_enable_rows / $core_height)}]
+  dict lappend enable_loads "$column $row" [list $iterm $x $y]
+}
+set column_buffer [$db findMaster $scan_enable_column_cell]
+set bin_buffer [$db findMaster $scan_enable_bin_cell]
+set bins 0
+for {set column 0} {$column < $scan_enable_columns} {incr column} {
+  set column_net NULL
+  for {set row 0} {$row < $scan_enable_rows} {incr row} {
+    if {![dict exists $enable_loads "$column $row"]} {
+      continue
+    }
+    if {$column_net eq "NULL"} {
+      set x [expr {[$core xMin] + ($column + 0.5) * $core_width / $scan_enable_columns}]
+      set y [expr {[$core yMin] + $core_height / 2}]
+      set buffer [odb::dbInst_create $block $column_buffer scan_enable_column_$column]
+      place_near $buffer [expr {round($x)}] [expr {round($y)}]
+      [$buffer findITerm A] connect $enable_net
+      set column_net [odb::dbNet_create $block scan_enable_column_$column]
+      [$buffer findITerm Y] connect $column_net
+    }
+    set loads [dict get $enable_loads "$column $row"]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $bin_buffer scan_enable_${column}_$row]
+    place_near $buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    [$buffer findITerm A] connect $column_net
+    set bin_net [odb::dbNet_create $block scan_enable_${column}_$row]
+    [$buffer findITerm Y] connect $bin_net
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $bin_net
+    }
+    incr bins
+  }
+}
+puts "scan_stitch: scan_en tree of $scan_enable_columns column buffers and $bins bin buffers\
+  for [llength [join [dict values $enable_loads]]] loads"
+
 # Legalization
 global_connect
 apply_padding

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/cashew_pol/1_synth.v"
-odb = "build/cashew_pol/6_final.odb"
-gds = "build/cashew_pol/6_final.gds"
+odb = "build/cashew_pol/7_eco.odb"
+gds = "build/cashew_pol/7_eco.gds"
 
 # Supply feed points for the IR check
 # The chip's bumps are taken on a 50 um square grid, VDD and VSS in alternate columns, so each
