@@ -124,6 +124,9 @@ Own scripts
      - every SRAM counted at 4 mW or more in the power instance table, with the limits' addition
    * - ``scripts/check_floorplan.tcl``
      - utilization, keep-outs, reserved tracks, pin sides, macro orientation, routing layers
+   * - ``tests/scan/run.sh``
+     - shifts a pattern through all eight chains of a stitched netlist in Icarus and checks it at
+       ``scan_out``, with the inversion that each chain's SDFH stages give
 
 Each was seen to fail once on a bad input, as recorded with the change that added it.
 
@@ -162,4 +165,4 @@ Not tested
 - ``period_ns`` other than 1.0 and clocks drifting against each other. clk_fab is exactly 1.6 ns,
   so the clocks repeat their relation every 8 ns, and the reset sweeps vary the phase on purpose.
 - Resets shorter than the minimum length.
-- Scan, until the chains are stitched.
+- A capture cycle in scan with back-annotated delays.
