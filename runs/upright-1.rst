@@ -82,3 +82,27 @@ of signal wire, power 67.6 mW (40.3 mW in the ten SRAMs), clk_pix latency 625 ps
 The fixes for the shift-mode and ``test_mode`` failures (a ``scan_en`` tree built at stitching,
 ``test_mode`` repaired in the global-route stage, the ECO stage) were written while these runs
 went on and are not yet run on this floorplan.
+
+Own checks of the same run (``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_rules.tcl``
+     - RULES FAIL: clock layers 946, padding 0, reserved tracks 0
+   * - ``scripts/check_skew.tcl``
+     - SKEW FAIL: clk_pix skew 95.0 / 85.3 / 87.6 ps at SS / FF / TT (limit 80); clock slew
+       181.6 ps at TT at ``aligned_b[23]``, 172 pins over 60 ps
+   * - ``scripts/check_vt.tcl``
+     - VT PASS: SLVT 0.48%
+   * - ``scripts/check_sram_power.py``
+     - SRAM_POWER PASS: 10 rows, none under 4 mW
+   * - ``scripts/check_floorplan.tcl`` on the routed database
+     - all items pass
+   * - ``tests/latency/run.sh``, ``tests/xcheck/run.sh``
+     - pass
+   * - ``tests/scan/run.sh`` on the final netlist
+     - SCAN PASS: eight chains, 0 errors
+

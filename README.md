@@ -33,11 +33,14 @@ parasitics.
 | line rate at the output | >= 905 kHz | 905.8 kHz | bench `test=workload` |
 | latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `tests/latency/run.sh` |
 | cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis | `signoff-3` (`synth-1`) |
-| SLVT share of instances | <= 25% | 0.45% | `route-3` |
+| SLVT share of instances | <= 25% | 0.48% | `signoff-3` (`scripts/check_vt.tcl`) |
+| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-3` (`scripts/check_sram_power.py`) |
+| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits a chain | `signoff-3` (`tests/scan/run.sh`) |
 | starting utilization, padding not counted | 52% | 52.00% (routed 56.44%) | `place-3`, `signoff-3` |
 | outline | 6:1 | die 523.2 x 87.21 um (45,628 um2) | `place-3` |
 | floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass on the placed database | `make check-floorplan` on `place-3` |
 | manufacturability rule check | 0 violations | padding 0, reserved tracks 0, clock layers 946 shapes | `signoff-3` (`scripts/check_rules.tcl`) |
+| clk_pix skew over every sink | <= 80 ps | 95.0 ps SS, 85.3 ps FF, 87.6 ps TT | `signoff-3` (`scripts/check_skew.tcl`) |
 | clock slew at TT | <= 60 ps | 181.6 ps, 127 of 8,553 pins over | `signoff-3` |
 | static IR drop per rail | <= 3% | 4.73% VDD, 4.64% VSS | `signoff-3` |
 | power (workload, TT) | | 67.6 mW, 40.3 mW of it in the SRAMs | `signoff-3` |
@@ -63,9 +66,8 @@ Open (in `signoff/pending`, with figures, from run `signoff-3`):
   bound (-34.0 ps), clock slew (181.6 ps at TT), slew on the unbuffered `test_mode` net, IR drop
   (4.73%), and the manufacturability rule for clock layers (946 shapes below M6). Fixes for the
   shift-mode and `test_mode` items and an ECO stage are written but not yet run on this floorplan.
-- The own skew check on the routed database, the SRAM power check and the scan shift simulation
-  of this layout were not completed in `signoff-3` (the turned floorplan's run `signoff-1` passed
-  the last two).
+- clk_pix skew over every sink is 95.0 ps at SS against 80 ps (`scripts/check_skew.tcl`). The own
+  checks of Vt share, SRAM power, floorplan, latency, four-state reset and scan shift pass.
 - RTL freeze and the fixed outline. The upright macros need a core of at least 314 rows, which the
   netlist keeps only while it has at least about 8,500 um2 of scan-inserted cells.
 - The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
