@@ -139,7 +139,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - A line cut at an even word leaves a complete beat whose odd column has no right neighbour, and its content was undefined.
      - serious
      - The last column before a cut is treated like column 2,047.
-     - not checked: the bench accepts a cut line's beats without comparing their data (listed)
+     - ``test=framing`` (cut by a start-of-line word and by a short line), ``test=config``, ``test=pixreset``: every beat that the specification fixes is compared
    * - R3-3
      - A tree tuned to 60 ps of clock slew at TT reads about 91 ps at SS.
      - serious

@@ -51,6 +51,16 @@ run that cuts lines itself (clk_fab reset, overflow) may lose a line or end one 
 also checks the valid/ready rules at the port, that ``out_valid`` and ``stat_err`` are 0 in clk_fab
 reset, and ``stat_err`` at checkpoints that the model places where the flags are stable.
 
+An emitted line that is cut at the input is listed apart from the whole lines, in ``cut_lines.hex``
+and ``cut_beats.hex``, with the beats that the specification fixes. After a framing error these are
+all the beats whose four columns arrived, with the last column taken as column 2,047, and the line
+must send exactly these. A clk_pix reset clears the pipeline and the FIFO, so any
+number of the completed beats may be lost. The beat that holds the last column also depends on how
+many words the reset synchronizer still takes. For such a line the checker compares the beats whose
+last column's right neighbor arrived before the reset, and holds the rest to the count of completed
+beats and to ``out_last`` low. Each beat is compared in all 162 bits, flags included. A line cut by
+the bench's own clk_pix reset in a stream run is checked as the first beats of its whole line.
+
 .. list-table::
    :header-rows: 1
 
@@ -68,8 +78,8 @@ reset, and ``stat_err`` at checkpoints that the model places where the flags are
        ``STATUS_CLEAR``, a two-line delay
    * - ``test=framing``
      - framing
-     - a short line, a line cut by a start-of-line word, pixel words outside a line, a lost
-       start-of-line word, a start-of-line word 15 cycles after a line
+     - a short line that ends inside a beat, a line cut by a start-of-line word, pixel words outside
+       a line, a lost start-of-line word, a start-of-line word 15 cycles after a line
    * - ``test=delay``
      - delay
      - line delay changes and priming, no beat before ``cal_enable`` and priming, a parity error
@@ -161,7 +171,10 @@ ports at every clk_fab edge, which was the same as without the mutant.
 Not tested
 ----------
 
-- Data of a cut line's partial beats, which the bench accepts without comparing.
+- The beat that holds the last column of a line cut by a clk_pix reset, and how many of that line's
+  beats are lost. The specification leaves both open.
+- The parity flag for a cut line when the table holds a bad word, because the prefetch depth decides
+  which columns are read. The model refuses such a case.
 - ``period_ns`` other than 1.0 and clocks drifting against each other. clk_fab is exactly 1.6 ns,
   so the clocks repeat their relation every 8 ns, and the reset sweeps vary the phase on purpose.
 - Resets shorter than the minimum length.

@@ -80,10 +80,12 @@ NOMINAL_WORD = make_word(NOMINAL_COEFFICIENTS)
 # Arithmetic
 
 def interpolate(line_a, line_b):
+    """Sites of the columns that line B covers, so a cut line's last column has no right neighbor."""
+    columns = len(line_b)
     sites = []
-    for c in range(COLUMNS):
+    for c in range(columns):
         left = c - 1 if c > 0 else c + 1
-        right = c + 1 if c < COLUMNS - 1 else c - 1
+        right = c + 1 if c < columns - 1 else c - 1
         missing_a = (line_a[left] + line_a[right] + 1) >> 1
         missing_b = (line_b[left] + line_b[right] + 1) >> 1
         if c % 2 == 0:
@@ -141,12 +143,12 @@ def site_field(s0, dolp, aop):
     return (aop << 28) | (dolp << 16) | s0
 
 
-def line_beats(line_a, line_b, table):
+def line_beats(line_a, line_b, table, count=BEATS_PER_LINE):
     fields = []
     for c, intensities in enumerate(interpolate(line_a, line_b)):
         fields.append(site_field(*site_result(table[c], intensities)))
     beats = []
-    for j in range(BEATS_PER_LINE):
+    for j in range(count):
         data = 0
         for m in range(4):
             data |= fields[4 * j + m] << (40 * m)
@@ -188,6 +190,7 @@ class CashewModel:
         self.calibration = [None] * COLUMNS
         self.complete_lines = []
         self.beats = []
+        self.cut_lines = []
         self.lines = []
         self.was_reset = False
         self.last_emitted_end = None
@@ -343,16 +346,19 @@ class CashewModel:
         self.lines.append(record)
         if line["emit"] and any(w is None for w in self.calibration):
             raise AmbiguousStimulus(f"line at {line['start']}: calibration memory not loaded")
-        if cut is not None:
-            # Which columns of a cut line are checked depends on the prefetch depth
-            if line["emit"] and cut != "reset" and not all(parity_ok(w) for w in self.calibration):
-                raise AmbiguousStimulus(f"line at {line['start']}: cut emitted line with parity errors in the table")
-            return
         line_a = []
         line_b = []
         for data in words:
             line_a.extend((data & 0xFFF, (data >> 24) & 0xFFF))
             line_b.extend(((data >> 12) & 0xFFF, (data >> 36) & 0xFFF))
+        if cut is not None:
+            # Which columns of a cut line are checked depends on the prefetch depth
+            if line["emit"] and cut != "reset" and not all(parity_ok(w) for w in self.calibration):
+                raise AmbiguousStimulus(f"line at {line['start']}: cut emitted line with parity errors in the table")
+            if line["emit"]:
+                self.cut_lines.append(self.cut_line_beats(line, line_b, cut))
+                record["beats"] = self.cut_lines[-1]["most"]
+            return
         if line["emit"]:
             delayed = self.complete_lines[-line["delay"]]
             if not all(parity_ok(w) for w in self.calibration):
@@ -366,3 +372,21 @@ class CashewModel:
             self.last_emitted_end = self.cycle
         self.complete_lines = (self.complete_lines + [line_a])[-2:]
         self.primed = min(self.primed + 1, 2)
+
+    def cut_line_beats(self, line, line_b, cut):
+        """The beats of an emitted line that was cut, as far as the specification fixes them."""
+        words = len(line_b) // 2
+        complete = words // 2
+        fixed = complete
+        fewest = complete
+
+        # A reset clears the pipeline and the FIFO, so any number of the completed beats may be
+        # lost. The beat that holds the last column also depends on how many words the reset
+        # synchronizer still takes, so only beats whose right neighbor arrived are fixed.
+        if cut == "reset":
+            fixed = (words - 1) // 2
+            fewest = 0
+
+        delayed = self.complete_lines[-line["delay"]]
+        return {"start": line["start"], "after": len(self.beats) // BEATS_PER_LINE, "cut": cut,
+                "beats": line_beats(delayed, line_b, self.calibration, fixed), "fewest": fewest, "most": complete}

@@ -14,6 +14,8 @@ BLANKING = 80
 # pipeline, the clear and the synchronizers into clk_fab.
 CHECK_SETTLE = 80
 CHECKS_HEADER = "// line: stimulus line at which stat_err is sampled (8 hex digits), then the expected flags {framing, overflow, parity}"
+CUTS_HEADER = ("// line: start-of-line cycle (8 hex digits), whole lines before it, beats listed in cut_beats.hex,"
+               " fewest and most beats sent (4 hex digits each)")
 
 
 class Stimulus:
@@ -205,14 +207,14 @@ def case_framing():
     s = Stimulus(404)
     preamble(s, s.near_nominal_table())
 
-    # L0 primes, L1 emitted and short
+    # L0 primes, L1 emitted and short, with an odd word count so that its last two columns make no beat
     s.line(s.row(), s.row())
     s.idle(BLANKING, junk=True)
     words = line_words(s.row(), s.row())
     s.put(cm.WORD_START, words[0])
-    for k in range(1, 600):
+    for k in range(1, 601):
         s.put(cm.WORD_PIXEL, words[k])
-    s.idle(cm.LINE_WORDS - 600, junk=True)
+    s.idle(cm.LINE_WORDS - 601, junk=True)
     s.idle(BLANKING, junk=True)
 
     # L2 primes, L3 emitted, L4 emitted and cut by the start of L5
@@ -510,6 +512,17 @@ EXPECTED_LINES = {
     "pixreset": "-E-EEc-E-E",
 }
 
+# Emitted cut lines of each case: beats fixed, fewest and most beats sent
+EXPECTED_CUTS = {
+    "workload": [],
+    "stream": [],
+    "config": [(150, 150, 150)],
+    "framing": [(300, 300, 300), (350, 350, 350)],
+    "delay": [],
+    "arith": [],
+    "pixreset": [(249, 0, 250)],
+}
+
 EXPECTED_FLAGS = {"workload": 0, "stream": 0, "config": 0, "framing": 4, "delay": 1, "arith": 0, "pixreset": 4}
 
 # Cases whose runs leave the flags to the stimulus alone; the stream case's runs add stalls and resets.
@@ -562,6 +575,16 @@ def write_case(name, stimulus, model, checks):
     with open(os.path.join(directory, "flags.hex"), "w") as f:
         f.write(HEADER + "\n")
         f.write(f"{model.flags:x}\n")
+    # cut_lines.hex holds one emitted cut line a line (000012ab_0003_0096_0096_0096), and
+    # cut_beats.hex the beats that it lists for each, in the same order
+    with open(os.path.join(directory, "cut_lines.hex"), "w") as f:
+        f.write(HEADER + "\n")
+        f.write(CUTS_HEADER + "\n")
+        f.writelines(f"{c['start']:08x}_{c['after']:04x}_{len(c['beats']):04x}_{c['fewest']:04x}_{c['most']:04x}\n"
+                     for c in model.cut_lines)
+    with open(os.path.join(directory, "cut_beats.hex"), "w") as f:
+        f.write(HEADER + "\n")
+        f.writelines(f"{b:041x}\n" for c in model.cut_lines for b in c["beats"])
     # checks.hex holds one checkpoint a line, the stimulus line in 8 hex digits, an underscore
     # and the expected flags in 1 hex digit (00004e20_1), in rising line order
     path = os.path.join(directory, "checks.hex")
@@ -590,6 +613,9 @@ def main(names):
         problems = []
         if pattern != EXPECTED_LINES[name]:
             problems.append(f"lines {pattern}, wanted {EXPECTED_LINES[name]}")
+        cuts = [(len(c["beats"]), c["fewest"], c["most"]) for c in model.cut_lines]
+        if cuts != EXPECTED_CUTS[name]:
+            problems.append(f"cut lines {cuts}, wanted {EXPECTED_CUTS[name]}")
         if model.flags != EXPECTED_FLAGS[name]:
             problems.append(f"flags {model.flags}, wanted {EXPECTED_FLAGS[name]}")
         if name == "arith":
@@ -598,7 +624,8 @@ def main(names):
         write_case(name, stimulus, model, checks)
         whole = len(model.beats) // cm.BEATS_PER_LINE
         print(f"{name:9s} stimulus {len(stimulus.words):6d}  beats {len(model.beats):6d} ({whole:2d} lines)"
-              f"  flags {model.flags}  lines {pattern}  checkpoints {len(checks or [])}")
+              f"  flags {model.flags}  lines {pattern}  checkpoints {len(checks or [])}"
+              f"  cut beats {sum(len(c['beats']) for c in model.cut_lines)}")
         for problem in problems:
             print(f"  FAIL {problem}")
             failures += 1

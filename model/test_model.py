@@ -152,6 +152,52 @@ def test_priming_and_delayed_line():
     assert model.flags == cm.FLAG_FRAMING
 
 
+def cut_line_model(rows, words, cut):
+    """Primes with one line, then sends a line that the given word cuts after `words` words."""
+    model = packet_model([(cm.WORD_HEADER, cm.register_header(cm.REGISTER_CTRL, 1))])
+    model.calibration = [cm.NOMINAL_WORD] * cm.COLUMNS
+    for _ in range(40):
+        model.step(cm.stimulus_word(1, 0, 0, 0))
+    send_line(model, rows[0], rows[1])
+    for k in range(words):
+        data = cm.pixel_data(rows[2][2 * k], rows[3][2 * k], rows[2][2 * k + 1], rows[3][2 * k + 1])
+        model.step(cm.stimulus_word(1, 1, cm.WORD_START if k == 0 else cm.WORD_PIXEL, data))
+    model.step(cut)
+    return model
+
+
+def test_cut_line_beats():
+    rng = random.Random(13)
+    rows = [[rng.randint(0, 4095) for _ in range(cm.COLUMNS)] for _ in range(4)]
+    whole = cm.line_beats(rows[0], rows[3], [cm.NOMINAL_WORD] * cm.COLUMNS)
+    valid_low = cm.stimulus_word(1, 0, 0, 0)
+    header = cm.stimulus_word(1, 1, cm.WORD_HEADER, cm.register_header(cm.REGISTER_STATUS_CLEAR, 0))
+
+    # even word count: the last column takes its left neighbor for 0 and 135 degrees
+    for cut in (valid_low, header):
+        model = cut_line_model(rows, 300, cut)
+        [line] = model.cut_lines
+        assert (len(line["beats"]), line["fewest"], line["most"], line["after"]) == (150, 150, 150, 0)
+        assert line["beats"][:149] == whole[:149]
+        c = 599
+        edge = cm.site_field(*cm.site_result(cm.NOMINAL_WORD, (rows[0][c - 1], rows[0][c], rows[3][c], rows[3][c - 1])))
+        assert line["beats"][149] == (whole[149] & ~(((1 << 40) - 1) << 120)) | (edge << 120)
+        assert line["beats"][149] != whole[149]
+        assert model.beats == [] and model.flags & cm.FLAG_FRAMING
+
+    # odd word count: the last two columns make no beat, so every beat is as in the whole line
+    model = cut_line_model(rows, 601, valid_low)
+    [line] = model.cut_lines
+    assert (len(line["beats"]), line["fewest"], line["most"]) == (300, 300, 300)
+    assert line["beats"] == whole[:300]
+
+    # reset: any number of beats, and the beat with the last column is left open
+    model = cut_line_model(rows, 500, cm.stimulus_word(0, 0, 0, 0))
+    [line] = model.cut_lines
+    assert (len(line["beats"]), line["fewest"], line["most"]) == (249, 0, 250)
+    assert line["beats"] == whole[:249]
+
+
 def test_reset_right_after_line_is_refused():
     model = packet_model([(cm.WORD_HEADER, cm.register_header(cm.REGISTER_CTRL, 1))])
     model.calibration = [cm.NOMINAL_WORD] * cm.COLUMNS

@@ -5,6 +5,8 @@ module cashew_pol_tb;
   localparam int BEAT_DEPTH = 32768;
   localparam int LINE_DEPTH = 256;
   localparam int CHECK_DEPTH = 1024;
+  localparam int CUT_DEPTH = 64;
+  localparam int CUT_BEAT_DEPTH = 8192;
   localparam int ERROR_LIMIT = 10;
   localparam real FAB_PERIOD_NS = 1.6;
   localparam real FAB_OFFSET_NS = 0.37;
@@ -88,12 +90,27 @@ module cashew_pol_tb;
   bit  must_cut [LINE_DEPTH];
   bit  must_skip [LINE_DEPTH];
 
-  // start-of-line words of the stimulus, and the beats that a cut line can still send
+  // start-of-line words of the stimulus, and the beats that each line completes
   int sol_count;
   int sol_cycle [LINE_DEPTH];
   int sol_beats [LINE_DEPTH];
-  int stimulus_line;
-  int unlisted_count;
+
+  // emitted cut lines, {start-of-line cycle, whole lines before it, listed beats, fewest and most
+  // beats sent}, and their listed beats end to end
+  logic [95:0]  cut_lines [CUT_DEPTH];
+  logic [161:0] cut_beats [CUT_BEAT_DEPTH];
+  int  cut_count;
+  int  cut_beat_count;
+  int  cut_cycle [CUT_DEPTH];
+  int  cut_after [CUT_DEPTH];
+  int  cut_listed [CUT_DEPTH];
+  int  cut_fewest [CUT_DEPTH];
+  int  cut_most [CUT_DEPTH];
+  int  cut_offset [CUT_DEPTH];
+  bit  cut_seen [CUT_DEPTH];
+  int  next_cut;
+  int  current_cut;
+  int  cut_sent_count;
 
   // receiver
   int  next_line;
@@ -228,29 +245,66 @@ module cashew_pol_tb;
   end
 
   // checker
-  // A cut line sends the beats that it completed, which the case files do not list. Such a line
-  // is accepted when a cut line of the stimulus, in order, has at least that many beats.
-  function automatic void end_unlisted_line();
-    int i;
+  // A cut line sends the beats that it completed. The case lists those whose data is fixed, and
+  // they are compared. After a clk_pix reset any number of them may be lost, and the last one may
+  // hold the cut column, so the beats that the case does not list are only held to the count.
+  function automatic int find_cut_line(input logic [161:0] beat);
+    for (int c = next_cut; c < cut_count; c++) begin
+      if (strict && cut_after[c] != next_line)
+        break;
+      if (cut_listed[c] > 0 ? beat == cut_beats[cut_offset[c]] : cut_most[c] > 0)
+        return c;
 
-    i = stimulus_line;
-    while (i < sol_count && (sol_beats[i] >= 512 || sol_beats[i] < position))
-      i++;
-    if (i >= sol_count) begin
-      fail($sformatf("a cut line of %0d beats matches no cut line of the stimulus from line %0d on",
-                     position, stimulus_line));
-    end else begin
-      $display("%0.3f ns: cut line of %0d beats, stimulus line %0d", $realtime, position, i);
-      stimulus_line = i + 1;
+      // a line that must be sent is taken even when its first beat differs, to show the difference
+      if (strict && cut_fewest[c] > 0)
+        return c;
     end
-    unlisted_count++;
+    return -1;
+  endfunction
+
+  function automatic void check_cut_beat(input logic [161:0] beat);
+    int c;
+    logic [161:0] want;
+
+    c = current_cut;
+    if (position < cut_listed[c]) begin
+      want = cut_beats[cut_offset[c] + position];
+      if (beat != want)
+        fail($sformatf("cut line at stimulus cycle %0d beat %0d: expected %s", cut_cycle[c], position,
+                       describe(want, beat)));
+    end else if (beat[160]) begin
+      fail($sformatf("cut line at stimulus cycle %0d beat %0d has out_last", cut_cycle[c], position));
+    end
+  endfunction
+
+  function automatic void end_cut_line();
+    int compared;
+
+    compared = (position < cut_listed[current_cut]) ? position : cut_listed[current_cut];
+    $display("%0.3f ns: cut line at stimulus cycle %0d sent %0d beats, %0d of them compared", $realtime,
+             cut_cycle[current_cut], position, compared);
+    if (strict && position < cut_fewest[current_cut])
+      fail($sformatf("cut line at stimulus cycle %0d ends after %0d beats, expected %0d",
+                     cut_cycle[current_cut], position, cut_fewest[current_cut]));
+    cut_sent_count++;
+  endfunction
+
+  // Cut lines due before expected line k are judged when line k starts and at the end of the run.
+  function automatic void pass_cut_lines(input int k);
+    while (next_cut < cut_count && cut_after[next_cut] <= k) begin
+      if (strict && !cut_seen[next_cut] && cut_fewest[next_cut] > 0)
+        fail($sformatf("cut line at stimulus cycle %0d was not sent", cut_cycle[next_cut]));
+      next_cut++;
+    end
   endfunction
 
   function automatic void cut_line(input string reason);
     if (in_line) begin
       in_line = 1'b0;
-      if (unlisted) begin
-        end_unlisted_line();
+      if (unlisted && current_cut >= 0) begin
+        end_cut_line();
+      end else if (unlisted) begin
+        fail($sformatf("a cut line of %0d beats matches no cut line of the case", position));
       end else begin
         line_state[current_line] = LINE_CUT;
         line_beats[current_line] = position;
@@ -258,12 +312,6 @@ module cashew_pol_tb;
           fail($sformatf("line %0d cut at beat %0d (%s)", current_line, position, reason));
       end
     end
-  endfunction
-
-  function automatic void start_listed_line();
-    while (stimulus_line < sol_count && sol_beats[stimulus_line] < 512)
-      stimulus_line++;
-    stimulus_line++;
   endfunction
 
   function automatic void take_beat(input logic [161:0] beat);
@@ -285,10 +333,17 @@ module cashew_pol_tb;
         line_seen[k] = 1'b1;
         line_time[k] = $realtime;
         line_state[k] = LINE_CUT;
-        start_listed_line();
+        pass_cut_lines(k);
       end else begin
         unlisted = 1'b1;
         unlisted_beats[0] = beat;
+        current_cut = find_cut_line(beat);
+        if (current_cut >= 0) begin
+          cut_seen[current_cut] = 1'b1;
+          next_cut = current_cut + 1;
+          position = 0;
+          check_cut_beat(beat);
+        end
       end
       position = 1;
       in_line = 1'b1;
@@ -300,6 +355,8 @@ module cashew_pol_tb;
       if (unlisted) begin
         if (position < 512)
           unlisted_beats[position] = beat;
+        if (current_cut >= 0)
+          check_cut_beat(beat);
       end else begin
         want = expected[line_start[current_line] + position];
         if (beat != want)
@@ -312,7 +369,11 @@ module cashew_pol_tb;
       line_state[current_line] = LINE_WHOLE;
       in_line = 1'b0;
     end
-    if (in_line && unlisted && (beat[160] || position >= 512)) begin
+    if (in_line && unlisted && current_cut >= 0 && position >= cut_most[current_cut]) begin
+      in_line = 1'b0;
+      end_cut_line();
+    end
+    if (in_line && unlisted && current_cut < 0 && (beat[160] || position >= 512)) begin
       in_line = 1'b0;
       if (position == 512 && beat[160])
         report_unexpected_line();
@@ -418,6 +479,49 @@ module cashew_pol_tb;
           $fatal(1, "BENCH FAIL: %schecks.hex line %0d is out of order or beyond the stimulus", path, i);
     end
 
+    // emitted cut lines and the beats listed for them
+    begin
+      int handle;
+
+      handle = $fopen({path, "cut_lines.hex"}, "r");
+      if (handle == 0)
+        $fatal(1, "BENCH FAIL: %scut_lines.hex is missing", path);
+      $fclose(handle);
+      handle = $fopen({path, "cut_beats.hex"}, "r");
+      if (handle == 0)
+        $fatal(1, "BENCH FAIL: %scut_beats.hex is missing", path);
+      $fclose(handle);
+    end
+    for (int i = 0; i < CUT_DEPTH; i++)
+      cut_lines[i] = '1;
+    $readmemh({path, "cut_lines.hex"}, cut_lines);
+    cut_count = 0;
+    while (cut_count < CUT_DEPTH && cut_lines[cut_count] != '1)
+      cut_count++;
+    cut_beat_count = 0;
+    for (int c = 0; c < cut_count; c++) begin
+      cut_cycle[c] = int'(cut_lines[c][95:64]);
+      cut_after[c] = int'(cut_lines[c][63:48]);
+      cut_listed[c] = int'(cut_lines[c][47:32]);
+      cut_fewest[c] = int'(cut_lines[c][31:16]);
+      cut_most[c] = int'(cut_lines[c][15:0]);
+      cut_offset[c] = cut_beat_count;
+      cut_seen[c] = 1'b0;
+      cut_beat_count += cut_listed[c];
+      if (cut_cycle[c] >= stimulus_count || cut_most[c] >= 512 || cut_listed[c] > cut_most[c]
+          || cut_fewest[c] > cut_most[c] || (c > 0 && cut_cycle[c] <= cut_cycle[c - 1]))
+        $fatal(1, "BENCH FAIL: %scut_lines.hex line %0d is inconsistent", path, c);
+    end
+    if (cut_beat_count > CUT_BEAT_DEPTH)
+      $fatal(1, "BENCH FAIL: %scut_lines.hex lists %0d beats", path, cut_beat_count);
+    if (cut_beat_count > 0) begin
+      for (int i = 0; i < cut_beat_count; i++)
+        cut_beats[i] = '1;
+      $readmemh({path, "cut_beats.hex"}, cut_beats, 0, cut_beat_count - 1);
+      if (cut_beats[cut_beat_count - 1] == '1)
+        $fatal(1, "BENCH FAIL: %scut_beats.hex is shorter than cut_lines.hex says", path);
+    end
+
     // expected lines, split at out_first
     line_count = 0;
     for (int b = 0; b < beat_count; b++) begin
@@ -433,8 +537,12 @@ module cashew_pol_tb;
       line_length[line_count - 1]++;
     end
 
-    $display("case %s: %0d stimulus cycles, %0d beats in %0d lines, flags %b, %0d flag checkpoints",
-             case_name, stimulus_count, beat_count, line_count, expected_flags, check_count);
+    for (int c = 0; c < cut_count; c++)
+      if (cut_after[c] > line_count)
+        $fatal(1, "BENCH FAIL: %scut_lines.hex line %0d follows more lines than the case has", path, c);
+
+    $display("case %s: %0d stimulus cycles, %0d beats in %0d lines, flags %b, %0d flag checkpoints, %0d cut lines",
+             case_name, stimulus_count, beat_count, line_count, expected_flags, check_count, cut_count);
   endtask
 
   // lines of the stimulus, each with the beats that it completes
@@ -459,6 +567,20 @@ module cashew_pol_tb;
       end
     end
     $display("stimulus: %0d lines, %0d of them cut", sol_count, count_cut_lines());
+  endtask
+
+  // Each cut line of the case must start at a start-of-line word of the stimulus and complete as
+  // many beats there as the case says.
+  task automatic match_cut_lines();
+    int s;
+
+    for (int c = 0; c < cut_count; c++) begin
+      s = 0;
+      while (s < sol_count && sol_cycle[s] != cut_cycle[c])
+        s++;
+      if (s >= sol_count || sol_beats[s] != cut_most[c])
+        $fatal(1, "BENCH FAIL: cut line at stimulus cycle %0d does not match the stimulus", cut_cycle[c]);
+    end
   endtask
 
   function automatic int count_cut_lines();
@@ -754,8 +876,11 @@ module cashew_pol_tb;
     real first_ns;
     real last_ns;
 
+    if (in_line && unlisted && current_cut >= 0)
+      cut_line("end of run");
     if (in_line)
       fail($sformatf("line unfinished at the end, %0d beats received", position));
+    pass_cut_lines(line_count);
     if (out_valid !== 1'b0)
       fail("a beat is still offered at the end");
     if (next_check != check_count)
@@ -792,8 +917,8 @@ module cashew_pol_tb;
     if (stat_err !== expected_flags)
       fail($sformatf("stat_err %b at the end, expected %b", stat_err, expected_flags));
 
-    $display("run %s: %0d beats, lines whole %0d cut %0d missing %0d of %0d, %0d cut lines not listed, stat_err %b",
-             test_name, beats_received, whole, cut, missing, line_count, unlisted_count, stat_err);
+    $display("run %s: %0d beats, lines whole %0d cut %0d missing %0d of %0d, cut lines sent %0d of %0d, stat_err %b",
+             test_name, beats_received, whole, cut, missing, line_count, cut_sent_count, cut_count, stat_err);
 
     if (test_name == "workload") begin
       if (rate_lines < 2) begin
@@ -815,8 +940,9 @@ module cashew_pol_tb;
     held_beat = '0;
     in_line = 1'b0;
     unlisted = 1'b0;
-    stimulus_line = 0;
-    unlisted_count = 0;
+    next_cut = 0;
+    current_cut = -1;
+    cut_sent_count = 0;
     next_line = 0;
     next_check = 0;
     check_count = 0;
@@ -864,6 +990,7 @@ module cashew_pol_tb;
     if (test_name == "fabreset")
       expected_flags[1] = 1'b0;
     scan_stimulus();
+    match_cut_lines();
     if (test_name == "resets") begin
       prepare_resets();
       scan_stimulus();
