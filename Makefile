@@ -159,6 +159,44 @@ signoff: $(SIGNED).odb
 	run scan env NETLIST=$(SIGNED).v tests/scan/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
 
+# Hand-off views from the signed database
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN).,v spef gds)
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+	$(VIEW_MODES:%=$(VIEWS)/$(DESIGN).%.sdc) $(VIEW_COPIES)
+
+.PHONY: views
+
+$(STAMPS)/views.sha: $(SIGNED).odb FORCE
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	$(call stamp,$(addprefix $(SIGNED).,odb v spef gds) flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	$(TIME) env VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
+
+# Timing models, a corner each
+$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
+	$(TIME) env VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+# Constraints as written after the clock tree, a mode each
+$(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sha
+	$(TIME) env VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+# Netlist, parasitics and layout as signed
+$(VIEW_COPIES): $(VIEWS)/$(DESIGN).%: $(STAMPS)/views.sha
+	cp $(SIGNED).$* $@
+
+# The views are checked against each other on every call.
+views: $(VIEW_FILES)
+	@env VIEW=check $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_check.log 2>&1; status=$$?; \
+	  grep '^check:' $(BUILD)/logs/views_check.log | tee $(BUILD)/reports/views_check.txt; \
+	  [ $$status -eq 0 ] || grep -E '^\[ERROR|^Error' $(BUILD)/logs/views_check.log; exit $$status
+
 # Continuous integration
 ci:
 	signoff lock

@@ -71,3 +71,32 @@ Every flop is a scan flop in one of eight chains from ``scan_in[i]`` on the west
 ``scan_out[i]`` on the east edge. Shift with ``test_mode`` = 1 and ``scan_en`` = 1 on ``clk_pix`` at
 up to 100 MHz. ``test_mode`` = 1 also clocks the clk_fab logic from ``clk_pix``. In functional use
 both are 0.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the signed database into ``build/cashew_pol/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cashew_pol.lef``
+     - abstract: pins on M4, VDD and VSS as M9 straps, M1 to M6 obstructed whole, M7 to M9 shape
+       for shape
+   * - ``cashew_pol_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, functional mode, one corner a session
+   * - ``cashew_pol.v``, ``cashew_pol.spef``, ``cashew_pol.gds``
+     - the signed netlist (no filler or tap cells), its extracted parasitics and layout
+   * - ``cashew_pol.func.sdc``, ``cashew_pol.shift.sdc``
+     - the constraints as read after the clock tree, with reference pins resolved (ps and fF)
+
+The abstract keeps the reserved M7 tracks open and leaves the other free M7 tracks over the block
+looking legal, so the chip must route its nets across the strip on the reserved tracks only.
+
+The timing models are written without the port drivers and loads of the block's own constraints,
+because ``write_timing_model`` would otherwise count them into every arc (44 ps more clock to
+output at SS). They carry no on-chip variation, since the tool leaves derates out, so the chip's
+flat timing must apply its own. ASAP7 has one set of extraction rules, so one SPEF serves every
+corner.
