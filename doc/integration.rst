@@ -14,6 +14,25 @@ edge is a multiple of five is kept free of block shapes, and the chip may route 
 that cross all eight strips there. The block's signals use M1 to M7. M8 and M9 carry power, and the
 supply pins are the M9 straps that run across the strip.
 
+Power
+-----
+
+The M9 supply straps are 1.6 um wide and alternate VDD and VSS every 3.2 um, so each rail has a
+strap every 6.4 um over the whole block. Below them the grid has M8 straps along the strip,
+minimum-width M7 connectors on free tracks, M5 and M6 straps and the M1 and M2 rails.
+
+The static IR figure rests on a bump map that the top-level owner must confirm. We assume flip-chip
+bumps with 16 um pads, each rail on a 50 um square array, and the VSS array shifted by 25 um in x
+and y from the VDD array. A pad then covers two or three straps of its own rail wherever the array
+falls, and each bump is taken to feed those straps over the length that its pad covers. The eight
+strips see the array at different heights, so sign-off uses the worst of the 13 array positions
+that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. Over those
+positions the worst static drop on the routed block was 10.0 to 11.0 mV on VDD and 8.8 to 10.4 mV
+on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and every SRAM counted at
+4 mW. The whole 3% is the block's own, and the drop from the package to the bumps is not included.
+A coarser array, smaller pads or a different rail assignment needs a new analysis, for which
+``scripts/power_sources.tcl`` holds the bump values and writes the feed points.
+
 Pins
 ----
 
