@@ -19,8 +19,7 @@ proc dbu {value} {
 }
 
 # Outline
-# The core holds the scan netlist's cells and the macros at the starting utilization, padding
-# not counted. The die is six times as wide as it is tall.
+# The die is fixed in the settings. The core keeps the margins and whole rows and sites.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -34,17 +33,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set a [expr {$aspect_ratio}]
-set b [expr {-(2.0 * $core_margin_x + 2.0 * $aspect_ratio * $core_margin_y)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set row_count [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
+set row_count [expr {int(($die_height - 2.0 * $core_margin_y) / $row_height + 1e-6)}]
 set core_height [expr {$row_count * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
-set die_width [expr {round($aspect_ratio * $die_height / $die_x_grid) * $die_x_grid}]
-set site_count [expr {int(($die_width - 2.0 * $core_margin_x) / $site_width)}]
+set site_count [expr {int(($die_width - 2.0 * $core_margin_x) / $site_width + 1e-6)}]
 set core_width [expr {$site_count * $site_width}]
 set core_box [list $core_margin_x $core_margin_y \
   [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
@@ -62,6 +53,10 @@ puts $report [format "start_utilization_pct %.2f" $utilization]
 close $report
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
   $die_width $die_height $core_width $core_height $utilization]
+if {abs($utilization / 100.0 - $start_utilization) > $start_utilization_tolerance} {
+  error [format "floorplan: the netlist fills %.2f%% of the fixed core, not %.0f%%" $utilization \
+    [expr {100.0 * $start_utilization}]]
+}
 
 # Macros
 # Five facing pairs west to east. The west macro of a pair is mirrored (MY) so that its pins face

@@ -2,9 +2,14 @@
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
+# Outline, fixed at RTL freeze: 6:1 at 52% starting utilization of the frozen scan netlist
+# (9,287.1 um2 of cells and 14,044.8 um2 of macros), padding not counted. The floorplan stage
+# stops if the netlist drifts more than a point away from that figure. The width is a multiple
+# of 0.32 um, the step at which the chip places the block on its reserved M7 tracks.
+set die_width 523.200
+set die_height 87.210
 set start_utilization 0.52
-set aspect_ratio 6.0
-set die_x_grid 0.32
+set start_utilization_tolerance 0.01
 set core_margin_x 1.080
 set core_margin_y 0.540
 set macro_gap_x 2.160
