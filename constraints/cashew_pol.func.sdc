@@ -48,10 +48,11 @@ set_output_delay {*}$pix_edge -min 0 [get_ports scan_out*]
 # Asynchronous resets
 # Both resets are asynchronous inputs that only reach their two-flop reset synchronizers, so
 # each is bounded to one clk_pix period from the pin and has no hold check. The input delay
-# only gives the path a launching clock.
+# only gives the path a launching clock, at the ideal edge, so that the bound counts from the pin
+# and not from a register's clock arrival.
 set resets [get_ports {rst_pix_n rst_fab_n}]
-set_input_delay {*}$pix_edge 0 [get_ports rst_pix_n]
-set_input_delay {*}$fab_edge 0 [get_ports rst_fab_n]
+set_input_delay 0 -clock clk_pix [get_ports rst_pix_n]
+set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # See above: the reset synchronizers take any arrival.
 set_false_path -hold -from $resets
