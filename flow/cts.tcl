@@ -46,6 +46,43 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins disconnected"
 
+# Clock gates beside their registers
+# Global placement leaves some clock gates at a macro's far side from their registers, and the
+# gated subtree then crosses the macro at the leaf level. Each gate is moved to the median of its
+# registers, which are placed on one side of a macro column in nearly every case.
+proc is_register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]
+    && ![$master isBlock]}]
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  $inst setLocation [median $xs] [median $ys]
+  incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved to their registers"
+
 # Tree
 set buffer_list {}
 foreach size $cts_buffer_sizes {
@@ -53,17 +90,108 @@ foreach size $cts_buffer_sizes {
 }
 clock_tree_synthesis -buf_list $buffer_list -root_buf BUFx${cts_root_size}_ASAP7_75t_$primary_tag \
   -sink_clustering_enable -apply_ndr none
-repair_clock_nets
+repair_clock_nets -max_wire_length $cts_max_wire_um
+
+# Leaf nets by macro column
+# The tree builder puts some leaf buffers where a branch point falls on a macro, and the legalizer
+# then moves them to the macro's edge, so their registers lie tens of microns away or on both sides
+# of the macro. Each leaf net is split by the logic column between macros that its registers sit
+# in: the driver stays with the largest group, each other group gets a copy of the driver fed from
+# the same net, and every driver is moved to the median of its registers.
+set macro_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_columns [list [$box xMin] [$box xMax]]
+  }
+}
+proc logic_column {x} {
+  set column 0
+  foreach span $::macro_columns {
+    if {$x >= [lindex $span 1]} {
+      incr column
+    }
+  }
+  return $column
+}
+proc place_at_median {inst iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  $inst setLocation [median $xs] [median $ys]
+  $inst setPlacementStatus PLACED
+}
+set leaf_nets 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set groups {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[is_register_pin $iterm]} {
+      set box [[$iterm getInst] getBBox]
+      dict lappend groups [logic_column [$box xMin]] $iterm
+      continue
+    }
+    # A tree cell below makes the net a branch. Dummy loads have no output net.
+    set dummy 1
+    foreach output [[$iterm getInst] getITerms] {
+      if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        set dummy 0
+        set leaf 0
+      }
+    }
+    if {$dummy} {
+      lappend dummies [$iterm getInst]
+    }
+  }
+  if {!$leaf || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+      || ![dict size $groups]} {
+    continue
+  }
+  incr leaf_nets
+  set order [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {column iterms} $groups \
+    {list $column [llength $iterms]}]]]
+  set input [[$driver findITerm A] getNet]
+  foreach {column count} [lrange $order 2 end] {
+    set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_$leaf_copies]
+    set copy_net [odb::dbNet_create $block leaf_copy_net_$leaf_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm [dict get $groups $column] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_median $copy [dict get $groups $column]
+    incr leaf_copies
+  }
+  place_at_median $driver [dict get $groups [lindex $order 0]]
+  # The tree builder's dummy loads follow the driver, or they would stretch the net back.
+  foreach dummy $dummies {
+    $dummy setLocation {*}[$driver getLocation]
+    $dummy setPlacementStatus PLACED
+  }
+}
+detailed_placement
+puts "cts: $leaf_nets leaf nets placed at their registers, $leaf_copies drivers copied across macro columns"
 
 # SRAM leaf buffers
 # Each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of the register tree below the same clock net, so that it sits at the
 # depth of the registers. Only buffers are followed, never a clock gate.
-proc is_register_pin {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]
-    && ![$master isBlock]}]
-}
 proc leaf_buffers {root} {
   set leaves {}
   set queue [list $root]
@@ -134,6 +262,13 @@ foreach entry $sram_clocks {
     [$nearest getName] [expr {$best / double($dbu)}]]
   incr index
 }
+
+# Long clock wires
+# Moved leaf drivers, their copies and the SRAM buffers stretch the nets above them. The wire
+# length is held below what the tool derives at the slow corner, so that the 60 ps clock slew
+# limit at the typical corner holds on the long branches across macro columns.
+repair_clock_nets -max_wire_length $cts_max_wire_um
+detailed_placement
 
 # Propagated clocks
 # The SDC is read again with the tree in place, so that the port budgets count from the mean
@@ -285,6 +420,224 @@ foreach {clock root register_name} [list clk_pix [[$block findBTerm clk_pix] get
   }
   report_groups $clock [group_means [sink_groups $root $register_net]]
 }
+
+# Leaf balancing
+# Within a gated subtree the branches that cross a macro column arrive up to 50 ps after the
+# others, which group balancing cannot see. Every clk_pix leaf driver whose registers arrive
+# early is given small buffers at its input until its mean arrival meets the latest leaf's.
+proc leaf_drivers {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        # Only a driver with nothing but sinks below it is a leaf, so that no delay counts twice.
+        set sinks {}
+        set branch 0
+        foreach load [$output getITerms] {
+          if {[[$load getMTerm] getIoType] ne "INPUT"} {
+            continue
+          }
+          if {[is_sink $load]} {
+            lappend sinks $load
+          } else {
+            foreach pin [[$load getInst] getITerms] {
+              if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+                set branch 1
+              }
+            }
+          }
+        }
+        if {[llength $sinks] && !$branch} {
+          lappend leaves [list $inst $sinks]
+        }
+        lappend queue $output
+      }
+    }
+  }
+  return $leaves
+}
+proc ungated_and_gated_buffers {root} {
+  set buffers {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+proc leaf_means {root} {
+  set means {}
+  foreach entry [leaf_drivers $root] {
+    lassign $entry inst sinks
+    set total 0.0
+    foreach iterm $sinks {
+      set total [expr {$total + [pin_arrival $iterm]}]
+    }
+    dict set means $inst [expr {$total / [llength $sinks]}]
+  }
+  return $means
+}
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+set pix_root [[$block findBTerm clk_pix] getNet]
+
+# Registers on a net that also feeds tree cells get a leaf buffer of their own, so that they
+# can be balanced with the other leaves.
+set mixed 0
+foreach inst [ungated_and_gated_buffers $pix_root] {
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  set branch 0
+  foreach load [$output getITerms] {
+    if {[[$load getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[is_sink $load]} {
+      lappend sinks [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set sink_iterm $load
+      continue
+    }
+    foreach pin [[$load getInst] getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+        set branch 1
+      }
+    }
+  }
+  if {!$branch || ![llength $sinks]} {
+    continue
+  }
+  set name clock_leaf_split_$mixed
+  insert_buffer -buffer_cell $balance_buffer -net [get_nets [$output getName]] -load_pins $sinks \
+    -buffer_name $name -net_name ${name}_out
+  [$sink_iterm getNet] setSigType CLOCK
+  incr mixed
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: clk_pix, $mixed registers groups split from branch nets"
+
+# A few leaves, such as SRAM buffers fed across a macro column, arrive well after the rest.
+# Each such leaf is moved up the tree, one buffer at a time, onto the net that feeds its driver.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means [leaf_means $pix_root]
+  set limit [expr {[percentile [dict values $means] 0.99] + $cts_leaf_late_ps}]
+  set moved_up 0
+  dict for {leaf mean} $means {
+    if {$mean <= $limit} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set driver NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    incr moved_up
+  }
+  estimate_parasitics -placement
+  puts [format "cts: clk_pix late leaves over %.1f ps, %d moved up one buffer" $limit $moved_up]
+  if {$moved_up == 0} {
+    break
+  }
+}
+
+set leaf_buffer BUFx2_ASAP7_75t_$primary_tag
+set leaf_index 0
+set unit $cts_leaf_step_ps
+for {set pass 0} {$pass < 2} {incr pass} {
+  set means [leaf_means $pix_root]
+  set values [dict values $means]
+  set target [expr {min([tcl::mathfunc::max {*}$values], [percentile $values 0.99] + $cts_leaf_late_ps)}]
+  puts [format "cts: clk_pix, %d leaf drivers, mean arrivals %.1f to %.1f ps" [llength $values] \
+    [tcl::mathfunc::min {*}$values] $target]
+  set added 0
+  set delayed {}
+  dict for {leaf mean} $means {
+    set count [expr {round(($target - $mean) / $unit)}]
+    if {$count <= 0} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set pin [get_pins "[$leaf getName]/A"]
+    set box [$leaf getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set i 0} {$i < $count} {incr i} {
+      set name clock_leaf_delay_$leaf_index
+      incr leaf_index
+      insert_buffer -buffer_cell $leaf_buffer -net [get_nets [[$input getNet] getName]] -load_pins $pin \
+        -location $location -buffer_name $name -net_name ${name}_out
+      [$input getNet] setSigType CLOCK
+    }
+    dict set delayed $leaf $count
+    incr added $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: clk_pix leaf pass $pass, $added buffers at $unit ps each"
+  if {$added == 0} {
+    break
+  }
+  # The second pass uses the delay that one buffer gave on average.
+  set after [leaf_means $pix_root]
+  set moved 0.0
+  set moved_count 0
+  dict for {leaf count} $delayed {
+    if {[dict exists $after $leaf]} {
+      set moved [expr {$moved + ([dict get $after $leaf] - [dict get $means $leaf]) / $count}]
+      incr moved_count
+    }
+  }
+  if {$moved_count > 0 && $moved > 0} {
+    set unit [expr {$moved / $moved_count}]
+  }
+}
+set values [dict values [leaf_means $pix_root]]
+puts [format "cts: clk_pix leaves balanced, mean arrivals %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] \
+  [tcl::mathfunc::max {*}$values]]
 
 # Scan clock for the clk_fab tree
 # In shift mode the clock mux passes clk_pix to the clk_fab tree. Taken from the clk_pix pin, it

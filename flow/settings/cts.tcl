@@ -10,3 +10,9 @@ set cts_hold_margin_ps 15
 # shift clock from a tree buffer within this reach.
 set cts_balance_step_ps 20
 set cts_mux_reach_um 60
+# Leaf balancing steps by BUFx2, about this delay at the slow corner. Clock wires are buffered
+# at this length.
+set cts_leaf_step_ps 20
+# Leaves later than the 99th percentile by more than this are moved up the tree.
+set cts_leaf_late_ps 10
+set cts_max_wire_um 50
