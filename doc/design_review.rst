@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was shown with a concrete failing 
 reading of the plan against the requirements added the findings R2-1 to R2-5, and a review of the
 changed plan (header word type, cut lines, equal load and fetch paths, running stall budget, CORDIC
 guard bits, priming, clear handshake, unused macro bit 0, capture timing in shift mode) added R3-1 to
-R3-12. The change to upright macros was reviewed in turn (R4-1 to R4-3). Bench runs are named
+R3-12. The change to upright macros was reviewed in turn (R4-1 to R4-3), and so were the leaf-balanced
+clock tree, the denser M9 grid with its bump model and the fixed outline (R5-1). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -205,3 +206,8 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - The pin access run is repeated on a facing MY and R0 pair with the kit's own abstract before the outline is fixed.
      - pin access trial, third run
+   * - R5-1
+     - Leaf balancing puts chains of BUFx2 in front of leaf drivers, and every net inside a chain is a clock net above the final buffer level. On the global routes of ``grt-4`` there are 5,104 such nets against 734 before, and 48 of the new ones have a guide on M2 to M5 more than 1 um from every pin, so the clock-layer rule gains violations.
+     - serious
+     - Not changed in this run. The rule was already open (the global router keeps some root nets below M6 in spite of the clock layer range). Proposed: one delay cell of the needed size against each leaf driver in place of a chain, and a global-route check of clock guides before detailed routing.
+     - ``scripts/check_rules.tcl`` on the routed database (``signoff-4``)

@@ -266,11 +266,13 @@ channels, the interpolator's output for lane 1, and the polar results of lane 0 
 packer, about 270 um, so each of the last two has a transport register. Pins are ordered along the
 short edges to follow the lane and site order of the registers that they meet.
 
-The outline only just admits upright macros. The floorplan script makes the die six times as wide
-as it is tall from 52% starting utilization, with margins of 1.08 um in x and 0.54 um in y, and
-rounds the core to whole 0.27 um rows. The macro and a row on each side need 314 rows (84.78 um),
-which are reached at about 8,500 um2 of scan-inserted cells. The RTL must not shrink below that
-before the outline is fixed, and the floorplan check fails on fewer rows.
+The outline only just admits upright macros. The die was made six times as wide as it is tall from
+52% starting utilization, with margins of 1.08 um in x and 0.54 um in y, and the core rounded to whole
+0.27 um rows. The macro and a row on each side need 314 rows (84.78 um), which are reached at about
+8,500 um2 of scan-inserted cells. At RTL freeze the outline was fixed at 523.2 x 87.21 um
+(45,628 um2), with a core of 319 rows, and written into the floorplan settings. The floorplan stage
+stops if the netlist fills that core more than a point away from 52%, and the floorplan check fails
+on fewer than 314 rows.
 
 Manufacturability rules
 -----------------------
@@ -293,16 +295,32 @@ Clock, power and scan
 ---------------------
 
 ``clk_pix`` enters at mid-height on the west edge, and its trunk runs east along the strip on M6
-with branches on M7. The tree builder buffers and balances the subtree under each clock gate. The
-SRAM clock pins are disconnected during tree building and then each is hung on its own leaf buffer of
-the register tree, so they are balanced with the flops. The skew budget over every ``clk_pix`` sink,
-SRAM clock pins included, is 80 ps at every corner. The clock slew limit of sign-off is 60 ps at the
+with branches on M7. Each clock gate is placed at the median of its registers before the tree is
+built. The tree builder buffers and balances the subtree under each clock gate. The SRAM clock pins
+are disconnected during tree building and then each is hung on its own leaf buffer of the register
+tree, so they are balanced with the flops.
+
+The tree builder does not see the macros when it balances, so a branch that crosses a macro column
+arrives late, and a leaf buffer that it drops on a macro is moved to the macro's edge, away from its
+registers. The clock tree stage therefore works on the leaves after the tree is built. A leaf net
+whose registers stand in two logic columns is split, with a copy of its driver for each column, and
+every leaf driver is moved to its registers. Registers that share a net with tree cells get a leaf
+buffer of their own. Whole subtrees are then balanced by buffer chains at their heads, and finally
+each early leaf gets small buffers at its input until its mean arrival meets the latest leaf's.
+A leaf that arrives more than 10 ps after the 99th percentile is first moved one buffer up the tree.
+This costs insertion delay (about 850 ps at SS on the placement estimate, against 650 ps before)
+and about 4,000 buffers, but it brings the skew from 99 to 30 ps at SS (run ``cts-11``). The skew
+budget over every ``clk_pix`` sink, SRAM clock pins included, is 80 ps at every corner. The clock slew limit of sign-off is 60 ps at the
 typical corner, and our own check reports the slew at the slow and fast corners too. The SDC sets no
 clock-path transition limit of its own. ``clk_fab`` enters at mid-height on the east edge and clocks only the east end.
 
-The grid has M1 and M2 rails, M5 and M6 straps, minimum-width M7 connectors, M8 straps along the strip
-and M9 straps across it. M9 is the block's supply pin layer. Static IR drop is limited to 3% of the
-supply on each rail, with each SRAM counted at 4 mW.
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, minimum-width M7 connectors on free
+tracks every 10.24 um, M8 straps 1.6 um wide every 10.8 um along the strip, and M9 straps 1.6 um wide
+across it. M9 is the block's supply pin layer, and each rail has an M9 strap every 6.4 um, so that a
+bump pad of 16 um covers two or three straps of its rail wherever the chip's bump array falls. Static
+IR drop is limited to 3% of the supply on each rail, with each SRAM counted at 4 mW. The feed points
+of the analysis follow an assumed bump array, 16 um pads at 50 um per rail, which the integration
+notes ask the chip to confirm.
 
 Every flop is a scan flop, swapped in after synthesis, in eight chains balanced to within one flop.
 Chains run from ``scan_in`` on the west edge to ``scan_out`` on the east edge, stitched by placement.
