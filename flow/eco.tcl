@@ -36,6 +36,69 @@ stage_report 7_eco_before
 remove_fillers
 global_route -start_incremental
 
+# Names
+# The stitching stage names each buffer of the scan_en tree after the net that it drives, which a
+# Verilog reader cannot take, so the buffers are renamed.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match scan_enable_* $name] && [[ord::get_db_block] findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+}
+puts "eco: $renamed scan_en tree buffers renamed"
+
+# Clock mux output
+# The clock mux's AO22 drives the clk_fab tree's root buffers with about 71 ps of slew at TT,
+# over the 60 ps limit on clock pins, so a buffer beside the mux takes over its loads.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set mux [$block findInst $scan_clock_mux]
+set mux_loads {}
+foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    lappend mux_loads $iterm
+  }
+}
+set mux_box [$mux getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $eco_mux_buffer -net [get_nets [[[$mux findITerm Y] getNet] getName]] \
+  -load_pins [lmap iterm $mux_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+  -location [list [expr {double([$mux_box xMin]) / $dbu}] [expr {double([$mux_box yMin]) / $dbu}]] \
+  -buffer_name clock_mux_buffer -net_name clock_mux_buffer_out
+[[lindex $mux_loads 0] getNet] setSigType CLOCK
+
+# Clock slew
+# Some clock nets cross a macro column from a buffer that the legalizer left on the far side, and
+# their load pins see up to 92 ps of slew at TT. Every clock buffer with a load pin over the limit
+# here, at SS, takes the strongest LVT buffer.
+set strong_buffer [$db findMaster $eco_clock_buffer]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || $master eq [$strong_buffer getName]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > $eco_clock_slew_ps} {
+    $inst swapMaster $strong_buffer
+    incr upsized
+  }
+}
+puts "eco: $upsized clock buffers upsized"
+
 # Mode controls
 # scan_en and test_mode are held by case analysis in functional repair, so their nets are repaired
 # with both free, and hold on scan_en as in shift mode, timed from the mean clk_pix arrival.
@@ -45,7 +108,10 @@ repair_design
 set_case_analysis 1 [get_ports test_mode]
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk_pix] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+# The functional constraints count the west inputs from the clk_pix registers' mean arrival with
+# test_mode low. In shift mode the clk_fab tree's registers join that mean and move it by a few
+# picoseconds, so this repair keeps a larger margin (signoff-4: -0.2 ps on pix_data[36] at FF).
+repair_timing -hold -hold_margin $eco_shift_hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
