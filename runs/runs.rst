@@ -172,3 +172,115 @@ typical-only view and is an estimate.
      - 0 (DRC 0)
      - 11,107 um2
      - ``upright-1.rst``
+   * - ``cts-5``
+     - clock tree: gates moved, leaf nets split
+     - +10.9 ps / 0
+     - +11.9 ps
+     -
+     -
+     - 11,075 um2
+     - ``upright-2.rst``
+   * - ``cts-6``
+     - clock tree: dummy loads, long clock wires
+     - +10.9 ps / 0
+     - +11.8 ps
+     -
+     -
+     - 11,055 um2
+     - ``upright-2.rst``
+   * - ``cts-7 to cts-9``
+     - clock tree, stopped (leaf balancing trials)
+     -
+     -
+     -
+     -
+     -
+     - ``upright-2.rst``
+   * - ``cts-10``
+     - clock tree with leaf balancing, old grid
+     - +11.9 ps / 0
+     - +4.8 ps
+     -
+     -
+     - 11,464 um2
+     - ``upright-2.rst``
+   * - ``ir-1 to ir-4``
+     - IR check on ``route-3`` with feed points and M9 pitch changed
+     -
+     -
+     -
+     -
+     -
+     - ``ir.rst``
+   * - ``place-4``
+     - placement, M9 at 6.4 um, fixed outline
+     - -0.3 ps / -0.3 ps
+     - -12.1 ps (not repaired)
+     -
+     -
+     - 9,593 um2
+     - ``upright-2.rst``
+   * - ``cts-11``
+     - clock tree with leaf balancing
+     - +11.7 ps / 0
+     - +7.1 ps
+     -
+     -
+     - 11,617 um2
+     - ``upright-2.rst``
+   * - ``grt-4``
+     - global route
+     - +4.3 ps / 0
+     - +10.4 ps
+     - 0
+     -
+     - 11,787 um2
+     - ``upright-2.rst``
+   * - ``route-4``
+     - detailed route and finish
+     - +28.5 ps / 0 (SS)
+     - -3.5 ps (FF)
+     - 0
+     - 0
+     - 11,787 um2
+     - ``upright-2.rst``
+   * - ``eco-3``
+     - ECO routed, filled, extracted
+     - +26.7 ps / 0
+     - +5.3 ps
+     - 0
+     - 0
+     -
+     - ``upright-2.rst``
+   * - ``signoff-4``
+     - whole sign-off of ``eco-3``
+     - +14.3 ps func SS
+     - -0.2 ps (shift FF)
+     - 0
+     - 0 (DRC 0)
+     - 11,616 um2
+     - ``upright-2.rst``
+   * - ``eco-4``
+     - ECO routed, filled, extracted
+     - +25.5 ps / 0
+     - +6.8 ps
+     - 0
+     - 0
+     -
+     - ``upright-2.rst``
+   * - ``signoff-5``
+     - whole sign-off of ``eco-4``
+     - +17.1 ps func SS, +616.3 ps shift SS
+     - +6.8 ps (FF)
+     - 0
+     - 0 (DRC 0)
+     - 11,870 um2
+     - ``upright-2.rst``
+   * - ``eco-5``
+     - ECO trial, stopped in detailed route
+     -
+     -
+     -
+     - 13,190 at the first iteration
+     -
+     - ``upright-2.rst``
