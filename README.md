@@ -18,7 +18,7 @@ checks, the clock-layer manufacturability rule and the slew at a few clock-tree 
 ## Targets and results
 
 Figures come from the runs named in the last column. The layout runs `place-4` to `signoff-5`
-were made from commit 7fec3ed with the ECO stage of the commit after it, which is the flow that
+were made from commit 7fec3ed with the ECO stage of commit 95fa9dc, which is the flow that
 `make signoff` builds. Every figure rests on the SRAM's typical-only timing view with its 10%
 derate and is an estimate in that sense. The records are in `runs/`.
 
