@@ -27,9 +27,10 @@ and y from the VDD array. A pad then covers two or three straps of its own rail 
 falls, and each bump is taken to feed those straps over the length that its pad covers. The eight
 strips see the array at different heights, so sign-off uses the worst of the 13 array positions
 that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. Over those
-positions the worst static drop on the routed block was 10.0 to 11.0 mV on VDD and 8.8 to 10.4 mV
-on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and every SRAM counted at
-4 mW. The whole 3% is the block's own, and the drop from the package to the bumps is not included.
+positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
+VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
+every SRAM counted at 4 mW. On the signed database at that worst position, run ``signoff-5`` reads
+8.0 mV (1.14%) on VDD and 10.2 mV (1.45%) on VSS. The whole 3% is the block's own, and the drop from the package to the bumps is not included.
 A coarser array, smaller pads or a different rail assignment needs a new analysis, for which
 ``scripts/power_sources.tcl`` holds the bump values and writes the feed points.
 
