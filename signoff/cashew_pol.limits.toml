@@ -71,3 +71,9 @@ macro_mw.fakeram_256x128 = 1.2
 [[goal]]
 figure = "bench_line_rate_khz"
 min = 905
+
+# outline fixed at RTL freeze: 523.2 x 87.21 um, 6:1 from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 45627
+max = 45629
