@@ -2,20 +2,198 @@ Cashew-POL integration notes
 ============================
 
 Eight copies of ``cashew_pol`` stack north to south between the sensor receiver and the line
-stitcher. Each copy is a 6:1 strip with its inputs on the west edge and its outputs on the east
-edge, and its north and south edges abut the neighbouring copies and carry no signal pins.
+stitcher. Each copy is a 6:1 strip, 523.2 x 87.21 um, with its inputs on the west edge and its
+outputs on the east edge. Its north and south edges abut the neighbouring copies and carry no
+signal pins. The ports and registers themselves are specified in the interface document.
 
 Placement
 ---------
 
 The block must be placed at an x that is a multiple of 0.32 um, which is five M7 pitches, so that
 its reserved M7 tracks fall on the chip's tracks. Every M7 track whose index from the block's west
-edge is a multiple of five is kept free of block shapes, and the chip may route its north-south nets
-that cross all eight strips there. The block's signals use M1 to M7. M8 and M9 carry power, and the
-supply pins are the M9 straps that run across the strip.
+edge is a multiple of five is kept free of block shapes. These are the tracks at
+``x = 0.016 + 0.32n`` um from the west edge, track 0 included, 1,635 of them over the width of the
+block. The chip may route its north-south nets that cross all eight strips there, with
+minimum-width wires. The other M7 tracks over the block are not free, although the abstract leaves
+them looking legal (see Views).
 
-Power
------
+The block's signals use M1 to M7. M8 and M9 carry power, and the supply pins are the M9 straps
+that run across the strip.
+
+Note that the height, 87.21 um, is 323 rows of 0.27 um but not a whole number of M4 or M6 pitches.
+The pins of each copy lie on that copy's own tracks, counted from its south edge, so in a stack of
+abutted copies they move off the chip's M4 grid by 0.042 um per copy (modulo the 0.048 um pitch).
+The chip's router must reach each copy's pins on that copy's tracks.
+
+Pins
+----
+
+Signal pins are placed on the west and east edges only, in the order of the registers that they
+meet. ``clk_pix`` sits at mid-height on the west edge and ``clk_fab`` at mid-height on the east
+edge. Lane 0 and sites 0 and 1 lie north of the clock, and lane 1 and sites 2 and 3 south of it.
+On the west edge the order from north to south is ``pix_data[23:0]``, ``pix_type[1:0]``,
+``pix_valid``, ``rst_fab_n``, ``rst_pix_n``, ``clk_pix``, ``pix_data[24:47]``, ``scan_en``,
+``test_mode`` and ``scan_in[0:7]``. On the east edge it is ``out_data[79:0]``, ``out_last``, ``out_first``,
+``out_valid``, ``clk_fab``, ``out_data[80:159]``, ``out_ready``, ``stat_err[0:2]`` and
+``scan_out[0:7]``. West pins are 0.576 um apart and east pins 0.384 um apart.
+
+The full table, with each pin's layer, centre and width, is at the end of these notes. It is
+generated from the signed database (see Views), and ``make views`` fails if any pin of the signed
+block differs in edge, order, layer, place or width from what the floorplan stage put down.
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup / hold uncertainty
+     - Clocks
+   * - ``clk_pix``
+     - west, mid-height
+     - 1.000 ns, 10.0 ns in scan shift
+     - 30 / 8 ps
+     - everything up to the FIFO write side
+   * - ``clk_fab``
+     - east, mid-height
+     - 1.600 ns
+     - 50 / 8 ps
+     - FIFO read side and egress
+
+The two clocks are asynchronous to each other, and every path between them goes through the
+block's own synchronizers or the Gray-coded FIFO, so the chip needs no phase relation between
+them. In scan shift (``test_mode`` = 1) the clk_fab logic is clocked from ``clk_pix`` through a
+clock mux, and ``clk_fab`` is not used.
+
+Each clock pin feeds a tree of its own. The clk_pix trunk runs east along the strip on M6 with
+branches on M7, clock gates sit beside the registers that they serve, and every SRAM clock pin
+hangs on a leaf buffer of its own so that it is balanced with the flops. The tree is balanced to
+80 ps of skew over every clk_pix sink, SRAM clock pins included, at every corner, and sign-off
+holds the slew at the clock pins to 60 ps at TT. The clk_fab tree clocks only the east end. The
+timing models carry each tree's insertion delay as clock tree path arcs.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+The chip must therefore balance its own launching and capturing registers against that arrival,
+which includes the block's insertion delay. Every input is timed as if driven by
+``BUFx4_ASAP7_75t_L``, and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``pix_valid``, ``pix_type``, ``pix_data``
+     - input delay 400 ps (max) and 0 ps (min) from clk_pix
+   * - ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``stat_err``
+     - output delay 800 ps (max) and 0 ps (min) to clk_fab
+   * - ``out_ready``
+     - input delay 800 ps (max) and 0 ps (min) from clk_fab
+   * - ``rst_pix_n``, ``rst_fab_n``
+     - asynchronous, at most 1.0 ns from the pin to the first synchronizer stage
+   * - ``scan_en``, ``test_mode``
+     - static in each mode
+   * - ``scan_in`` and the other inputs, in scan shift
+     - input delay 4.0 ns (40% of the 10 ns period) from clk_pix
+   * - ``scan_out`` and the other outputs, in scan shift
+     - output delay 5.0 ns (50% of the period) to clk_pix
+
+The figures below are from run ``signoff-5`` and change whenever the clock tree is rebuilt. The
+sign-off command gives the mean arrivals, the slew and the port skew, and our own skew check
+(``scripts/check_skew.tcl``) gives the sink range and the skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff-5``)
+     - SS
+     - TT
+     - FF
+   * - clk_pix pin to register clock pins, earliest to latest
+     - 821.6 to 883.5 ps
+     - 606.3 to 665.2 ps
+     - 482.5 to 538.3 ps
+   * - clk_pix skew over every sink
+     - 61.9 ps
+     - 59.0 ps
+     - 55.8 ps
+   * - clk_pix mean arrival at the registers
+     - 800.2 ps
+     - 591.4 ps
+     - 471.7 ps
+   * - clk_fab mean arrival at the registers
+     - 258.9 ps
+     - 188.4 ps
+     - 147.8 ps
+   * - slew at the clock pins
+     -
+     - 31.6 ps
+     -
+   * - skew at the port registers
+     - 33.4 ps clk_pix, 6.9 ps clk_fab
+     -
+     -
+
+Resets and start-up
+-------------------
+
+Both resets are asynchronous, active low, and synchronized inside the block into their own
+domains. Every register resets synchronously, so both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_pix_n``
+     - 32 ``clk_pix`` cycles and 20 ``clk_fab`` cycles (32 ns)
+     - the clk_pix logic (register file, status flags, packet parser, framing), and the FIFO
+       through its clear handshake
+   * - ``rst_fab_n``
+     - 32 ``clk_pix`` cycles and 20 ``clk_fab`` cycles (32 ns)
+     - the clk_fab logic (``out_valid`` and ``stat_err`` are 0), and the FIFO through its clear
+       handshake
+
+At power-up both resets must be asserted together for at least that length, because the FIFO
+clear handshake starts from an unknown state only when it sees both. After that, either reset may
+be asserted alone for the same minimum length. The memories keep their contents through both
+resets.
+
+The block sends nothing until a configuration packet sets ``cal_enable`` and the aligner holds the
+delayed line. After a clk_pix reset the first line that can be emitted is therefore the second
+(one-line delay) or the third (two-line delay), and only once ``cal_enable`` is set.
+
+Receiving beats
+---------------
+
+The receiver must drop a partial line. A line cut by a reset, an overflow or a framing error ends
+without ``out_last``, and the next beat that arrives carries ``out_first``. ``stat_err`` tells why
+(bit 0 parity, bit 1 overflow, bit 2 framing), and the flags stay set until a ``STATUS_CLEAR``
+packet or a clk_pix reset.
+
+``out_ready`` may be low for at most 15 ``clk_fab`` cycles in a row from an empty FIFO while a line's
+beats are being written, which is from 29 to 1,051 ``clk_pix`` cycles after its start-of-line word.
+Stalls add up: count 0.8 beats for each low cycle in that window and take away 0.2 for each high
+cycle (1.0 outside it). The FIFO loses nothing while that count stays at or under 12 beats.
+
+Scan
+----
+
+Every flop is a scan flop in one of eight chains from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, 256 or 257 bits long. Shift with ``test_mode`` = 1 and
+``scan_en`` = 1 on ``clk_pix`` at up to 100 MHz. In functional use both are 0.
+
+Power and IR drop
+-----------------
+
+On the testbench's workload run (a full calibration load, then 12 lines with 80-cycle blanking and
+``out_ready`` always high, 21.7 us in all), the signed block draws 70.7 mW at TT (run
+``signoff-5``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
+4 mW, 9.9 mW is the clock network and 1.4 mW is leakage. The activity comes from a simulation
+without cell delays, so glitch power is not included.
 
 The M9 supply straps are 1.6 um wide and alternate VDD and VSS every 3.2 um, so each rail has a
 strap every 6.4 um over the whole block. Below them the grid has M8 straps along the strip,
@@ -30,72 +208,32 @@ that we tried, with a VDD bump at (10, 20) um from the block's south-west corner
 positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
 VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
 every SRAM counted at 4 mW. On the signed database at that worst position, run ``signoff-5`` reads
-8.0 mV (1.14%) on VDD and 10.2 mV (1.45%) on VSS. The whole 3% is the block's own, and the drop from the package to the bumps is not included.
-A coarser array, smaller pads or a different rail assignment needs a new analysis, for which
-``scripts/power_sources.tcl`` holds the bump values and writes the feed points.
+8.0 mV (1.14%) on VDD and 10.2 mV (1.45%) on VSS. The whole 3% is the block's own, and the drop
+from the package to the bumps is not included. A coarser array, smaller pads or a different rail
+assignment needs a new analysis, for which ``scripts/power_sources.tcl`` holds the bump values and
+writes the feed points.
 
-Pins
-----
+The SRAM model
+--------------
 
-The pin order on each short edge is written by ``flow/floorplan.tcl`` and follows the lane and site
-order of the registers that the pins meet. ``clk_pix`` is at mid-height on the west edge and
-``clk_fab`` at mid-height on the east edge. Every input is timed as if driven by
-``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+The kit's ``fakeram_256x128`` has only a typical view, and its Liberty gives 2.8 mW at 1 GHz, to
+which the specification adds 1.2 mW. Every figure that involves the macros is therefore an
+estimate:
 
-.. list-table::
-   :header-rows: 1
+- Setup and hold at SS and FF on the paths into and out of the macros are timed on the typical view
+  with a 10% derate on the macro's delays and checks.
+- The SRAM power in the figure above, and so the IR drop, uses the specification's 4 mW per macro
+  in place of a characterized figure.
 
-   * - Interface
-     - Budget
-   * - ``pix_valid``, ``pix_type``, ``pix_data``
-     - input delay 400 ps from clk_pix
-   * - ``out_valid``, ``out_first``, ``out_last``, ``out_data``, ``stat_err``
-     - output delay 800 ps to clk_fab
-   * - ``out_ready``
-     - input delay 800 ps from clk_fab
-   * - ``rst_pix_n``, ``rst_fab_n``
-     - asynchronous, at most 1.0 ns to the first synchronizer stage
-   * - ``scan_in``, ``scan_out``
-     - 40% and 50% of the 10 ns shift period
-   * - ``scan_en``, ``test_mode``
-     - static in each mode
-
-Resets and start-up
--------------------
-
-Both resets must be asserted together at power-up, with both clocks running, for at least 32
-``clk_pix`` cycles and 20 ``clk_fab`` cycles. The FIFO clear handshake starts from an unknown state
-only when it sees both resets. After that, either reset may be asserted alone, for the same minimum
-length. The block sends nothing until a packet sets ``cal_enable`` and the aligner holds the
-delayed line. After a clk_pix reset the first line that can be emitted is the second (one-line
-delay) or the third (two-line delay), and only once ``cal_enable`` is set.
-
-Receiving beats
----------------
-
-The receiver must drop a partial line. A line cut by a reset, an overflow or a framing error ends
-without ``out_last``, and the next beat that arrives carries ``out_first``. ``stat_err`` tells why
-(bit 0 parity, bit 1 overflow, bit 2 framing), and the flags stay set until a ``STATUS_CLEAR``
-packet or a clk_pix reset.
-
-``out_ready`` may be low for at most 15 ``clk_fab`` cycles in a row from an empty FIFO while a line's
-beats are being written, which is from 29 to 1,051 ``clk_pix`` cycles after its start-of-line word.
-Stalls add up: count 0.8 beats for each low cycle in that window and take away 0.2 for each high
-cycle (1.0 outside it). The FIFO loses nothing while that count stays at or under
-12 beats.
-
-Scan
-----
-
-Every flop is a scan flop in one of eight chains from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge. Shift with ``test_mode`` = 1 and ``scan_en`` = 1 on ``clk_pix`` at
-up to 100 MHz. ``test_mode`` = 1 also clocks the clk_fab logic from ``clk_pix``. In functional use
-both are 0.
+The timing models hold only clocked arcs, because every port meets a register or a synchronizer,
+so no arc of the models passes through a macro. The signed slack inside the block still rests on
+the typical view, and a macro with real SS and FF views needs a new sign-off run.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the signed database into ``build/cashew_pol/views/``.
+``make views`` writes the hand-off views of the signed database into ``build/cashew_pol/views/``
+and then checks them against each other and the pin order against the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +241,13 @@ Views
    * - File
      - Contents
    * - ``cashew_pol.lef``
-     - abstract: pins on M4, VDD and VSS as M9 straps, M1 to M6 obstructed whole, M7 to M9 shape
-       for shape
+     - abstract: signal pins on the layers of the pin table, VDD and VSS as M9 straps, M1 to M6
+       obstructed whole, M7 to M9 shape for shape
    * - ``cashew_pol_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, functional mode, one corner a session
+   * - ``cashew_pol.pins.csv``
+     - the pin order: edge, order from the north end, direction, layer, centre and width of every
+       signal pin
    * - ``cashew_pol.v``, ``cashew_pol.spef``, ``cashew_pol.gds``
      - the signed netlist (no filler or tap cells), its extracted parasitics and layout
    * - ``cashew_pol.func.sdc``, ``cashew_pol.shift.sdc``
@@ -120,3 +261,276 @@ because ``write_timing_model`` would otherwise count them into every arc (44 ps 
 output at SS). They carry no on-chip variation, since the tool leaves derates out, so the chip's
 flat timing must apply its own. ASAP7 has one set of extraction rules, so one SPEF serves every
 corner.
+
+The abstract, the three timing models and the pin order are also kept in ``views/``, so that the
+chip can take them from a checkout. Each of these files begins with a comment that names the
+database it was made from and the database's SHA-256. After a new signed database, the views are
+refreshed in two steps:
+
+.. code-block:: sh
+
+   make views          # build and check the views of build/cashew_pol/7_eco.odb
+   make update-views   # copy them into views/ and paste the pin table below
+
+The sign-off configuration lists the copies in ``views/``, and sign-off fails unless they equal
+the ones in ``build/cashew_pol/views/``, the abstract and the pin order exactly and the timing
+models within 1% or 0.5 ps. It compares with whatever ``make views`` last wrote, so ``make views``
+must run on the signed database before sign-off.
+
+Pin table
+---------
+
+The table is generated. ``make views`` writes it from the signed database together with
+``cashew_pol.pins.csv``, and ``make update-views`` pastes it here. Order counts from the north end
+of each edge, and x and y give the pin's centre in um from the block's south-west corner.
+
+.. pin table start
+
+.. Pin table of cashew_pol, generated by flow/views.tcl (make views) from build/cashew_pol/7_eco.odb with sha256 113edfe08c6f93a77e35e281342c1fc7b59d1a6ad65b94082800959dce9adf2e. Do not edit.
+
+.. csv-table::
+   :header: Edge, Order, Pin, Direction, Layer, x (um), y (um), Width (um)
+   :widths: 8, 8, 20, 12, 8, 12, 12, 12
+
+   west,1,pix_data[23],input,M4,0.120,60.300,0.024
+   west,2,pix_data[22],input,M4,0.120,59.724,0.024
+   west,3,pix_data[21],input,M4,0.120,59.148,0.024
+   west,4,pix_data[20],input,M4,0.120,58.572,0.024
+   west,5,pix_data[19],input,M4,0.120,57.996,0.024
+   west,6,pix_data[18],input,M4,0.120,57.420,0.024
+   west,7,pix_data[17],input,M4,0.120,56.844,0.024
+   west,8,pix_data[16],input,M4,0.120,56.268,0.024
+   west,9,pix_data[15],input,M4,0.120,55.692,0.024
+   west,10,pix_data[14],input,M4,0.120,55.116,0.024
+   west,11,pix_data[13],input,M4,0.120,54.540,0.024
+   west,12,pix_data[12],input,M4,0.120,53.964,0.024
+   west,13,pix_data[11],input,M4,0.120,53.388,0.024
+   west,14,pix_data[10],input,M4,0.120,52.812,0.024
+   west,15,pix_data[9],input,M4,0.120,52.236,0.024
+   west,16,pix_data[8],input,M4,0.120,51.660,0.024
+   west,17,pix_data[7],input,M4,0.120,51.084,0.024
+   west,18,pix_data[6],input,M4,0.120,50.508,0.024
+   west,19,pix_data[5],input,M4,0.120,49.932,0.024
+   west,20,pix_data[4],input,M4,0.120,49.356,0.024
+   west,21,pix_data[3],input,M4,0.120,48.780,0.024
+   west,22,pix_data[2],input,M4,0.120,48.204,0.024
+   west,23,pix_data[1],input,M4,0.120,47.628,0.024
+   west,24,pix_data[0],input,M4,0.120,47.052,0.024
+   west,25,pix_type[1],input,M4,0.120,46.476,0.024
+   west,26,pix_type[0],input,M4,0.120,45.900,0.024
+   west,27,pix_valid,input,M4,0.120,45.324,0.024
+   west,28,rst_fab_n,input,M4,0.120,44.748,0.024
+   west,29,rst_pix_n,input,M4,0.120,44.172,0.024
+   west,30,clk_pix,input,M4,0.120,43.596,0.024
+   west,31,pix_data[24],input,M4,0.120,43.020,0.024
+   west,32,pix_data[25],input,M4,0.120,42.444,0.024
+   west,33,pix_data[26],input,M4,0.120,41.868,0.024
+   west,34,pix_data[27],input,M4,0.120,41.292,0.024
+   west,35,pix_data[28],input,M4,0.120,40.716,0.024
+   west,36,pix_data[29],input,M4,0.120,40.140,0.024
+   west,37,pix_data[30],input,M4,0.120,39.564,0.024
+   west,38,pix_data[31],input,M4,0.120,38.988,0.024
+   west,39,pix_data[32],input,M4,0.120,38.412,0.024
+   west,40,pix_data[33],input,M4,0.120,37.836,0.024
+   west,41,pix_data[34],input,M4,0.120,37.260,0.024
+   west,42,pix_data[35],input,M4,0.120,36.684,0.024
+   west,43,pix_data[36],input,M4,0.120,36.108,0.024
+   west,44,pix_data[37],input,M4,0.120,35.532,0.024
+   west,45,pix_data[38],input,M4,0.120,34.956,0.024
+   west,46,pix_data[39],input,M4,0.120,34.380,0.024
+   west,47,pix_data[40],input,M4,0.120,33.804,0.024
+   west,48,pix_data[41],input,M4,0.120,33.228,0.024
+   west,49,pix_data[42],input,M4,0.120,32.652,0.024
+   west,50,pix_data[43],input,M4,0.120,32.076,0.024
+   west,51,pix_data[44],input,M4,0.120,31.500,0.024
+   west,52,pix_data[45],input,M4,0.120,30.924,0.024
+   west,53,pix_data[46],input,M4,0.120,30.348,0.024
+   west,54,pix_data[47],input,M4,0.120,29.772,0.024
+   west,55,scan_en,input,M4,0.120,29.196,0.024
+   west,56,test_mode,input,M4,0.120,28.620,0.024
+   west,57,scan_in[0],input,M4,0.120,28.044,0.024
+   west,58,scan_in[1],input,M4,0.120,27.468,0.024
+   west,59,scan_in[2],input,M4,0.120,26.892,0.024
+   west,60,scan_in[3],input,M4,0.120,26.316,0.024
+   west,61,scan_in[4],input,M4,0.120,25.740,0.024
+   west,62,scan_in[5],input,M4,0.120,25.164,0.024
+   west,63,scan_in[6],input,M4,0.120,24.588,0.024
+   west,64,scan_in[7],input,M4,0.120,24.012,0.024
+   east,1,out_data[79],output,M4,523.080,75.468,0.024
+   east,2,out_data[78],output,M4,523.080,75.084,0.024
+   east,3,out_data[77],output,M4,523.080,74.700,0.024
+   east,4,out_data[76],output,M4,523.080,74.316,0.024
+   east,5,out_data[75],output,M4,523.080,73.932,0.024
+   east,6,out_data[74],output,M4,523.080,73.548,0.024
+   east,7,out_data[73],output,M4,523.080,73.164,0.024
+   east,8,out_data[72],output,M4,523.080,72.780,0.024
+   east,9,out_data[71],output,M4,523.080,72.396,0.024
+   east,10,out_data[70],output,M4,523.080,72.012,0.024
+   east,11,out_data[69],output,M4,523.080,71.628,0.024
+   east,12,out_data[68],output,M4,523.080,71.244,0.024
+   east,13,out_data[67],output,M4,523.080,70.860,0.024
+   east,14,out_data[66],output,M4,523.080,70.476,0.024
+   east,15,out_data[65],output,M4,523.080,70.092,0.024
+   east,16,out_data[64],output,M4,523.080,69.708,0.024
+   east,17,out_data[63],output,M4,523.080,69.324,0.024
+   east,18,out_data[62],output,M4,523.080,68.940,0.024
+   east,19,out_data[61],output,M4,523.080,68.556,0.024
+   east,20,out_data[60],output,M4,523.080,68.172,0.024
+   east,21,out_data[59],output,M4,523.080,67.788,0.024
+   east,22,out_data[58],output,M4,523.080,67.404,0.024
+   east,23,out_data[57],output,M4,523.080,67.020,0.024
+   east,24,out_data[56],output,M4,523.080,66.636,0.024
+   east,25,out_data[55],output,M4,523.080,66.252,0.024
+   east,26,out_data[54],output,M4,523.080,65.868,0.024
+   east,27,out_data[53],output,M4,523.080,65.484,0.024
+   east,28,out_data[52],output,M4,523.080,65.100,0.024
+   east,29,out_data[51],output,M4,523.080,64.716,0.024
+   east,30,out_data[50],output,M4,523.080,64.332,0.024
+   east,31,out_data[49],output,M4,523.080,63.948,0.024
+   east,32,out_data[48],output,M4,523.080,63.564,0.024
+   east,33,out_data[47],output,M4,523.080,63.180,0.024
+   east,34,out_data[46],output,M4,523.080,62.796,0.024
+   east,35,out_data[45],output,M4,523.080,62.412,0.024
+   east,36,out_data[44],output,M4,523.080,62.028,0.024
+   east,37,out_data[43],output,M4,523.080,61.644,0.024
+   east,38,out_data[42],output,M4,523.080,61.260,0.024
+   east,39,out_data[41],output,M4,523.080,60.876,0.024
+   east,40,out_data[40],output,M4,523.080,60.492,0.024
+   east,41,out_data[39],output,M4,523.080,60.108,0.024
+   east,42,out_data[38],output,M4,523.080,59.724,0.024
+   east,43,out_data[37],output,M4,523.080,59.340,0.024
+   east,44,out_data[36],output,M4,523.080,58.956,0.024
+   east,45,out_data[35],output,M4,523.080,58.572,0.024
+   east,46,out_data[34],output,M4,523.080,58.188,0.024
+   east,47,out_data[33],output,M4,523.080,57.804,0.024
+   east,48,out_data[32],output,M4,523.080,57.420,0.024
+   east,49,out_data[31],output,M4,523.080,57.036,0.024
+   east,50,out_data[30],output,M4,523.080,56.652,0.024
+   east,51,out_data[29],output,M4,523.080,56.268,0.024
+   east,52,out_data[28],output,M4,523.080,55.884,0.024
+   east,53,out_data[27],output,M4,523.080,55.500,0.024
+   east,54,out_data[26],output,M4,523.080,55.116,0.024
+   east,55,out_data[25],output,M4,523.080,54.732,0.024
+   east,56,out_data[24],output,M4,523.080,54.348,0.024
+   east,57,out_data[23],output,M4,523.080,53.964,0.024
+   east,58,out_data[22],output,M4,523.080,53.580,0.024
+   east,59,out_data[21],output,M4,523.080,53.196,0.024
+   east,60,out_data[20],output,M4,523.080,52.812,0.024
+   east,61,out_data[19],output,M4,523.080,52.428,0.024
+   east,62,out_data[18],output,M4,523.080,52.044,0.024
+   east,63,out_data[17],output,M4,523.080,51.660,0.024
+   east,64,out_data[16],output,M4,523.080,51.276,0.024
+   east,65,out_data[15],output,M4,523.080,50.892,0.024
+   east,66,out_data[14],output,M4,523.080,50.508,0.024
+   east,67,out_data[13],output,M4,523.080,50.124,0.024
+   east,68,out_data[12],output,M4,523.080,49.740,0.024
+   east,69,out_data[11],output,M4,523.080,49.356,0.024
+   east,70,out_data[10],output,M4,523.080,48.972,0.024
+   east,71,out_data[9],output,M4,523.080,48.588,0.024
+   east,72,out_data[8],output,M4,523.080,48.204,0.024
+   east,73,out_data[7],output,M4,523.080,47.820,0.024
+   east,74,out_data[6],output,M4,523.080,47.436,0.024
+   east,75,out_data[5],output,M4,523.080,47.052,0.024
+   east,76,out_data[4],output,M4,523.080,46.668,0.024
+   east,77,out_data[3],output,M4,523.080,46.284,0.024
+   east,78,out_data[2],output,M4,523.080,45.900,0.024
+   east,79,out_data[1],output,M4,523.080,45.516,0.024
+   east,80,out_data[0],output,M4,523.080,45.132,0.024
+   east,81,out_last,output,M4,523.080,44.748,0.024
+   east,82,out_first,output,M4,523.080,44.364,0.024
+   east,83,out_valid,output,M4,523.080,43.980,0.024
+   east,84,clk_fab,input,M4,523.080,43.596,0.024
+   east,85,out_data[80],output,M4,523.080,43.212,0.024
+   east,86,out_data[81],output,M4,523.080,42.828,0.024
+   east,87,out_data[82],output,M4,523.080,42.444,0.024
+   east,88,out_data[83],output,M4,523.080,42.060,0.024
+   east,89,out_data[84],output,M4,523.080,41.676,0.024
+   east,90,out_data[85],output,M4,523.080,41.292,0.024
+   east,91,out_data[86],output,M4,523.080,40.908,0.024
+   east,92,out_data[87],output,M4,523.080,40.524,0.024
+   east,93,out_data[88],output,M4,523.080,40.140,0.024
+   east,94,out_data[89],output,M4,523.080,39.756,0.024
+   east,95,out_data[90],output,M4,523.080,39.372,0.024
+   east,96,out_data[91],output,M4,523.080,38.988,0.024
+   east,97,out_data[92],output,M4,523.080,38.604,0.024
+   east,98,out_data[93],output,M4,523.080,38.220,0.024
+   east,99,out_data[94],output,M4,523.080,37.836,0.024
+   east,100,out_data[95],output,M4,523.080,37.452,0.024
+   east,101,out_data[96],output,M4,523.080,37.068,0.024
+   east,102,out_data[97],output,M4,523.080,36.684,0.024
+   east,103,out_data[98],output,M4,523.080,36.300,0.024
+   east,104,out_data[99],output,M4,523.080,35.916,0.024
+   east,105,out_data[100],output,M4,523.080,35.532,0.024
+   east,106,out_data[101],output,M4,523.080,35.148,0.024
+   east,107,out_data[102],output,M4,523.080,34.764,0.024
+   east,108,out_data[103],output,M4,523.080,34.380,0.024
+   east,109,out_data[104],output,M4,523.080,33.996,0.024
+   east,110,out_data[105],output,M4,523.080,33.612,0.024
+   east,111,out_data[106],output,M4,523.080,33.228,0.024
+   east,112,out_data[107],output,M4,523.080,32.844,0.024
+   east,113,out_data[108],output,M4,523.080,32.460,0.024
+   east,114,out_data[109],output,M4,523.080,32.076,0.024
+   east,115,out_data[110],output,M4,523.080,31.692,0.024
+   east,116,out_data[111],output,M4,523.080,31.308,0.024
+   east,117,out_data[112],output,M4,523.080,30.924,0.024
+   east,118,out_data[113],output,M4,523.080,30.540,0.024
+   east,119,out_data[114],output,M4,523.080,30.156,0.024
+   east,120,out_data[115],output,M4,523.080,29.772,0.024
+   east,121,out_data[116],output,M4,523.080,29.388,0.024
+   east,122,out_data[117],output,M4,523.080,29.004,0.024
+   east,123,out_data[118],output,M4,523.080,28.620,0.024
+   east,124,out_data[119],output,M4,523.080,28.236,0.024
+   east,125,out_data[120],output,M4,523.080,27.852,0.024
+   east,126,out_data[121],output,M4,523.080,27.468,0.024
+   east,127,out_data[122],output,M4,523.080,27.084,0.024
+   east,128,out_data[123],output,M4,523.080,26.700,0.024
+   east,129,out_data[124],output,M4,523.080,26.316,0.024
+   east,130,out_data[125],output,M4,523.080,25.932,0.024
+   east,131,out_data[126],output,M4,523.080,25.548,0.024
+   east,132,out_data[127],output,M4,523.080,25.164,0.024
+   east,133,out_data[128],output,M4,523.080,24.780,0.024
+   east,134,out_data[129],output,M4,523.080,24.396,0.024
+   east,135,out_data[130],output,M4,523.080,24.012,0.024
+   east,136,out_data[131],output,M4,523.080,23.628,0.024
+   east,137,out_data[132],output,M4,523.080,23.244,0.024
+   east,138,out_data[133],output,M4,523.080,22.860,0.024
+   east,139,out_data[134],output,M4,523.080,22.476,0.024
+   east,140,out_data[135],output,M4,523.080,22.092,0.024
+   east,141,out_data[136],output,M4,523.080,21.708,0.024
+   east,142,out_data[137],output,M4,523.080,21.324,0.024
+   east,143,out_data[138],output,M4,523.080,20.940,0.024
+   east,144,out_data[139],output,M4,523.080,20.556,0.024
+   east,145,out_data[140],output,M4,523.080,20.172,0.024
+   east,146,out_data[141],output,M4,523.080,19.788,0.024
+   east,147,out_data[142],output,M4,523.080,19.404,0.024
+   east,148,out_data[143],output,M4,523.080,19.020,0.024
+   east,149,out_data[144],output,M4,523.080,18.636,0.024
+   east,150,out_data[145],output,M4,523.080,18.252,0.024
+   east,151,out_data[146],output,M4,523.080,17.868,0.024
+   east,152,out_data[147],output,M4,523.080,17.484,0.024
+   east,153,out_data[148],output,M4,523.080,17.100,0.024
+   east,154,out_data[149],output,M4,523.080,16.716,0.024
+   east,155,out_data[150],output,M4,523.080,16.332,0.024
+   east,156,out_data[151],output,M4,523.080,15.948,0.024
+   east,157,out_data[152],output,M4,523.080,15.564,0.024
+   east,158,out_data[153],output,M4,523.080,15.180,0.024
+   east,159,out_data[154],output,M4,523.080,14.796,0.024
+   east,160,out_data[155],output,M4,523.080,14.412,0.024
+   east,161,out_data[156],output,M4,523.080,14.028,0.024
+   east,162,out_data[157],output,M4,523.080,13.644,0.024
+   east,163,out_data[158],output,M4,523.080,13.260,0.024
+   east,164,out_data[159],output,M4,523.080,12.876,0.024
+   east,165,out_ready,input,M4,523.080,12.492,0.024
+   east,166,stat_err[0],output,M4,523.080,12.108,0.024
+   east,167,stat_err[1],output,M4,523.080,11.724,0.024
+   east,168,stat_err[2],output,M4,523.080,11.340,0.024
+   east,169,scan_out[0],output,M4,523.080,10.956,0.024
+   east,170,scan_out[1],output,M4,523.080,10.572,0.024
+   east,171,scan_out[2],output,M4,523.080,10.188,0.024
+   east,172,scan_out[3],output,M4,523.080,9.804,0.024
+   east,173,scan_out[4],output,M4,523.080,9.420,0.024
+   east,174,scan_out[5],output,M4,523.080,9.036,0.024
+   east,175,scan_out[6],output,M4,523.080,8.652,0.024
+   east,176,scan_out[7],output,M4,523.080,8.268,0.024
+
+.. pin table end

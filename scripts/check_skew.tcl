@@ -1,6 +1,7 @@
 # clk_pix skew and clock-tree slew on the routed database, by mode and corner
-# Usage: ODB=build/cashew_pol/6_final.odb SPEF_SS=... SPEF_FF=... SPEF_TT=... \
-#          [CORNERS="SS FF TT"] [MODES="func shift"] openroad -exit scripts/check_skew.tcl
+# Usage: ODB=build/cashew_pol/7_eco.odb SPEF_SS=... SPEF_FF=... SPEF_TT=... [CLOCK_SLEW_LIMIT_PS=N] \
+#          [CORNERS="SS FF TT"] [MODES="func shift"] [JUDGE="skew slew"] [SLEW_CLOCKS=...] \
+#          openroad -exit scripts/check_skew.tcl
 # Run from the project root with FLOW_HOME set. SDC_<mode> replaces constraints/cashew_pol.<mode>.sdc.
 
 # A Tcl error still ends in a verdict
@@ -16,18 +17,25 @@ if {![info exists skew_checking]} {
 
 set skew_clock clk_pix
 set skew_limit_ps 80.0
-set slew_limit_ps 60.0
-set slew_corners {TT}
 set example_limit 20
-foreach {name setting} {SKEW_CLOCK skew_clock SLEW_CORNERS slew_corners} {
+set judged {skew slew}
+foreach {name setting} {SKEW_CLOCK skew_clock JUDGE judged} {
   if {[info exists ::env($name)]} {
     set $setting $::env($name)
+  }
+}
+foreach item $judged {
+  if {$item ni {skew slew}} {
+    error "JUDGE names $item, not skew or slew"
   }
 }
 
 # Session lines start with a marker, so that the caller can tell them from the tool's messages.
 proc report {line} {
   puts "SKEW_ITEM $line"
+}
+proc result {item verdict detail} {
+  puts "SKEW_RESULT $item $verdict $detail"
 }
 
 # Sessions
@@ -43,6 +51,8 @@ if {![info exists ::env(SKEW_SESSION)]} {
     set modes $::env(MODES)
   }
   set failed {}
+  set slew_rows {}
+  set results {}
   foreach mode $modes {
     foreach corner $corners {
       set ::env(SKEW_SESSION) [list $mode $corner [expr {$mode eq [lindex $modes 0]}]]
@@ -54,6 +64,11 @@ if {![info exists ::env(SKEW_SESSION)]} {
         }
         if {[regexp {^SKEW_ITEM (.*)$} $line -> item]} {
           puts $item
+        } elseif {[regexp {^SKEW_RESULT (\S+) (\S+) (.*)$} $line -> item item_verdict detail]} {
+          dict lappend results $item [list $mode/$corner $item_verdict $detail]
+          if {$item eq "slew"} {
+            lappend slew_rows [list $mode $corner {*}$detail]
+          }
         } elseif {[regexp {^error} $line]} {
           puts "  $line"
         }
@@ -66,8 +81,53 @@ if {![info exists ::env(SKEW_SESSION)]} {
       }
     }
   }
+
+  if {[llength $slew_rows]} {
+    puts "clock-tree slew by mode and corner"
+    puts [format "  %-6s %-6s %7s %9s %9s %5s  %s" mode corner pins worst_ps limit_ps over "worst pin"]
+    foreach row $slew_rows {
+      lassign $row mode corner pins worst limit over pin
+      puts [format "  %-6s %-6s %7s %9s %9s %5s  %s" $mode $corner $pins $worst $limit $over $pin]
+    }
+  }
+
+  # One line an item, so that a caller can tell which part failed
+  # Skew is measured in the first mode only. A session that stopped leaves its items unmeasured,
+  # which is reported apart from a failure.
+  foreach item {annotation skew slew} {
+    set failing {}
+    set unmeasured {}
+    set reported_only 0
+    foreach mode $modes {
+      if {$item eq "skew" && $mode ne [lindex $modes 0]} {
+        continue
+      }
+      foreach corner $corners {
+        set entry {}
+        if {[dict exists $results $item]} {
+          set entry [lsearch -inline -index 0 [dict get $results $item] $mode/$corner]
+        }
+        if {$entry eq ""} {
+          lappend unmeasured $mode/$corner
+        } elseif {[lindex $entry 1] eq "FAIL"} {
+          lappend failing $mode/$corner
+        } elseif {[lindex $entry 1] eq "REPORTED"} {
+          set reported_only 1
+        }
+      }
+    }
+    if {[llength $failing]} {
+      puts "$item: FAIL at [join $failing {, }]"
+    }
+    if {[llength $unmeasured]} {
+      puts "$item: not measured at [join $unmeasured {, }]"
+    }
+    if {![llength $failing] && ![llength $unmeasured]} {
+      puts [expr {$reported_only ? "$item: reported only (JUDGE=$judged)" : "$item: PASS"}]
+    }
+  }
   if {[llength $failed]} {
-    puts "failed: $failed"
+    puts "failed sessions: $failed"
     puts "SKEW FAIL"
     exit 1
   }
@@ -78,7 +138,7 @@ if {![info exists ::env(SKEW_SESSION)]} {
 # Design, Liberty, constraints and parasitics
 # The settings loop over corners, so the session's own corner is read after them.
 source flow/settings.tcl
-lassign $::env(SKEW_SESSION) mode corner judge_skew
+lassign $::env(SKEW_SESSION) mode corner skew_session
 report "mode $mode corner $corner"
 if {![info exists cell_libs($corner)]} {
   error "no Liberty list for corner $corner"
@@ -108,6 +168,9 @@ set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+# Times are read in the Liberty's unit and reported in ps.
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 
 # Clock network
 # A pin is in the tree when it carries a clock. A tree cell passes a clock to an output, and
@@ -147,6 +210,7 @@ foreach line [split $annotation \n] {
   }
 }
 report "  unannotated clock nets: $unannotated"
+result annotation [expr {$unannotated ? "FAIL" : "PASS"}] "$unannotated unannotated clock nets"
 
 set verdict PASS
 if {$unannotated > 0} {
@@ -155,7 +219,7 @@ if {$unannotated > 0} {
 
 # Skew
 # Arrivals are the late arrivals of the rising clock edge at each sink, with the SDC's derates.
-if {$judge_skew} {
+if {$skew_session} {
   if {![llength [get_clocks -quiet $skew_clock]]} {
     error "no clock $skew_clock in mode $mode"
   }
@@ -176,11 +240,14 @@ if {$judge_skew} {
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       error "no arrival at sink [get_full_name $pin]"
     }
-    lappend sinks [list [get_full_name $pin] $arrival]
-    if {[get_property $pin is_register_clock]} {
+    lappend sinks [list [get_full_name $pin] [expr {$arrival * $to_ps}]]
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      dict incr kinds "[get_property $cell ref_name] clock pins"
+    } elseif {[get_property $pin is_register_clock]} {
       dict incr kinds "register clock pins"
     } else {
-      dict incr kinds [get_property [get_cells -of_objects $pin] ref_name]
+      dict incr kinds "[get_property $cell ref_name] pins"
     }
   }
   if {![llength $sinks]} {
@@ -198,42 +265,178 @@ if {$judge_skew} {
   report [format "  earliest sink: %s %.1f ps" $earliest_pin $earliest]
   report [format "  latest sink: %s %.1f ps" $latest_pin $latest]
   set skew_verdict [expr {$skew <= $skew_limit_ps ? "PASS" : "FAIL"}]
+  if {"skew" ni $judged} {
+    set skew_verdict REPORTED
+  }
   report [format "  %s skew_ps %.1f (limit %.0f) %s" $skew_clock $skew $skew_limit_ps $skew_verdict]
+  result skew $skew_verdict [format "%.1f" $skew]
   if {$skew_verdict eq "FAIL"} {
     set verdict FAIL
   }
 }
 
+# Clock-path slew limit of each clock
+# OpenSTA has no Tcl query for a clock's slew limit, so the limit is taken from the constraints
+# as OpenSTA writes them back, after it has read and applied the mode's SDC. Its own slew check
+# does not apply the clock-path limit to a propagated tree, which is why this check exists.
+close [file tempfile written .sdc]
+write_sdc -no_timestamp -digits 6 $written
+set channel [open $written]
+set constraints [read $channel]
+close $channel
+file delete $written
+set limits {}
+foreach line [split $constraints \n] {
+  if {![regexp {^set_max_transition\s+(.*)$} $line -> arguments] || ![string match *-clock_path* $arguments]} {
+    continue
+  }
+  if {![regexp {(?:^|\s)([0-9.eE+-]+)\s+\[get_clocks\s+\{?([^\]\}]*)\}?\]\s*$} $arguments -> value names]} {
+    error "cannot read the written constraint: $line"
+  }
+  foreach name $names {
+    set value_ps [expr {$value * $to_ps}]
+    if {![dict exists $limits $name] || $value_ps < [dict get $limits $name]} {
+      dict set limits $name $value_ps
+    }
+  }
+}
+set fallback ""
+if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)]} {
+  set fallback $::env(CLOCK_SLEW_LIMIT_PS)
+  if {![string is double -strict $fallback] || $fallback <= 0} {
+    error "CLOCK_SLEW_LIMIT_PS is not a slew in ps: $fallback"
+  }
+}
+set limit_text {}
+set no_limit {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  if {[dict exists $limits $name]} {
+    lappend limit_text [format "%s %.1f ps (SDC)" $name [dict get $limits $name]]
+    if {$fallback ne "" && $fallback != [dict get $limits $name]} {
+      report "  note: CLOCK_SLEW_LIMIT_PS ($fallback) is ignored for $name, whose SDC sets a limit"
+    }
+  } elseif {$fallback ne ""} {
+    dict set limits $name [expr {double($fallback)}]
+    lappend limit_text [format "%s %.1f ps (CLOCK_SLEW_LIMIT_PS)" $name $fallback]
+  } else {
+    lappend no_limit $name
+  }
+}
+report "  clock-path slew limit: [expr {[llength $limit_text] ? [join $limit_text {, }] : {none}}]"
+
 # Slew at every tree pin
+# The pin's limit is the tightest of its clocks' limits, as in OpenSTA's own slew check.
+set slew_clocks [lmap clock [get_clocks *] {get_name $clock}]
+if {[info exists ::env(SLEW_CLOCKS)]} {
+  set slew_clocks {}
+  foreach name $::env(SLEW_CLOCKS) {
+    if {[llength [get_clocks -quiet $name]]} {
+      lappend slew_clocks $name
+    }
+  }
+  if {![llength $slew_clocks]} {
+    error "SLEW_CLOCKS names no clock of mode $mode: $::env(SLEW_CLOCKS)"
+  }
+  report "  slew judged on the trees of $slew_clocks only (SLEW_CLOCKS)"
+}
 set slews {}
+set counts {}
+set sink_count 0
+set macro_count 0
+set over {}
 foreach pin $network {
+  set name [get_full_name $pin]
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} {
-    error "no slew at [get_full_name $pin]"
+    error "no slew at $name"
   }
-  lappend slews [list [get_full_name $pin] $slew]
+  set slew [expr {$slew * $to_ps}]
+  set pin_clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  foreach clock $pin_clocks {
+    dict incr counts $clock
+  }
+  set instance [get_full_name [get_cells -of_objects $pin]]
+  if {[get_property $pin direction] eq "input" && ![dict exists $tree_cells $instance]} {
+    incr sink_count
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr macro_count
+    }
+  }
+  set judged_clocks {}
+  foreach clock $pin_clocks {
+    if {$clock in $slew_clocks} {
+      lappend judged_clocks $clock
+    }
+  }
+  if {![llength $judged_clocks]} {
+    continue
+  }
+  set limit ""
+  foreach clock $judged_clocks {
+    if {[dict exists $limits $clock] && ($limit eq "" || [dict get $limits $clock] < $limit)} {
+      set limit [dict get $limits $clock]
+    }
+  }
+  lappend slews [list $name $slew [join $judged_clocks /] $limit]
+  if {$limit ne "" && $slew > $limit} {
+    lappend over [list $name $slew $limit]
+  }
+}
+
+# The clock ports, driven as the SDC's driving cell would drive them
+set ports {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  foreach source [get_property $clock sources] {
+    if {![llength [get_ports -quiet [get_full_name $source]]]} {
+      continue
+    }
+    lappend ports $source
+    set slew [expr {[get_property $source slew_max] * $to_ps}]
+    dict incr counts $name
+    if {$name ni $slew_clocks} {
+      continue
+    }
+    set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : ""}]
+    lappend slews [list [get_full_name $source] $slew $name $limit]
+    if {$limit ne "" && $slew > $limit} {
+      lappend over [list [get_full_name $source] $slew $limit]
+    }
+  }
+}
+
+set count_text [lmap {clock count} $counts {string cat "$clock $count"}]
+report "  clock tree pins read: [expr {[llength $network] + [llength $ports]}] ([join $count_text {, }]), of which [llength $ports] ports and $sink_count sinks with $macro_count SRAM clock pins"
+if {![llength $slews]} {
+  error "no clock tree pin to judge"
 }
 set slews [lsort -real -decreasing -index 1 $slews]
-lassign [lindex $slews 0] worst_pin worst
-set judged [expr {$corner in $slew_corners}]
-set over {}
-foreach entry $slews {
-  if {[lindex $entry 1] > $slew_limit_ps} {
-    lappend over $entry
+set over [lsort -real -decreasing -index 1 $over]
+lassign [lindex $slews 0] worst_pin worst worst_clocks worst_limit
+set slew_judged [expr {"slew" in $judged}]
+set missing {}
+foreach name $no_limit {
+  if {$name in $slew_clocks} {
+    lappend missing $name
   }
 }
-report "  clock tree pins: [llength $slews]"
-if {$judged} {
+if {$slew_judged && [llength $missing]} {
+  error "no clock-path slew limit for [join $missing {, }] in mode $mode: the SDC has no set_max_transition -clock_path and CLOCK_SLEW_LIMIT_PS is not set"
+}
+set limit_shown [expr {$worst_limit eq "" ? "none" : [format %.1f $worst_limit]}]
+if {$slew_judged} {
   set slew_verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
-  report [format "  clock slew_ps %.1f at %s (limit %.0f) %s" $worst $worst_pin $slew_limit_ps $slew_verdict]
 } else {
-  report [format "  clock slew_ps %.1f at %s (limit %.0f at %s, reported only)" $worst $worst_pin $slew_limit_ps $slew_corners]
+  set slew_verdict REPORTED
 }
-report "  pins over [format %.0f $slew_limit_ps] ps: [llength $over]"
+report [format "  worst clock slew_ps %.1f at %s (%s, limit %s) %s" $worst $worst_pin $worst_clocks $limit_shown $slew_verdict]
+report "  pins over the limit: [llength $over]"
 foreach entry [lrange $over 0 [expr {$example_limit - 1}]] {
-  report [format "    %s %.1f ps" {*}$entry]
+  report [format "    %s %.1f ps (limit %.1f)" {*}$entry]
 }
-if {$judged && [llength $over]} {
+result slew $slew_verdict [list [llength $slews] [format %.1f $worst] $limit_shown [llength $over] $worst_pin]
+if {$slew_verdict eq "FAIL"} {
   set verdict FAIL
 }
 
