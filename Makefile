@@ -52,9 +52,9 @@ $(STAMPS)/place.sha: $(BUILD)/2_pdn.odb FORCE
 $(STAMPS)/stitch.sha: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(call STAGE_SETTINGS,stitch))
 $(STAMPS)/cts.sha: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/reports.tcl $(call STAGE_SETTINGS,cts) $(FUNC_SDC))
+	$(call stamp,$< flow/cts.tcl flow/reports.tcl $(call STAGE_SETTINGS,stitch cts) $(FUNC_SDC))
 $(STAMPS)/grt.sha: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/reports.tcl $(call STAGE_SETTINGS,route) $(FUNC_SDC))
+	$(call stamp,$< flow/global_route.tcl flow/reports.tcl scripts/check_clock_guides.tcl $(call STAGE_SETTINGS,route) $(FUNC_SDC))
 $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(call STAGE_SETTINGS,route))
 $(STAMPS)/eco.sha: $(BUILD)/6_final.odb FORCE
@@ -89,9 +89,13 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	$(TIME) $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -40 $(BUILD)/logs/4_cts.log; exit 1)
 	@cat $(BUILD)/reports/4_cts.txt
 
+# The guides of the clock nets above the leaves are checked before detailed routing. A failure
+# is reported and routing goes on, since the rule check at sign-off judges the routed wires.
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(TIME) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 || (tail -40 $(BUILD)/logs/5_1_grt.log; exit 1)
 	@cat $(BUILD)/reports/5_1_grt.txt
+	@env ODB=$@ $(OPENROAD) scripts/check_clock_guides.tcl > $(BUILD)/reports/5_1_clock_guides.txt 2>&1; \
+	  grep -E '^guides:|GUIDES' $(BUILD)/reports/5_1_clock_guides.txt
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	$(TIME) $(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(BUILD)/logs/5_2_route.log; exit 1)
@@ -143,7 +147,7 @@ pin-access-trial: $(BUILD)/3_place.odb
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNED := $(BUILD)/7_eco
 SIGNED_SPEF := SPEF_SS=$(SIGNED).spef SPEF_FF=$(SIGNED).spef SPEF_TT=$(SIGNED).spef
-signoff: $(SIGNED).odb
+signoff: $(SIGNED).odb views
 	@mkdir -p $(BUILD)/reports; failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" > $(BUILD)/reports/signoff_$$name.txt 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/reports/signoff_$$name.txt; \
@@ -164,23 +168,31 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN).,v spef gds)
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
-	$(VIEW_MODES:%=$(VIEWS)/$(DESIGN).%.sdc) $(VIEW_COPIES)
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).pins.csv $(VIEW_CORNERS:%=$(DESIGN)_%.lib)
+VIEW_FILES := $(COMMITTED_VIEWS:%=$(VIEWS)/%) $(VIEW_MODES:%=$(VIEWS)/$(DESIGN).%.sdc) $(VIEW_COPIES)
+PIN_TABLE := $(BUILD)/reports/pin_table.rst
+SIGNED_SHA256 = $$(sha256sum < $(SIGNED).odb | cut -d ' ' -f 1)
 
-.PHONY: views
+.PHONY: views update-views
 
-$(STAMPS)/views.sha: $(SIGNED).odb FORCE
+$(STAMPS)/views.sha: $(SIGNED).odb $(BUILD)/2_floorplan.odb FORCE
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	$(call stamp,$(addprefix $(SIGNED).,odb v spef gds) flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(addprefix $(SIGNED).,odb v spef gds) $(BUILD)/2_floorplan.odb flow/views.tcl $(SETTINGS) \
+	  $(FUNC_SDC) $(SHIFT_SDC))
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
-	$(TIME) env VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
+	$(TIME) env VIEW=abstract SIGNED_SHA256=$(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
+	  > $(BUILD)/logs/views_abstract.log 2>&1 || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
+
+# Pin order, and the same table for the integration notes
+$(VIEWS)/$(DESIGN).pins.csv: $(STAMPS)/views.sha
+	$(TIME) env VIEW=pins SIGNED_SHA256=$(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
+	  > $(BUILD)/logs/views_pins.log 2>&1 || (tail -20 $(BUILD)/logs/views_pins.log; exit 1)
 
 # Timing models, a corner each
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
-	$(TIME) env VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	$(TIME) env VIEW=liberty CORNER=$* SIGNED_SHA256=$(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
+	  > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
 # Constraints as written after the clock tree, a mode each
 $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sha
@@ -191,15 +203,24 @@ $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sha
 $(VIEW_COPIES): $(VIEWS)/$(DESIGN).%: $(STAMPS)/views.sha
 	cp $(SIGNED).$* $@
 
-# The views are checked against each other on every call.
+# The views are checked against each other and the pin order against the floorplan on every call.
 views: $(VIEW_FILES)
 	@env VIEW=check $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_check.log 2>&1; status=$$?; \
 	  grep '^check:' $(BUILD)/logs/views_check.log | tee $(BUILD)/reports/views_check.txt; \
 	  [ $$status -eq 0 ] || grep -E '^\[ERROR|^Error' $(BUILD)/logs/views_check.log; exit $$status
 
+# Committed views and the pin table of the integration notes, from views that passed the check.
+# The table replaces whatever stands between its two markers in the notes.
+update-views: views
+	cp $(COMMITTED_VIEWS:%=$(VIEWS)/%) views/
+	@test -s $(PIN_TABLE) && grep -qxF '.. pin table start' doc/integration.rst \
+	  && grep -qxF '.. pin table end' doc/integration.rst \
+	  || { echo "update-views: no $(PIN_TABLE), or no pin table markers in doc/integration.rst"; exit 1; }
+	sed -i -e '/^\.\. pin table start$$/,/^\.\. pin table end$$/{//!d}' \
+	  -e '/^\.\. pin table start$$/r $(PIN_TABLE)' doc/integration.rst
+
 # Continuous integration
 ci:
-	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early

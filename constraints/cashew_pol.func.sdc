@@ -9,6 +9,9 @@ create_clock -name clk_fab -period 1600 [get_ports clk_fab]
 set_clock_uncertainty -setup 50 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
+# Clock slew: sign-off's 60 ps at the typical corner, held at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -7,6 +7,9 @@ create_clock -name clk_pix -period 10000 [get_ports clk_pix]
 set_clock_uncertainty -setup 30 [get_clocks clk_pix]
 set_clock_uncertainty -hold 8 [get_clocks clk_pix]
 
+# Clock slew: sign-off's 60 ps at the typical corner, held at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -7,7 +7,9 @@ reading of the plan against the requirements added the findings R2-1 to R2-5, an
 changed plan (header word type, cut lines, equal load and fetch paths, running stall budget, CORDIC
 guard bits, priming, clear handshake, unused macro bit 0, capture timing in shift mode) added R3-1 to
 R3-12. The change to upright macros was reviewed in turn (R4-1 to R4-3), and so were the leaf-balanced
-clock tree, the denser M9 grid with its bump model and the fixed outline (R5-1). Bench runs are named
+clock tree, the denser M9 grid with its bump model and the fixed outline (R5-1). The clock trees built
+by the project's own stage, and the clock pins on M6, were reviewed on the tree stage's first
+database (R6-1 to R6-8). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -189,7 +191,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
    * - R3-12
      - Clock pins on M4 put a lower-layer shape on a clock net above the final buffer level.
      - minor
-     - Not yet changed. The rule check allows the via stack and landing at a pin, which covers the pin shape. Moving both clock pins to M6 is open.
+     - Both clock pins are on M6, where their trunks start.
      - ``scripts/check_rules.tcl``
    * - R4-1
      - The plan's outline formula ignored the die margins and whole rows, so at its threshold of 8,300 um2 the macro would fit with 0.12 um per side.
@@ -209,5 +211,45 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
    * - R5-1
      - Leaf balancing puts chains of BUFx2 in front of leaf drivers, and every net inside a chain is a clock net above the final buffer level. On the global routes of ``grt-4`` there are 5,104 such nets against 734 before, and 48 of the new ones have a guide on M2 to M5 more than 1 um from every pin, so the clock-layer rule gains violations.
      - serious
-     - Not changed in this run. The rule was already open (the global router keeps some root nets below M6 in spite of the clock layer range). Proposed: one delay cell of the needed size against each leaf driver in place of a chain, and a global-route check of clock guides before detailed routing.
-     - ``scripts/check_rules.tcl`` on the routed database (``signoff-4``)
+     - The leaf-balanced tree is replaced by the project's own tree, which adds no chains. Every net above the leaves now drives only tree cells, so the global router takes it for a non-leaf clock and applies the M6 to M7 range. The global-route stage fails on a clock guide below M6 away from a pin.
+     - ``scripts/check_clock_guides.tcl`` after global route, ``scripts/check_rules.tcl`` at sign-off
+   * - R6-1
+     - The clock mux drove the nine ``clk_fab`` branch drivers directly. An AO22x2 over 45 x 56 um gave 261 ps of slew at SS against the 60 ps clock-path limit.
+     - serious
+     - The mux drives one tap buffer, which drives the branch drivers, as a node buffer drives the taps of a slice.
+     - clock slew at every tree pin in ``scripts/check_skew.tcl`` (every corner and mode)
+   * - R6-2
+     - In shift mode the ``clk_fab`` registers arrived about 120 ps after the ``clk_pix`` registers at SS (161 ps over all sinks), and FF hold failed at 53 synchronizer inputs.
+     - serious
+     - The mux takes ``clk_pix`` from the net that feeds the east node's buffers, so it stands at the node level, and the ``clk_fab`` branches and leaves are sized to the ``clk_pix`` targets counted from their own tap. On the tree stage's estimate (run ``tree-8``) the shift-mode spread over all sinks is 74.8 ps at SS and 39.3 ps at FF.
+     - skew over every sink in shift mode in ``scripts/check_skew.tcl``, shift-mode hold at sign-off
+   * - R6-3
+     - Slice 7's node buffer drove seven taps and the mux, 69.3 ps at SS, and nothing sized the distribution.
+     - serious
+     - The mux left the node net (R6-2), taps use BUFx12f, take up to 16 branch drivers within 40 um, and every distribution cell whose loads see more than the tree's slew limit is upsized.
+     - clock slew at every tree pin in ``scripts/check_skew.tcl``
+   * - R6-4
+     - Branch drivers were checked for slew before the leaves were resized, and 9 gate copies ended over 60 ps at SS. The ECO's upsizing to BUFx16f would also undo the arrival sizing of small leaves.
+     - serious
+     - After sizing, every tree cell over the tree's slew limit takes the smallest larger size that meets it, gates up to ICGx8DC.
+     - clock slew at every tree pin in ``scripts/check_skew.tcl``; skew after the ECO at sign-off
+   * - R6-5
+     - Leaf clusters were cut by count only, and one leaf drove 8 registers at x = 280.5 and 2 at x = 320 um (82 ps at SS).
+     - moderate
+     - Leaf clusters are cut until no side exceeds 25 um, branches until no side exceeds 45 um, and tap groups 40 um.
+     - clock slew at every tree pin in ``scripts/check_skew.tcl``
+   * - R6-6
+     - A gate copy is clocked one gate and one leaf stage before its registers, so an enable launched at a leaf loses about 120 ps of the cycle, and enables now fan out to every copy.
+     - moderate
+     - Inherent in gating ahead of the leaves. The enables are repaired as setup paths in the clock tree stage and later, and the plan states the budget.
+     - setup at sign-off (clock gating checks are setup paths)
+   * - R6-7
+     - The plan said the median arrival was the target, SRAM leaves were added to a branch beyond four leaves, and an MY macro's clock pin fell in the column behind its macro.
+     - minor
+     - The plan states the target as the script sets it, each SRAM leaf has its own branch buffer, and an SRAM pin is placed into the channel that it faces before its slice and column are taken.
+     - tree stage log (branch and leaf counts)
+   * - R6-8
+     - The committed views and the pin table still show the clock pins on M4.
+     - minor
+     - The views are rebuilt from the signed database and committed with it.
+     - ``make views`` pin check, ``rebuilt`` at sign-off

@@ -294,25 +294,77 @@ The product's yield rules tighten the kit's rules, and the flow applies them fro
 Clock, power and scan
 ---------------------
 
-``clk_pix`` enters at mid-height on the west edge, and its trunk runs east along the strip on M6
-with branches on M7. Each clock gate is placed at the median of its registers before the tree is
-built. The tree builder buffers and balances the subtree under each clock gate. The SRAM clock pins
-are disconnected during tree building and then each is hung on its own leaf buffer of the register
-tree, so they are balanced with the flops.
+The clock trees are built by our own clock tree stage, which places and sizes every cell, and
+the tool builds nothing. ``clk_pix`` and ``clk_fab`` enter at mid-height on M6, on the west and
+east edges.
 
-The tree builder does not see the macros when it balances, so a branch that crosses a macro column
-arrives late, and a leaf buffer that it drops on a macro is moved to the macro's edge, away from its
-registers. The clock tree stage therefore works on the leaves after the tree is built. A leaf net
-whose registers stand in two logic columns is split, with a copy of its driver for each column, and
-every leaf driver is moved to its registers. Registers that share a net with tree cells get a leaf
-buffer of their own. Whole subtrees are then balanced by buffer chains at their heads, and finally
-each early leaf gets small buffers at its input until its mean arrival meets the latest leaf's.
-A leaf that arrives more than 10 ps after the 99th percentile is first moved one buffer up the tree.
-This costs insertion delay (about 850 ps at SS on the placement estimate, against 650 ps before)
-and about 4,000 buffers, but it brings the skew from 99 to 30 ps at SS (run ``cts-11``). The skew
-budget over every ``clk_pix`` sink, SRAM clock pins included, is 80 ps at every corner. The clock slew limit of sign-off is 60 ps at the
-typical corner, and our own check reports the slew at the slow and fast corners too. The SDC sets no
-clock-path transition limit of its own. ``clk_fab`` enters at mid-height on the east edge and clocks only the east end.
+``clk_pix`` has four parts, and every register and SRAM clock pin sits at the same depth.
+
+- A trunk of three buffers runs from the pin east along the middle of the strip on M6 to the
+  centre of a one-dimensional H-tree.
+- The H-tree halves the strip three times. Each node drives its two halves with a buffer each,
+  and the two halves at the first level, 131 um long, get one repeater each. The eight ends lie
+  at the centres of eight slices of 65.4 um. The wire from a node to its two children has the
+  same length on both sides, except where a macro column pushes a node buffer aside (the centre
+  falls on a macro pair and moves 19 um east), which costs a few picoseconds on M6.
+- In each slice, the branch drivers are cut by position into groups of at most 16 within 40 um,
+  and each group has a tap buffer on the slice's end net.
+- Under a tap, every clock gate that has registers in the slice gets a copy of itself beside
+  them, and the ungated registers get a buffer in place of a gate. A slice that spans a macro
+  column is cut there. Registers are cut by recursive bisection into leaf clusters of at most
+  12 within 25 um, and the leaves into branches of at most four within 45 um, each branch with
+  its own gate copy or buffer. Each SRAM clock pin has a leaf buffer and a branch buffer of its
+  own.
+
+The path from the pin to any register is therefore the root buffer, two trunk repeaters, three
+H-tree levels with one repeater on the first, a tap, a gate or branch buffer and a leaf buffer,
+ten cells in all. Branch drivers and then leaf buffers are sized to a common arrival at SS,
+the 95th percentile of the arrivals that they reach at their fastest. A lightly loaded gate gets
+a small cell and a heavily loaded one a large cell, so that groups of one register and of
+several hundred come close to the same arrival without added delay cells. Any tree cell whose
+loads then see more than 50 ps at SS on the placement estimate takes the smallest larger size
+that meets it. No balancing buffers are added afterwards.
+
+``clk_fab`` clocks only the east end. The clock mux stands beside the ``clk_fab`` pin and takes
+the place of the east node buffer: it drives one tap buffer, which drives the ``clk_fab``
+branch drivers. In shift mode the mux takes ``clk_pix`` from the net that feeds the east node's
+buffers, so the ``clk_fab`` registers sit at the same depth as the ``clk_pix`` registers, and
+the ``clk_fab`` branches and leaves are sized to the ``clk_pix`` targets counted from their own
+tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage, placement estimate, run ``tree-8``)
+     - SS
+     - FF
+   * - ``clk_pix`` insertion delay, first to last register
+     - 398 to 465 ps
+     - 255 to 294 ps
+   * - ``clk_pix`` skew over every sink, SRAM clock pins included
+     - 66.7 ps
+     - 39.3 ps
+   * - Shift mode, skew over every sink of both trees
+     - 74.8 ps
+     - 39.3 ps
+   * - Cells: distribution and taps, branch drivers (gate copies), leaves
+     - 41, 266 (182), 777
+     -
+
+The budgets are 80 ps of skew over every ``clk_pix`` sink at every corner and in both modes,
+SRAM clock pins included, and the clock slew limit. Sign-off's limit is 60 ps at the typical
+corner. Both modes' constraints carry it as a clock-path transition limit at every corner, so the
+tree must meet it at SS, where slews are largest, and the tree stage sizes to 50 ps on the
+placement estimate to leave room for the routed wires.
+
+A clock gate is clocked one gate and one leaf stage ahead of its registers, so an enable that is
+launched at a leaf has about 120 ps less of the cycle at SS, and a gate with copies in several
+slices fans its enable out to all of them. These are setup paths like any other and are
+repaired as such.
+
+Every net above the leaf buffers carries the CLOCK signal type and drives only tree cells, so
+the global router takes it for a non-leaf clock and routes it on M6 and M7. The global-route
+stage checks the guides of those nets and stops on a guide below M6 away from a pin.
 
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, minimum-width M7 connectors on free
 tracks every 10.24 um, M8 straps 1.6 um wide every 10.8 um along the strip, and M9 straps 1.6 um wide

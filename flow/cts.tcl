@@ -29,8 +29,7 @@ set_dont_use $dont_use_repair
 apply_padding
 
 # SRAM clock pins
-# The tree builder would put the ten macros on a tree of their own, clocked well ahead of the
-# registers, so their clock pins are taken off the net until the register tree stands.
+# Each macro's clock pin gets a leaf buffer of its own, in its group's branch of its slice.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -46,58 +45,77 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins disconnected"
 
-# Clock gates beside their registers
-# Global placement leaves some clock gates at a macro's far side from their registers, and the
-# gated subtree then crosses the macro at the leaf level. Each gate is moved to the median of its
-# registers, which are placed on one side of a macro column in nearly every case.
-proc is_register_pin {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]
-    && ![$master isBlock]}]
+# Sinks by clock and group
+# A group is the registers behind one clock gate, or the ungated registers of one clock. SRAM
+# clock pins join the group of the net that they were taken from.
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
 }
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-set moved_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [is_gate $inst] || $inst eq $::clock_mux} {
       continue
     }
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![[$inst getMaster] isBlock]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] on clock net [$net getName] is no clock pin"
+    }
+    lappend sinks $iterm
   }
-  if {![llength $xs]} {
-    continue
+  return $sinks
+}
+set clock_mux [$block findInst $scan_clock_mux]
+if {$clock_mux eq "NULL"} {
+  error "cts: no clock mux $scan_clock_mux"
+}
+set pix_net [[$block findBTerm clk_pix] getNet]
+set fab_net [[$block findBTerm clk_fab] getNet]
+set fab_tree_net [[$clock_mux findITerm Y] getNet]
+set groups {}
+foreach {clock root} [list clk_pix $pix_net clk_fab $fab_tree_net] {
+  dict set groups ungated_$clock [dict create clock $clock gate NULL sinks [net_sinks $root]]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_gate $inst]} {
+      set gated_net [[$inst findITerm GCLK] getNet]
+      dict set groups [$inst getName] [dict create clock $clock gate $inst net $gated_net \
+        sinks [net_sinks $gated_net]]
+    }
   }
-  $inst setLocation [median $xs] [median $ys]
-  incr moved_gates
 }
-detailed_placement
-puts "cts: $moved_gates clock gates moved to their registers"
-
-# Tree
-set buffer_list {}
-foreach size $cts_buffer_sizes {
-  lappend buffer_list BUFx${size}_ASAP7_75t_$primary_tag
+set group_srams {}
+foreach entry $sram_clocks {
+  lassign $entry macro net_name
+  set found 0
+  dict for {name group} $groups {
+    set gate [dict get $group gate]
+    set net [expr {$gate eq "NULL" ? ([dict get $group clock] eq "clk_pix" ? $pix_net : $fab_tree_net) \
+      : [[$gate findITerm GCLK] getNet]}]
+    if {[$net getName] eq $net_name} {
+      dict lappend group_srams $name [$macro findITerm clk]
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "cts: [$macro getName] was clocked from $net_name, which is no group's net"
+  }
 }
-clock_tree_synthesis -buf_list $buffer_list -root_buf BUFx${cts_root_size}_ASAP7_75t_$primary_tag \
-  -sink_clustering_enable -apply_ndr none
-repair_clock_nets -max_wire_length $cts_max_wire_um
+set sink_count 0
+dict for {name group} $groups {
+  incr sink_count [llength [dict get $group sinks]]
+}
+puts "cts: [dict size $groups] sink groups, $sink_count register clock pins, [llength $sram_clocks] SRAM clock pins"
 
-# Leaf nets by macro column
-# The tree builder puts some leaf buffers where a branch point falls on a macro, and the legalizer
-# then moves them to the macro's edge, so their registers lie tens of microns away or on both sides
-# of the macro. Each leaf net is split by the logic column between macros that its registers sit
-# in: the driver stays with the largest group, each other group gets a copy of the driver fed from
-# the same net, and every driver is moved to the median of its registers.
+# Slices
+# The strip is cut into eight slices of equal width, one for each tap of the distribution.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set slice_width [expr {double([$die dx]) / $cts_slices}]
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set macro_columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -114,603 +132,546 @@ proc logic_column {x} {
   }
   return $column
 }
-proc place_at_median {inst iterms} {
+proc slice_of {x} {
+  return [expr {min($::cts_slices - 1, max(0, int(($x - [$::die xMin]) / $::slice_width)))}]
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc place_near {inst points} {
   set xs {}
   set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
   }
-  $inst setLocation [median $xs] [median $ys]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round([median $xs] - [$master getWidth] / 2)}] \
+    [expr {round([median $ys] - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
 }
-set leaf_nets 0
-set leaf_copies 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver NULL
-  set groups {}
-  set dummies {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-      continue
-    }
-    if {[is_register_pin $iterm]} {
-      set box [[$iterm getInst] getBBox]
-      dict lappend groups [logic_column [$box xMin]] $iterm
-      continue
-    }
-    # A tree cell below makes the net a branch. Dummy loads have no output net.
-    set dummy 1
-    foreach output [[$iterm getInst] getITerms] {
-      if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-        set dummy 0
-        set leaf 0
-      }
-    }
-    if {$dummy} {
-      lappend dummies [$iterm getInst]
-    }
-  }
-  if {!$leaf || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-      || ![dict size $groups]} {
-    continue
-  }
-  incr leaf_nets
-  set order [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {column iterms} $groups \
-    {list $column [llength $iterms]}]]]
-  set input [[$driver findITerm A] getNet]
-  foreach {column count} [lrange $order 2 end] {
-    set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_$leaf_copies]
-    set copy_net [odb::dbNet_create $block leaf_copy_net_$leaf_copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm [dict get $groups $column] {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    place_at_median $copy [dict get $groups $column]
-    incr leaf_copies
-  }
-  place_at_median $driver [dict get $groups [lindex $order 0]]
-  # The tree builder's dummy loads follow the driver, or they would stretch the net back.
-  foreach dummy $dummies {
-    $dummy setLocation {*}[$driver getLocation]
-    $dummy setPlacementStatus PLACED
-  }
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
 }
-detailed_placement
-puts "cts: $leaf_nets leaf nets placed at their registers, $leaf_copies drivers copied across macro columns"
+proc new_cell {master_name name} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "cts: no master $master_name"
+  }
+  return [odb::dbInst_create $::block $master $name]
+}
 
-# SRAM leaf buffers
-# Each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of the register tree below the same clock net, so that it sits at the
-# depth of the registers. Only buffers are followed, never a clock gate.
-proc leaf_buffers {root} {
-  set leaves {}
-  set queue [list $root]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen $net]} {
-      continue
+# Leaf clusters
+# Each group's sinks in a slice are cut by recursive bisection along the wider side into
+# clusters of at most cts_leaf_sinks, of nearly equal size. Each cluster gets one leaf buffer.
+proc bisect {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set first_count [expr {($count + 1) / 2}]
+  set split [expr {round(double([llength $items]) * $first_count / $count)}]
+  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $first_count] \
+    [bisect [lrange $sorted $split end] [expr {$count - $first_count}]]]
+}
+# Clusters of at most the given size whose bounding box has no side longer than span (dbu)
+proc cluster {items size span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($width, $height) <= $span} {
+    return [list $items]
+  }
+  set count [expr {max(2, ([llength $items] + $size - 1) / $size)}]
+  set clusters {}
+  foreach part [bisect $items $count] {
+    lappend clusters {*}[cluster $part $size $span]
+  }
+  return $clusters
+}
+
+# Branches and leaves
+# In every slice, each gate gets a copy of itself beside its registers there, and the ungated
+# registers get a buffer in place of the gate, so every register sits behind a slice tap, one
+# gate or buffer, and one leaf buffer. The original gate serves its first slice.
+set slice_loads {}
+set branch_index 0
+set leaf_index 0
+set gate_copies 0
+set branch_cells {}
+set leaf_cells {}
+dict for {name group} $groups {
+  set by_slice {}
+  foreach iterm [dict get $group sinks] {
+    lassign [iterm_point $iterm] x y
+    dict lappend by_slice [list [slice_of $x] [logic_column $x]] [list $iterm $x $y]
+  }
+  if {[dict exists $group_srams $name]} {
+    foreach iterm [dict get $group_srams $name] {
+      lassign [iterm_point $iterm] x y
+      # The pin lies on the macro's edge, so its slice and column are taken a little way into
+      # the channel that it faces.
+      set macro_box [[$iterm getInst] getBBox]
+      set x [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x + [dbu 2.0] : $x - [dbu 2.0]}]
+      dict lappend by_slice [list [slice_of $x] [logic_column $x]] [list $iterm $x $y sram]
     }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
+  }
+  set gate [dict get $group gate]
+  set first 1
+  # A slice that spans a macro column is cut there, so that no branch crosses a macro.
+  foreach key [lsort -integer -index 0 [dict keys $by_slice]] {
+    set slice [lindex $key 0]
+    # Registers are cut into leaf clusters, and the clusters into branches of at most
+    # cts_branch_leaves leaves, each branch with its own gate copy or buffer.
+    set registers {}
+    set srams {}
+    foreach item [dict get $by_slice $key] {
+      if {[llength $item] == 4} {
+        lappend srams [list $item]
+      } else {
+        lappend registers $item
       }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
+    }
+    set branch_sets {}
+    if {[llength $registers]} {
+      set leaves [cluster $registers $cts_leaf_sinks [dbu $cts_leaf_span_um]]
+      set leaf_points [lmap leaf $leaves {list $leaf [median [lmap item $leaf {lindex $item 1}]] \
+        [median [lmap item $leaf {lindex $item 2}]]}]
+      foreach part [cluster $leaf_points $cts_branch_leaves [dbu $cts_branch_span_um]] {
+        lappend branch_sets [lmap entry $part {lindex $entry 0}]
       }
-      set drives_registers 0
-      foreach load [$output getITerms] {
-        if {[is_register_pin $load]} {
-          set drives_registers 1
-          break
+    }
+    foreach sram $srams {
+      lappend branch_sets [list $sram]
+    }
+    foreach clusters $branch_sets {
+      if {$gate eq "NULL"} {
+        set branch [new_cell $cts_branch_buffer clock_branch_$branch_index]
+        set branch_input [$branch findITerm A]
+        set branch_output [$branch findITerm Y]
+      } else {
+        if {$first} {
+          set branch $gate
+          [$gate findITerm CLK] disconnect
+          [$gate findITerm GCLK] disconnect
+        } else {
+          set branch [new_cell [[$gate getMaster] getName] "[$gate getName]_copy$gate_copies"]
+          # The scan_en tree is dont_touch from the stitching stage on, so it is opened for
+          # each copy's test enable.
+          foreach pin {ENA SE} {
+            set net [[$gate findITerm $pin] getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$branch findITerm $pin] connect $net
+            $net setDoNotTouch $held
+          }
+          incr gate_copies
         }
+        set branch_input [$branch findITerm CLK]
+        set branch_output [$branch findITerm GCLK]
       }
-      if {$drives_registers} {
-        lappend leaves $inst
+      set first 0
+      set branch_net [new_clock_net clock_branch_net_$branch_index]
+      incr branch_index
+      $branch_output connect $branch_net
+      dict lappend slice_loads $slice [list [dict get $group clock] $branch_input]
+      lappend branch_cells $branch
+      set points {}
+      foreach cluster $clusters {
+        set leaf [new_cell $cts_leaf_buffer clock_leaf_$leaf_index]
+        set leaf_net [new_clock_net clock_leaf_net_$leaf_index]
+        incr leaf_index
+        [$leaf findITerm A] connect $branch_net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach item $cluster {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $leaf_net
+          lappend points [lrange $item 1 2]
+        }
+        lappend leaf_cells $leaf
+        place_near $leaf [lmap item $cluster {lrange $item 1 2}]
       }
-      lappend queue $output
+      place_near $branch $points
     }
   }
-  return $leaves
 }
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry macro net_name
-  set leaves [leaf_buffers [$block findNet $net_name]]
-  if {![llength $leaves]} {
-    error "cts: no leaf buffer below $net_name for [$macro getName]"
+puts "cts: $branch_index branch drivers ($gate_copies gate copies), $leaf_index leaf buffers"
+dict for {name group} $groups {
+  if {[dict exists $group net] && ![llength [[dict get $group net] getITerms]]} {
+    odb::dbNet_destroy [dict get $group net]
   }
-  set pin_box [[$macro findITerm clk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest NULL
-  set best inf
-  foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
-  set clock_net [odb::dbNet_create $block sram_clock_$index]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $clock_net
-  [$macro findITerm clk] connect $clock_net
-  # Dropped on the clock pin, the buffer is legalized to the nearest free site outside the keep-out.
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s (beside leaf %s, %.1f um away)" [$macro getName] [$buffer getName] \
-    [$nearest getName] [expr {$best / double($dbu)}]]
-  incr index
 }
 
-# Long clock wires
-# Moved leaf drivers, their copies and the SRAM buffers stretch the nets above them. The wire
-# length is held below what the tool derives at the slow corner, so that the 60 ps clock slew
-# limit at the typical corner holds on the long branches across macro columns.
-repair_clock_nets -max_wire_length $cts_max_wire_um
+# Distribution
+# clk_pix runs from its pin along the middle of the strip on M6 to the centre of a binary tree
+# whose three levels halve the strip, and each of its eight ends drives the branches of one
+# slice. Every tap sees the same number of buffers and, up to the macro columns that push a node
+# aside, the same wire length. The nodes are placed at the nearest free site.
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set width [expr {double([$die dx])}]
+set distribution_cells {}
+proc distribution_cell {name x} {
+  set inst [new_cell $::cts_distribution_buffer $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] \
+    [expr {round($::middle_y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  lappend ::distribution_cells $inst
+  return $inst
+}
+# Trunk
+set pin_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set trunk_net $pix_net
+set trunk_index 0
+set centre [expr {[$die xMin] + $width / 2}]
+foreach fraction [concat 0 $cts_trunk_repeaters] {
+  set x [expr {$fraction == 0 ? [$core xMin] + [dbu 1.0] : [$die xMin] + $fraction * $width}]
+  set cell [distribution_cell clock_trunk_$trunk_index $x]
+  [$cell findITerm A] connect $trunk_net
+  set trunk_net [new_clock_net clock_trunk_net_$trunk_index]
+  [$cell findITerm Y] connect $trunk_net
+  incr trunk_index
+}
+# Binary levels: each node drives its two halves with a buffer each, and a half longer than the
+# repeat length gets one repeater midway.
+set nodes [list [list $centre $trunk_net]]
+set span [expr {$width / 2}]
+for {set level 0} {$level < 3} {incr level} {
+  set half [expr {$span / 2}]
+  set next {}
+  foreach node $nodes {
+    lassign $node x net
+    foreach side {-1 1} {
+      set target [expr {$x + $side * $half}]
+      set name clock_level${level}_[expr {int($target / $dbu)}]
+      if {$level == 2} {
+        set node_feed([slice_of $target]) $net
+      }
+      set cell [distribution_cell $name $x]
+      [$cell findITerm A] connect $net
+      set out [new_clock_net ${name}_net]
+      [$cell findITerm Y] connect $out
+      if {$half / $dbu > $cts_repeat_um} {
+        set repeater [distribution_cell ${name}_repeater [expr {($x + $target) / 2}]]
+        [$repeater findITerm A] connect $out
+        set out [new_clock_net ${name}_repeater_net]
+        [$repeater findITerm Y] connect $out
+      }
+      lappend next [list $target $out]
+    }
+  }
+  set nodes $next
+  set span $half
+}
+if {[llength $nodes] != $cts_slices} {
+  error "cts: [llength $nodes] taps for $cts_slices slices"
+}
+# Each slice's branch drivers are cut by position into groups of at most cts_tap_loads within
+# cts_tap_span_um, and each group gets a tap buffer of its own on the slice's node net.
+set pix_taps 0
+set tap_count 0
+foreach node [lsort -real -index 0 $nodes] {
+  lassign $node x net
+  set slice [slice_of $x]
+  set slice_tap_input($slice) $net
+  if {![dict exists $slice_loads $slice]} {
+    continue
+  }
+  set items {}
+  foreach load [dict get $slice_loads $slice] {
+    lassign $load clock iterm
+    if {$clock eq "clk_pix"} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {![llength $items]} {
+    continue
+  }
+  set index 0
+  foreach part [cluster $items $cts_tap_loads [dbu $cts_tap_span_um]] {
+    set tap_cell [new_cell $cts_tap_buffer clock_tap_${slice}_$index]
+    lappend distribution_cells $tap_cell
+    place_near $tap_cell [lmap item $part {lrange $item 1 2}]
+    [$tap_cell findITerm A] connect $net
+    set tap_net [new_clock_net clock_tap_net_${slice}_$index]
+    [$tap_cell findITerm Y] connect $tap_net
+    foreach item $part {
+      [lindex $item 0] connect $tap_net
+      incr pix_taps
+    }
+    incr index
+    incr tap_count
+  }
+}
+puts "cts: clk_pix distribution of [llength $distribution_cells] buffers, $pix_taps branch drivers on $tap_count taps"
+
+# clk_fab and the shift clock
+# The clock mux stands beside the clk_fab pin and stands in for the node buffer of the east
+# slice, so that its tap, branches and leaves match the clk_pix ones level for level. In shift
+# mode it takes clk_pix from the net that feeds the east node's buffers.
+set mux_master [$clock_mux getMaster]
+$clock_mux setLocation [expr {[$core xMax] - [dbu 1.0] - [$mux_master getWidth]}] \
+  [expr {round($middle_y - [$mux_master getHeight] / 2)}]
+$clock_mux setPlacementStatus PLACED
+$fab_tree_net setSigType CLOCK
+set fab_tap [new_cell $cts_tap_buffer clock_tap_fab]
+lappend distribution_cells $fab_tap
+[$fab_tap findITerm A] connect $fab_tree_net
+set fab_tap_net [new_clock_net clock_tap_net_fab]
+[$fab_tap findITerm Y] connect $fab_tap_net
+set fab_points {}
+set fab_branches 0
+dict for {slice loads} $slice_loads {
+  foreach load $loads {
+    lassign $load clock iterm
+    if {$clock eq "clk_fab"} {
+      $iterm connect $fab_tap_net
+      set box [[$iterm getInst] getBBox]
+      lappend fab_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      incr fab_branches
+    }
+  }
+}
+place_near $fab_tap $fab_points
+set east_feed $node_feed([expr {$cts_slices - 1}])
+set shift_pin [$clock_mux findITerm A1]
+$shift_pin disconnect
+$shift_pin connect $east_feed
+puts "cts: clk_fab, $fab_branches branch drivers on one tap behind the clock mux; shift clock from [$east_feed getName]"
+
 detailed_placement
+foreach net [list $pix_net $fab_net] {
+  $net setSigType CLOCK
+}
 
-# Propagated clocks
-# The SDC is read again with the tree in place, so that the port budgets count from the mean
-# arrival at the registers.
+# Mode controls
+# The scan_en and test_mode trees are finished at stitching. Each gate, copies included, takes
+# its test enable from the nearest scan_en bin, and both trees become dont_touch.
+puts "cts: [keep_test_trees] scan_en and test_mode cells and nets kept"
+
+# Sizing
+# Branch drivers are sized so that their outputs, and then leaf buffers so that their
+# registers, come closest to a common arrival at the slow corner, the 95th percentile of the
+# arrivals that the cells reach at their fastest. A lightly loaded gate or leaf gets a smaller
+# cell and a heavily loaded one a larger, which evens out the arrivals across groups of very
+# different size without adding cells.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-detailed_placement
 estimate_parasitics -placement
-report_clock_skew > $report_dir/4_cts_skew_tree.txt
-
-# Subtree balancing
-# The tree builder gives the clock gates a tree of their own and builds each gated subtree apart,
-# so gated and ungated registers end up hundreds of picoseconds apart. Each group of sinks (those
-# under one clock gate, and the ungated ones) is delayed by a chain of buffers at its head until
-# its mean arrival meets the latest group's.
-proc pin_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    error "cts: no clock arrival at $name"
+proc pin_arrival {inst pin} {
+  set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "cts: no clock arrival at [$inst getName]/$pin"
   }
   return $arrival
 }
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]}]
+proc stage_delay {inst input output} {
+  return [expr {[pin_arrival $inst $output] - [pin_arrival $inst $input]}]
 }
-# Returns {head_kind head sinks} groups below a clock root: the head of a gated group is the
-# clock gate, and the ungated group's head is the register tree's root net.
-proc sink_groups {root_net register_net} {
-  set groups {}
-  set queue [list [list $root_net ungated]]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry net group
-    if {$net eq "NULL" || [dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[is_sink $iterm]} {
-        dict lappend groups $group $iterm
-      } elseif {[string match ICG* $name]} {
-        lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
-      } elseif {[string match BUF* $name]} {
-        lappend queue [list [[$inst findITerm Y] getNet] $group]
-      }
+proc sink_arrival {inst} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set total [expr {$total + [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]}]
+      incr count
     }
   }
-  return $groups
+  return [expr {$total / $count}]
 }
-proc group_means {groups} {
-  set means {}
-  dict for {group sinks} $groups {
-    set total 0.0
-    foreach iterm $sinks {
-      set total [expr {$total + [pin_arrival $iterm]}]
-    }
-    dict set means $group [expr {$total / [llength $sinks]}]
-  }
-  return $means
+proc output_pin {inst} {
+  return [expr {[is_gate $inst] ? "GCLK" : "Y"}]
 }
-proc report_groups {clock means} {
-  set values [dict values $means]
-  puts [format "cts: %s, %d sink groups, mean arrivals %.1f to %.1f ps" $clock [dict size $means] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+proc arrival_of {inst kind} {
+  return [expr {$kind eq "sinks" ? [sink_arrival $inst] : [pin_arrival $inst [output_pin $inst]]}]
 }
-proc delay_group {group register_net count tag} {
-  global block balance_buffer balance_index
-  if {$group eq "ungated"} {
-    set net $register_net
-    set loads {}
-    foreach iterm [$net getITerms] {
+proc worst_slew {inst kind} {
+  set pins {}
+  if {$kind eq "sinks"} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        lappend loads $iterm
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
   } else {
-    set loads [list [$group findITerm CLK]]
-    set net [[lindex $loads 0] getNet]
-  }
-  set box [[[lindex $loads 0] getInst] getBBox]
-  set location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
-  set pins {}
-  foreach iterm $loads {
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set name clock_balance_$balance_index
-    incr balance_index
-    insert_buffer -buffer_cell $balance_buffer -net [get_nets [$net getName]] -load_pins $pins \
-      -location $location -buffer_name $name -net_name ${name}_out
-    set net [[lindex $loads 0] getNet]
-    $net setSigType CLOCK
-  }
-}
-set balance_buffer BUFx4_ASAP7_75t_$primary_tag
-set balance_index 0
-foreach {clock root register_name} [list clk_pix [[$block findBTerm clk_pix] getNet] clk_pix_regs \
-    clk_fab [[[$block findInst $scan_clock_mux] findITerm Y] getNet] clk_fab_tree_regs] {
-  set register_net [$block findNet $register_name]
-  if {$register_net eq "NULL"} {
-    error "cts: no register tree net $register_name"
-  }
-  set unit $cts_balance_step_ps
-  for {set pass 0} {$pass < 2} {incr pass} {
-    set groups [sink_groups $root $register_net]
-    set means [group_means $groups]
-    report_groups $clock $means
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set added 0
-    set shift 0.0
-    dict for {group mean} $means {
-      set count [expr {round(($target - $mean) / $unit)}]
-      if {$count > 0} {
-        delay_group $group $register_net $count $clock
-        incr added $count
+    foreach iterm [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    puts "cts: $clock pass $pass, $added balance buffers at $unit ps each"
-    estimate_parasitics -placement
-    if {$added == 0} {
-      break
-    }
-    # The second pass uses the delay that one buffer gave on average.
-    set after [group_means [sink_groups $root $register_net]]
-    set moved 0.0
-    set moved_count 0
-    dict for {group mean} $means {
-      set count [expr {round(($target - $mean) / $unit)}]
-      if {$count > 0 && [dict exists $after $group]} {
-        set moved [expr {$moved + ([dict get $after $group] - $mean) / $count}]
-        incr moved_count
-      }
-    }
-    if {$moved_count > 0 && $moved > 0} {
-      set unit [expr {$moved / $moved_count}]
-    }
   }
-  report_groups $clock [group_means [sink_groups $root $register_net]]
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
+  }
+  return $worst
 }
-
-# Leaf balancing
-# Within a gated subtree the branches that cross a macro column arrive up to 50 ps after the
-# others, which group balancing cannot see. Every clk_pix leaf driver whose registers arrive
-# early is given small buffers at its input until its mean arrival meets the latest leaf's.
-proc leaf_drivers {root} {
-  set leaves {}
-  set queue [list $root]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen $net]} {
-      continue
+# Every size is tried on every cell. The target is the 95th percentile of the arrivals that the
+# cells reach at their fastest, and each cell then takes the size closest to it among those that
+# keep the slew at its loads within the tree's limit.
+proc size_to_arrival {cells kind {target {}}} {
+  set trials {}
+  set fastest {}
+  foreach inst $cells {
+    set cell [get_cells [$inst getName]]
+    if {[is_gate $inst]} {
+      set candidates $::gate_candidates
+    } elseif {$kind eq "sinks"} {
+      set candidates $::leaf_candidates
+    } else {
+      set candidates $::buffer_candidates
     }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+    set results {}
+    set best inf
+    foreach candidate $candidates {
+      replace_cell $cell $candidate
+      set arrival [arrival_of $inst $kind]
+      lappend results [list $candidate $arrival [worst_slew $inst $kind]]
+      set best [expr {min($best, $arrival)}]
+    }
+    lappend trials [list $inst $cell $results]
+    lappend fastest $best
+  }
+  if {$target eq ""} {
+    set sorted [lsort -real $fastest]
+    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+  }
+  set chosen {}
+  foreach trial $trials {
+    lassign $trial inst cell results
+    set best {}
+    set best_miss inf
+    set fallback {}
+    set fallback_slew inf
+    foreach result $results {
+      lassign $result candidate arrival slew
+      if {$slew < $fallback_slew} {
+        set fallback_slew $slew
+        set fallback $candidate
+      }
+      if {$slew > $::cts_slew_limit_ps} {
         continue
       }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match ICG* $name]} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif {[string match BUF* $name]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} {
-          continue
-        }
-        # Only a driver with nothing but sinks below it is a leaf, so that no delay counts twice.
-        set sinks {}
-        set branch 0
-        foreach load [$output getITerms] {
-          if {[[$load getMTerm] getIoType] ne "INPUT"} {
-            continue
-          }
-          if {[is_sink $load]} {
-            lappend sinks $load
-          } else {
-            foreach pin [[$load getInst] getITerms] {
-              if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
-                set branch 1
-              }
-            }
-          }
-        }
-        if {[llength $sinks] && !$branch} {
-          lappend leaves [list $inst $sinks]
-        }
-        lappend queue $output
+      set miss [expr {abs($arrival - $target)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      set best $fallback
+    }
+    replace_cell $cell $best
+    dict incr chosen $best
+  }
+  puts [format "cts: sized to %.1f ps: %s" $target $chosen]
+  return $target
+}
+proc report_stage {label cells input output} {
+  set delays [lsort -real [lmap inst $cells {stage_delay $inst $input $output}]]
+  puts [format "cts: %s, %d cells, delay %.1f / %.1f / %.1f ps (min / median / max)" $label [llength $delays] \
+    [lindex $delays 0] [lindex $delays [expr {[llength $delays] / 2}]] [lindex $delays end]]
+}
+set gates {}
+set buffers {}
+foreach inst $branch_cells {
+  if {[is_gate $inst]} {
+    lappend gates $inst
+  } else {
+    lappend buffers $inst
+  }
+}
+report_stage "leaf buffers before sizing" $leaf_cells A Y
+report_stage "gates before sizing" $gates CLK GCLK
+report_stage "branch buffers before sizing" $buffers A Y
+report_stage "distribution" $distribution_cells A Y
+set leaf_candidates [lmap size $cts_leaf_sizes {string cat BUFx${size}_ASAP7_75t_ $primary_tag}]
+set gate_candidates [lmap size $cts_gate_sizes {string cat ICGx${size}_ASAP7_75t_ $primary_tag}]
+set buffer_candidates [lmap size $cts_branch_sizes {string cat BUFx${size}_ASAP7_75t_ $primary_tag}]
+# Each clock is sized against its own arrivals.
+set branches_by_clock {}
+set leaves_by_clock {}
+dict for {slice loads} $slice_loads {
+  foreach load $loads {
+    lassign $load clock iterm
+    set inst [$iterm getInst]
+    dict lappend branches_by_clock $clock $inst
+    foreach leaf_pin [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+      if {[[$leaf_pin getMTerm] getIoType] eq "INPUT"} {
+        dict lappend leaves_by_clock $clock [$leaf_pin getInst]
       }
     }
   }
-  return $leaves
 }
-proc ungated_and_gated_buffers {root} {
-  set buffers {}
-  set queue [list $root]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match ICG* $name]} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif {[string match BUF* $name] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend buffers $inst
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $buffers
+# clk_fab is sized to the clk_pix targets, counted from its own tap, so that the two trees
+# match in shift mode.
+proc tap_arrival {taps} {
+  return [median [lmap inst $taps {pin_arrival $inst Y}]]
 }
-proc leaf_means {root} {
-  set means {}
-  foreach entry [leaf_drivers $root] {
-    lassign $entry inst sinks
-    set total 0.0
-    foreach iterm $sinks {
-      set total [expr {$total + [pin_arrival $iterm]}]
-    }
-    dict set means $inst [expr {$total / [llength $sinks]}]
-  }
-  return $means
-}
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-set pix_root [[$block findBTerm clk_pix] getNet]
-
-# Registers on a net that also feeds tree cells get a leaf buffer of their own, so that they
-# can be balanced with the other leaves.
-set mixed 0
-foreach inst [ungated_and_gated_buffers $pix_root] {
-  set output [[$inst findITerm Y] getNet]
-  set sinks {}
-  set branch 0
-  foreach load [$output getITerms] {
-    if {[[$load getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    if {[is_sink $load]} {
-      lappend sinks [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      set sink_iterm $load
-      continue
-    }
-    foreach pin [[$load getInst] getITerms] {
-      if {[[$pin getMTerm] getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
-        set branch 1
-      }
-    }
-  }
-  if {!$branch || ![llength $sinks]} {
-    continue
-  }
-  set name clock_leaf_split_$mixed
-  insert_buffer -buffer_cell $balance_buffer -net [get_nets [$output getName]] -load_pins $sinks \
-    -buffer_name $name -net_name ${name}_out
-  [$sink_iterm getNet] setSigType CLOCK
-  incr mixed
-}
-detailed_placement
-estimate_parasitics -placement
-puts "cts: clk_pix, $mixed registers groups split from branch nets"
-
-# A few leaves, such as SRAM buffers fed across a macro column, arrive well after the rest.
-# Each such leaf is moved up the tree, one buffer at a time, onto the net that feeds its driver.
-for {set pass 0} {$pass < 3} {incr pass} {
-  set means [leaf_means $pix_root]
-  set limit [expr {[percentile [dict values $means] 0.99] + $cts_leaf_late_ps}]
-  set moved_up 0
-  dict for {leaf mean} $means {
-    if {$mean <= $limit} {
-      continue
-    }
-    set input [$leaf findITerm A]
-    set driver NULL
-    foreach iterm [[$input getNet] getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set upstream [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $upstream
-    incr moved_up
-  }
-  estimate_parasitics -placement
-  puts [format "cts: clk_pix late leaves over %.1f ps, %d moved up one buffer" $limit $moved_up]
-  if {$moved_up == 0} {
-    break
+set pix_taps {}
+foreach inst $distribution_cells {
+  if {[string match clock_tap_* [$inst getName]] && $inst ne $fab_tap} {
+    lappend pix_taps $inst
   }
 }
-
-set leaf_buffer BUFx2_ASAP7_75t_$primary_tag
-set leaf_index 0
-set unit $cts_leaf_step_ps
 for {set pass 0} {$pass < 2} {incr pass} {
-  set means [leaf_means $pix_root]
-  set values [dict values $means]
-  set target [expr {min([tcl::mathfunc::max {*}$values], [percentile $values 0.99] + $cts_leaf_late_ps)}]
-  puts [format "cts: clk_pix, %d leaf drivers, mean arrivals %.1f to %.1f ps" [llength $values] \
-    [tcl::mathfunc::min {*}$values] $target]
-  set added 0
-  set delayed {}
-  dict for {leaf mean} $means {
-    set count [expr {round(($target - $mean) / $unit)}]
-    if {$count <= 0} {
-      continue
-    }
-    set input [$leaf findITerm A]
-    set pin [get_pins "[$leaf getName]/A"]
-    set box [$leaf getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    for {set i 0} {$i < $count} {incr i} {
-      set name clock_leaf_delay_$leaf_index
-      incr leaf_index
-      insert_buffer -buffer_cell $leaf_buffer -net [get_nets [[$input getNet] getName]] -load_pins $pin \
-        -location $location -buffer_name $name -net_name ${name}_out
-      [$input getNet] setSigType CLOCK
-    }
-    dict set delayed $leaf $count
-    incr added $count
-  }
-  detailed_placement
+  set pix_branch [size_to_arrival [dict get $branches_by_clock clk_pix] branch]
+  set branch_offset [expr {$pix_branch - [tap_arrival $pix_taps]}]
+  set fab_branch [expr {[tap_arrival [list $fab_tap]] + $branch_offset}]
+  size_to_arrival [dict get $branches_by_clock clk_fab] branch $fab_branch
   estimate_parasitics -placement
-  puts "cts: clk_pix leaf pass $pass, $added buffers at $unit ps each"
-  if {$added == 0} {
-    break
-  }
-  # The second pass uses the delay that one buffer gave on average.
-  set after [leaf_means $pix_root]
-  set moved 0.0
-  set moved_count 0
-  dict for {leaf count} $delayed {
-    if {[dict exists $after $leaf]} {
-      set moved [expr {$moved + ([dict get $after $leaf] - [dict get $means $leaf]) / $count}]
-      incr moved_count
-    }
-  }
-  if {$moved_count > 0 && $moved > 0} {
-    set unit [expr {$moved / $moved_count}]
-  }
+  set pix_leaf [size_to_arrival [dict get $leaves_by_clock clk_pix] sinks]
+  size_to_arrival [dict get $leaves_by_clock clk_fab] sinks [expr {$fab_branch + $pix_leaf - $pix_branch}]
+  estimate_parasitics -placement
 }
-set values [dict values [leaf_means $pix_root]]
-puts [format "cts: clk_pix leaves balanced, mean arrivals %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] \
-  [tcl::mathfunc::max {*}$values]]
 
-# Scan clock for the clk_fab tree
-# In shift mode the clock mux passes clk_pix to the clk_fab tree. Taken from the clk_pix pin, it
-# would reach the east end hundreds of picoseconds after the clk_pix registers there. The mux
-# takes it instead from the clk_pix tree net near it whose arrival, plus a buffer and the clk_fab
-# tree, comes closest to the clk_pix registers' mean arrival.
-set mux [$block findInst $scan_clock_mux]
-set mux_box [$mux getBBox]
-set pix_means [group_means [sink_groups [[$block findBTerm clk_pix] getNet] [$block findNet clk_pix_regs]]]
-set pix_target [expr {[tcl::mathfunc::max {*}[dict values $pix_means]]}]
-set fab_means [group_means [sink_groups [[$mux findITerm Y] getNet] [$block findNet clk_fab_tree_regs]]]
-set fab_latency [expr {[tcl::mathfunc::max {*}[dict values $fab_means]]}]
-set wanted [expr {$pix_target - $fab_latency - $cts_balance_step_ps}]
-proc ungated_buffers {root} {
-  set buffers {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL"} {
+# Slew
+# A cell whose loads still see more than the tree's slew limit takes the smallest larger size
+# that meets it.
+proc fix_slew {cells candidates kind} {
+  set fixed 0
+  foreach inst $cells {
+    if {[worst_slew $inst $kind] <= $::cts_slew_limit_ps} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend queue [[$inst findITerm Y] getNet]
+    set cell [get_cells [$inst getName]]
+    set start [lsearch $candidates [[$inst getMaster] getName]]
+    foreach candidate [lrange $candidates [expr {$start + 1}] end] {
+      replace_cell $cell $candidate
+      if {[worst_slew $inst $kind] <= $::cts_slew_limit_ps} {
+        break
       }
     }
+    incr fixed
   }
-  return $buffers
+  return $fixed
 }
-set best NULL
-set best_cost inf
-foreach inst [ungated_buffers [[$block findBTerm clk_pix] getNet]] {
-  if {$inst eq $mux} {
-    continue
-  }
-  set box [$inst getBBox]
-  set distance [expr {(abs([$box xMin] - [$mux_box xMin]) + abs([$box yMin] - [$mux_box yMin])) / double($dbu)}]
-  if {$distance > $cts_mux_reach_um} {
-    continue
-  }
-  if {[catch {pin_arrival [$inst findITerm Y]} arrival]} {
-    continue
-  }
-  set cost [expr {abs($arrival - $wanted)}]
-  if {$cost < $best_cost} {
-    set best_cost $cost
-    set best $inst
-    set best_arrival $arrival
-  }
-}
-if {$best eq "NULL"} {
-  error "cts: no clk_pix tree buffer within $cts_mux_reach_um um of the clock mux"
-}
-set test_pin [$mux findITerm A1]
-$test_pin disconnect
-set scan_buffer [odb::dbInst_create $block [$db findMaster $balance_buffer] scan_clock_buffer]
-set scan_net [odb::dbNet_create $block scan_clock]
-$scan_net setSigType CLOCK
-[$scan_buffer findITerm A] connect [[$best findITerm Y] getNet]
-[$scan_buffer findITerm Y] connect $scan_net
-$test_pin connect $scan_net
-$scan_buffer setLocation [$mux_box xMin] [$mux_box yMin]
-$scan_buffer setPlacementStatus PLACED
-puts [format "cts: clock mux test input on %s (arrival %.1f ps, wanted %.1f: clk_pix sinks %.1f, clk_fab tree %.1f)" \
-  [[[$best findITerm Y] getNet] getName] $best_arrival $wanted $pix_target $fab_latency]
-
+set slew_fixes 0
+incr slew_fixes [fix_slew $leaf_cells $leaf_candidates sinks]
+incr slew_fixes [fix_slew $gates [concat $gate_candidates ICGx8DC_ASAP7_75t_$primary_tag] branch]
+incr slew_fixes [fix_slew $buffers $buffer_candidates branch]
+incr slew_fixes [fix_slew $distribution_cells [lmap size {8 10 12 12f 16f} {string cat BUFx${size}_ASAP7_75t_ $primary_tag}] branch]
+estimate_parasitics -placement
+puts "cts: $slew_fixes cells upsized for slew"
 detailed_placement
 estimate_parasitics -placement
-report_clock_skew > $report_dir/4_cts_skew_balanced.txt
+report_stage "leaf buffers" $leaf_cells A Y
+report_stage "gates" $gates CLK GCLK
+report_stage "branch buffers" $buffers A Y
+report_clock_skew > $report_dir/4_cts_skew_tree.txt
 stage_report 4_cts_tree
-
 # Repair at SS and FF
 repair_design
 estimate_parasitics -placement

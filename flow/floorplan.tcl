@@ -268,8 +268,9 @@ while {[set center [expr {$reserved_offset + $track * $reserved_pitch}]] < [um [
 }
 
 # Pins
-# West and east edges only, on M4, in the order of the registers that they meet: clk_pix and
-# clk_fab at mid-height, lane 0 and sites 0 and 1 to the north, lane 1 and sites 2 and 3 south.
+# West and east edges only, in the order of the registers that they meet: clk_pix and clk_fab
+# at mid-height on M6, where their trunks run, and the rest on M4, lane 0 and sites 0 and 1 to
+# the north, lane 1 and sites 2 and 3 south.
 proc bus {name first last} {
   set bits {}
   for {set i $first} {$i <= $last} {incr i} {
@@ -287,9 +288,16 @@ set pin_width 0.024
 set m4_offset 0.012
 set m4_pitch 0.048
 set middle [expr {$m4_offset + round(($die_height / 2.0 - $m4_offset) / $m4_pitch) * $m4_pitch}]
+set clock_pin_layer M6
+set clock_pin_width 0.032
+set m6_offset 0.016
+set m6_pitch 0.064
+set clock_middle [expr {$m6_offset + round(($die_height / 2.0 - $m6_offset) / $m6_pitch) * $m6_pitch}]
 proc place_edge {x clock north south pitch_tracks} {
   set pitch [expr {$pitch_tracks * $::m4_pitch}]
-  set pins [list [list $clock $::middle]]
+  place_pin -pin_name $clock -layer $::clock_pin_layer -location [list $x $::clock_middle] \
+    -pin_size [list $::pin_length $::clock_pin_width] -force_to_die_boundary -placed_status
+  set pins {}
   set y $::middle
   foreach pin $north {
     set y [expr {$y + $pitch}]

@@ -56,13 +56,14 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_report 5_1_grt_before_repair
 
-# Repair on the global routes, rerouting only what changed
-global_route -start_incremental
+# Repair on the global routes, then a fresh global route
+# Repair inside an incremental global route stopped on GRT-0229 (an edge usage of 65535, an
+# underflow of the router's incremental bookkeeping), so the block is routed again in full.
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $route_hold_margin_ps
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
+global_route -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
 check_placement -verbose
 global_connect
 

@@ -294,79 +294,181 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $order_file
 
-# Scan enable tree
-# Repair leaves scan_en alone while the functional constraints hold it, and later built a chain
-# of slew buffers 40 deep that missed the shift budget. The stage builds the tree itself: the
-# strip is cut into bins, each with one buffer at the centre of its loads, fed by one buffer for
-# each column of bins.
-set enable_port_net [[$block findBTerm scan_en] getNet]
-set enable_net NULL
-foreach iterm [$enable_port_net getITerms] {
-  if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    set enable_net [[[$iterm getInst] findITerm Y] getNet]
+# Logic columns
+# The macros stand across the full height of the strip, so both trees run east through the logic
+# columns between the macro keep-outs, with one trunk buffer in each column.
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
   }
 }
-if {$enable_net eq "NULL"} {
-  error "scan_stitch: no input buffer on scan_en"
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
 }
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
+set logic_columns {}
+set left [$core xMin]
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span span_left span_right
+  if {$span_left - $left >= $scan_enable_column_minimum * $dbu} {
+    lappend logic_columns [list $left $span_left]
+  }
+  set left [expr {max($left, $span_right)}]
+}
+if {[$core xMax] - $left >= $scan_enable_column_minimum * $dbu} {
+  lappend logic_columns [list $left [$core xMax]]
+}
+proc logic_column {x} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach column $::logic_columns {
+    lassign $column left right
+    set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc tree_cell {master name input x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  place_near $inst [expr {round($x)}] [expr {round($y)}]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $::block ${name}_out]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+proc port_buffer_net {port} {
+  set port_net [[$::block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "scan_stitch: no input buffer on $port"
+}
+
+# Scan enable tree
+# Hold in shift mode needs scan_en to reach every SE pin some time after the clock, so the delay
+# is built once at the root (a chain of delay cells by the west pin) rather than by hold repair at
+# 8,609 leaves. The trunk then runs east with one buffer per logic column, each feeding column
+# buffers at mid-height, and each column buffer feeds bin buffers that sit among their loads.
+set enable_net [port_buffer_net scan_en]
 set enable_loads {}
 foreach iterm [$enable_net getITerms] {
-  if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-    continue
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    lassign [center [$iterm getInst]] x y
+    dict lappend enable_loads [logic_column $x] [list $iterm $x $y]
   }
-  lassign [center [$iterm getInst]] x y
-  set column [expr {min($scan_enable_columns - 1, ($x - [$core xMin]) * $scan_enable_columns / $core_width)}]
-  set row [expr {min($scan_enable_rows - 1, ($y - [$core yMin]) * $scan_enable_rows / $core_height)}]
-  dict lappend enable_loads "$column $row" [list $iterm $x $y]
 }
-set column_buffer [$db findMaster $scan_enable_column_cell]
-set bin_buffer [$db findMaster $scan_enable_bin_cell]
+set load_count [llength [join [dict values $enable_loads]]]
+foreach iterm [$enable_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    $iterm disconnect
+  }
+}
+
+set driver_box [[[lindex [$enable_net getITerms] 0] getInst] getBBox]
+set net $enable_net
+set delay_master [$db findMaster $scan_enable_delay_cell]
+for {set i 0} {$i < $scan_enable_delay_count} {incr i} {
+  set net [tree_cell $delay_master scan_enable_delay_$i $net [$driver_box xMax] [$driver_box yMin]]
+}
+
+set trunk_master [$db findMaster $scan_enable_trunk_cell]
+set column_master [$db findMaster $scan_enable_column_cell]
+set bin_master [$db findMaster $scan_enable_bin_cell]
+set trunk_net $net
+set columns 0
 set bins 0
-for {set column 0} {$column < $scan_enable_columns} {incr column} {
-  set column_net NULL
-  for {set row 0} {$row < $scan_enable_rows} {incr row} {
-    if {![dict exists $enable_loads "$column $row"]} {
-      continue
+set largest_bin 0
+foreach region [lsort -integer [dict keys $enable_loads]] {
+  set loads [lsort -integer -index 1 [dict get $enable_loads $region]]
+  set trunk_net [tree_cell $trunk_master scan_enable_trunk_$region $trunk_net \
+    [median [lmap load $loads {lindex $load 1}]] $middle_y]
+  lassign [lindex $logic_columns $region] left right
+  set column_count [expr {max(1, int(ceil(double($right - $left) / ($scan_enable_column_width * $dbu))))}]
+  set column_count [expr {min($column_count, [llength $loads])}]
+  for {set column 0} {$column < $column_count} {incr column} {
+    set first [expr {$column * [llength $loads] / $column_count}]
+    set last [expr {($column + 1) * [llength $loads] / $column_count - 1}]
+    set column_loads [lsort -integer -index 2 [lrange $loads $first $last]]
+    set column_net [tree_cell $column_master scan_enable_column_$columns $trunk_net \
+      [median [lmap load $column_loads {lindex $load 1}]] $middle_y]
+    set bin_count [expr {int(ceil(double([llength $column_loads]) / $scan_enable_bin_loads))}]
+    for {set bin 0} {$bin < $bin_count} {incr bin} {
+      set first [expr {$bin * [llength $column_loads] / $bin_count}]
+      set last [expr {($bin + 1) * [llength $column_loads] / $bin_count - 1}]
+      set bin_loads [lrange $column_loads $first $last]
+      set sum_x 0
+      set sum_y 0
+      foreach load $bin_loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set bin_net [tree_cell $bin_master scan_enable_bin_${columns}_$bin $column_net \
+        [expr {$sum_x / [llength $bin_loads]}] [expr {$sum_y / [llength $bin_loads]}]]
+      foreach load $bin_loads {
+        [lindex $load 0] connect $bin_net
+      }
+      set largest_bin [expr {max($largest_bin, [llength $bin_loads])}]
+      incr bins
     }
-    if {$column_net eq "NULL"} {
-      set x [expr {[$core xMin] + ($column + 0.5) * $core_width / $scan_enable_columns}]
-      set y [expr {[$core yMin] + $core_height / 2}]
-      set buffer [odb::dbInst_create $block $column_buffer scan_enable_column_$column]
-      place_near $buffer [expr {round($x)}] [expr {round($y)}]
-      [$buffer findITerm A] connect $enable_net
-      set column_net [odb::dbNet_create $block scan_enable_column_$column]
-      [$buffer findITerm Y] connect $column_net
-    }
-    set loads [dict get $enable_loads "$column $row"]
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign $load iterm x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block $bin_buffer scan_enable_${column}_$row]
-    place_near $buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-    [$buffer findITerm A] connect $column_net
-    set bin_net [odb::dbNet_create $block scan_enable_${column}_$row]
-    [$buffer findITerm Y] connect $bin_net
-    foreach load $loads {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $bin_net
-    }
-    incr bins
+    incr columns
   }
 }
-puts "scan_stitch: scan_en tree of $scan_enable_columns column buffers and $bins bin buffers\
-  for [llength [join [dict values $enable_loads]]] loads"
+puts "scan_stitch: scan_en tree of $scan_enable_delay_count delay cells, [dict size $enable_loads] trunk,\
+  $columns column and $bins bin buffers for $load_count loads, at most $largest_bin a bin"
+
+# Test mode line
+# test_mode only selects the clock mux at the east end. It is static in both modes, so it needs
+# nothing but repeaters for slew: one in each logic column between its pin and its loads.
+set test_net [port_buffer_net test_mode]
+set test_loads {}
+set far_x 0
+foreach iterm [$test_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+    lappend test_loads $iterm
+    set far_x [expr {max($far_x, [lindex [center [$iterm getInst]] 0])}]
+  }
+}
+foreach iterm $test_loads {
+  $iterm disconnect
+}
+set repeater_master [$db findMaster $test_mode_repeater_cell]
+set repeaters 0
+set net $test_net
+foreach column [lrange $logic_columns 1 end] {
+  set x [expr {([lindex $column 0] + [lindex $column 1]) / 2}]
+  if {$x < $far_x} {
+    set net [tree_cell $repeater_master test_mode_repeater_$repeaters $net $x $middle_y]
+    incr repeaters
+  }
+}
+foreach iterm $test_loads {
+  $iterm connect $net
+}
+puts "scan_stitch: test_mode line of $repeaters repeaters to [llength $test_loads] loads"
 
 # Legalization
 global_connect
 apply_padding
 detailed_placement
 check_placement -verbose
+puts "scan_stitch: [keep_test_trees] scan_en and test_mode tree cells kept from repair"
 
 write_db $build_dir/3_scan.odb

@@ -1,18 +1,26 @@
 # Clock tree
-# Clock wires are estimated on M6, where the trunk and branches run. The tree's root nets get no
-# non-default rule, since repair after the tree can stop on one (ODB-0445).
+# Clock wires are estimated on M6, where the distribution runs.
 set clock_wire_layer M6
-set cts_buffer_sizes {4 8 12}
-set cts_root_size 12
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 15
-# Subtree balancing adds buffers of about this delay at the slow corner; the clock mux takes its
-# shift clock from a tree buffer within this reach.
-set cts_balance_step_ps 20
-set cts_mux_reach_um 60
-# Leaf balancing steps by BUFx2, about this delay at the slow corner. Clock wires are buffered
-# at this length.
-set cts_leaf_step_ps 20
-# Leaves later than the 99th percentile by more than this are moved up the tree.
-set cts_leaf_late_ps 10
-set cts_max_wire_um 50
+# Distribution: eight taps, a trunk with two repeaters, one repeater on halves longer than 80 um
+set cts_slices 8
+set cts_trunk_repeaters {0.15 0.35}
+set cts_repeat_um 80
+set cts_distribution_buffer BUFx16f_ASAP7_75t_$primary_tag
+# Branches and leaves, sized to the median arrival at SS
+set cts_branch_buffer BUFx4_ASAP7_75t_$primary_tag
+set cts_leaf_buffer BUFx4_ASAP7_75t_$primary_tag
+set cts_leaf_sinks 12
+set cts_leaf_sizes {2 3 4 4f 5 6f 8}
+set cts_gate_sizes {1 2 3 4 5}
+set cts_branch_sizes {2 3 4 4f 5 6f 8 10 12}
+set cts_branch_leaves 4
+set cts_tap_loads 16
+# Slew at the loads of a sized cell, at SS on the placement estimate
+set cts_slew_limit_ps 50
+set cts_tap_buffer BUFx12f_ASAP7_75t_$primary_tag
+# Largest side of a leaf cluster and of a branch (um)
+set cts_leaf_span_um 25
+set cts_branch_span_um 45
+set cts_tap_span_um 40
