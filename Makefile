@@ -163,6 +163,14 @@ signoff: $(SIGNED).odb views
 	run scan env NETLIST=$(SIGNED).v tests/scan/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
 
+# Layout pictures of the signed database: registers by unit with macros and pins, and the clock trees
+.PHONY: pictures
+pictures: $(SIGNED).odb
+	@mkdir -p $(BUILD)/reports
+	env ODB=$(SIGNED).odb OUT=$(BUILD)/reports/layout.txt $(OPENROAD) scripts/layout_dump.tcl > $(BUILD)/logs/pictures.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd dump=$(BUILD)/reports/layout.txt \
+	  -rd units_image=$(BUILD)/reports/units.png -rd tree_image=$(BUILD)/reports/clock_tree.png >> $(BUILD)/logs/pictures.log 2>&1
+
 # Hand-off views from the signed database
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF

@@ -35,73 +35,62 @@ stage_report 7_eco_before
 # The filler comes out so that new buffers can be placed, and goes back after routing.
 remove_fillers
 global_route -start_incremental
-
-# Names
-# The stitching stage names each buffer of the scan_en tree after the net that it drives, which a
-# Verilog reader cannot take, so the buffers are renamed.
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[string match scan_enable_* $name] && [[ord::get_db_block] findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    incr renamed
-  }
-}
-puts "eco: $renamed scan_en tree buffers renamed"
-
-# Clock mux output
-# The clock mux's AO22 drives the clk_fab tree's root buffers with about 71 ps of slew at TT,
-# over the 60 ps limit on clock pins, so a buffer beside the mux takes over its loads.
-set db [ord::get_db]
 set block [ord::get_db_block]
-set mux [$block findInst $scan_clock_mux]
-set mux_loads {}
-foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
-  if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-    lappend mux_loads $iterm
-  }
-}
-set mux_box [$mux getBBox]
-set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell $eco_mux_buffer -net [get_nets [[[$mux findITerm Y] getNet] getName]] \
-  -load_pins [lmap iterm $mux_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
-  -location [list [expr {double([$mux_box xMin]) / $dbu}] [expr {double([$mux_box yMin]) / $dbu}]] \
-  -buffer_name clock_mux_buffer -net_name clock_mux_buffer_out
-[[lindex $mux_loads 0] getNet] setSigType CLOCK
 
 # Clock slew
-# Some clock nets cross a macro column from a buffer that the legalizer left on the far side, and
-# their load pins see up to 92 ps of slew at TT. Every clock buffer with a load pin over the limit
-# here, at SS, takes the strongest LVT buffer.
-set strong_buffer [$db findMaster $eco_clock_buffer]
-set upsized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] || $master eq [$strong_buffer getName]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
+# A clock tree cell whose load pins see more than the limit on the extracted parasitics at SS
+# takes the smallest larger cell of its kind that meets it, so the arrival sizing of the tree
+# stage is disturbed as little as possible.
+set db [ord::get_db]
+set sizes(BUF) [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f} {string cat BUFx${size}_ASAP7_75t_ $primary_tag}]
+set sizes(ICG) [lmap size {1 2 3 4 5 8DC} {string cat ICGx${size}_ASAP7_75t_ $primary_tag}]
+proc load_slew {inst} {
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set output [$iterm getNet]
+    }
   }
   set worst 0.0
   foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
     }
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
-    set worst [expr {max($worst, $slew)}]
   }
-  if {$worst > $eco_clock_slew_ps} {
-    $inst swapMaster $strong_buffer
-    incr upsized
+  return $worst
+}
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set kind [string range $master 0 2]
+  if {$kind ni {BUF ICG}} {
+    continue
   }
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [load_slew $inst] <= $eco_clock_slew_ps} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  foreach candidate [lrange $sizes($kind) [expr {[lsearch $sizes($kind) $master] + 1}] end] {
+    replace_cell $cell $candidate
+    if {[load_slew $inst] <= $eco_clock_slew_ps} {
+      break
+    }
+  }
+  incr upsized
 }
 puts "eco: $upsized clock buffers upsized"
 
 # Mode controls
-# scan_en and test_mode are held by case analysis in functional repair, so their nets are repaired
-# with both free, and hold on scan_en as in shift mode, timed from the mean clk_pix arrival.
+# scan_en and test_mode are held by case analysis in functional repair, so this repair runs with
+# both free and scan_en timed as in shift mode. Their trees are dont_touch from the stitching stage
+# on and keep their own hold margin, so only the scan paths between flops get buffers here.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design

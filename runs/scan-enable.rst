@@ -3,12 +3,11 @@ scan_en and test_mode trees built at stitching
 
 Run ``signoff-5`` failed the Liberty slew limit at 68 SE pins (0.336 ns at SS against 0.32 ns).
 The stitching stage had cut the strip into 32 columns and 8 rows of equal area, so a bin in a
-dense register field held up to 169 SE pins on one BUFx12 (``cal_word[15]`` sat on
+dense register field held up to 168 SE pins on one BUFx12 (``cal_word[15]`` sat on
 ``scan_enable_14_4`` with 119 others). Repair never mended it, because functional repair holds
 ``scan_en`` by case analysis, and the shift-mode hold repairs of the clock tree, global route and
 ECO stages added their buffers at the leaves. The stitching stage now builds both mode-control
-nets as finished trees, and the clock tree stage makes them dont_touch so that no later repair
-edits them.
+nets as finished trees and makes them dont_touch, so that no later repair edits them.
 
 Structure
 ---------
@@ -53,13 +52,14 @@ its select inverter). Clock gate test enables are on ``scan_en``. ``test_mode`` 
 both modes, so it needs only repeaters for slew: five BUFx8, one at the centre of each logic
 column between the pin and the mux.
 
-The tree builder clones clock gates and connects each clone's SE to the original's net, so the
-dont_touch flag is set by ``keep_test_trees`` right after ``clock_tree_synthesis``, which a
-dont_touch net would otherwise stop (``ODB-0373 Attempt to connect iterm to dont_touch net
-scan_enable_bin_2_3_out``). The clock tree stage also moves each clock gate to its registers,
-which left gate SE pins up to 144 um from their bin buffer. ``keep_test_trees`` therefore first
-moves every clock gate's SE to the nearest bin buffer, after which no SE pin is more than 31 um
-from its driver. The flag is set after ``global_connect``, which skips dont_touch cells.
+``keep_test_trees`` sets the flag on every cell and net of both trees, including the input
+buffers and their nets, after ``global_connect``, which skips dont_touch cells. The clock tree
+stage moves each clock gate to its registers and copies some, which left gate SE pins up to
+144 um from their bin buffer in ``scan-1``. Once the gates stand it calls ``keep_test_trees``
+again, which first moves every clock gate's SE to the nearest bin buffer. After that no SE pin
+was more than 31 um from its driver. OpenROAD's ``clock_tree_synthesis`` also clones gates, and
+it stopped on the dont_touch nets (``ODB-0373 Attempt to connect iterm to dont_touch net
+scan_enable_bin_2_3_out``), so a stage that uses it must clear the flag around it.
 
 Root delay
 ----------
@@ -100,9 +100,9 @@ Runs
 
 Each stage ran on the placement of ``signoff-5`` (``place-4``) with four threads: stitching,
 clock tree (1,216 s), global route (637 s), detailed route and finish (run ``scan-1``). The
-clock tree stage ran with the ``keep_test_trees`` call that the stage script needs. In this run
-the clock gates' SE pins were moved to their nearest bin buffer on the written clock tree
-database, before the global route, because the step was added after the stage had run.
+clock tree stage was then still built on ``clock_tree_synthesis``, so the flag was set only after
+it, and the gates' SE pins were moved to their nearest bin buffer on the written clock tree
+database, before the global route.
 
 After every stage the tree still had its 314 cells and 8,611 SE pins, every SE pin was driven by
 a bin buffer, and no repair buffer stood in either tree. Stage figures matched ``signoff-5``'s
@@ -166,5 +166,5 @@ The ECO stage was not run on ``scan-1``, and ``signoff`` was not run on it, so t
 are our own reading of the finished database. Before the ECO, ``scan-1`` has five pins outside
 both trees over the slew limit at SS (the worst 347 ps at ``g_lane[0].u_align.u_output_gate``'s
 enable), against one on ``route-4``; the ECO's ``repair_design`` is meant to take them, but that
-was not run. The clock tree stage has since been rewritten without ``clock_tree_synthesis``, and
-the trees were not built with that version.
+was not run. The clock tree stage has since been rewritten to build its own trees and copy gates
+itself, and the scan_en and test_mode trees were not built with that version.

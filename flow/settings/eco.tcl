@@ -3,7 +3,5 @@
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 8
 set eco_shift_hold_margin_ps 20
-set eco_mux_buffer BUFx6f_ASAP7_75t_$primary_tag
-# Clock buffers whose load pins see more slew than this at SS are upsized (60 ps at TT).
+# Clock tree cells whose load pins see more slew than this at SS are upsized (limit 60 ps).
 set eco_clock_slew_ps 55
-set eco_clock_buffer BUFx16f_ASAP7_75t_$primary_tag
