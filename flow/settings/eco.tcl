@@ -1,6 +1,8 @@
 # Timing ECO on the routed block
 # Read by flow/eco.tcl alone, after the stage settings, so that the stages before it keep their stamps.
-set eco_setup_margin_ps 5
+# Setup is repaired to 20 ps: with 5 ps the ECO of signoff-6 ended at +8.7 ps at SS, under the
+# +17.1 ps of signoff-5 that the block keeps.
+set eco_setup_margin_ps 20
 set eco_hold_margin_ps 8
 set eco_shift_hold_margin_ps 20
 # Clock tree cells whose load pins see more slew than this at SS are upsized (limit 60 ps).

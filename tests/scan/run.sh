@@ -44,7 +44,7 @@ yosys -q -p "$reads write_verilog -noattr $build/cells.v" > "$build/cells.log" 2
             echo "  always @(CLK or D) if (!CLK) Q <= #0.01 D;"
             echo "endmodule"
         done
-        for size in 1 2 3; do
+        for size in 1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do
             echo "module ICGx${size}_ASAP7_75t_${tag} (output GCLK, input CLK, input ENA, input SE);"
             echo "  reg enable;"
             echo "  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;"
