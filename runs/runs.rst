@@ -284,3 +284,43 @@ typical-only view and is an estimate.
      - 13,190 at the first iteration
      -
      - ``upright-2.rst``
+   * - ``tree-1`` to ``tree-8``
+     - clock trees of our own stage, before repair
+     -
+     -
+     -
+     -
+     -
+     - ``tree.rst``
+   * - ``cts-12``
+     - own clock trees and repair, placement estimate
+     - +11.5 ps / 0
+     - +10.1 ps
+     -
+     -
+     - 10,344 um2
+     - ``closure-1.rst``
+   * - ``grt-5``
+     - global route and repair, routed again in full
+     - -60.0 ps / -823.3 ps
+     - +10.4 ps
+     - 0
+     -
+     - 10,537 um2
+     - ``closure-1.rst``
+   * - ``route-5``
+     - detailed route and finish
+     - -6.0 ps / -6.9 ps
+     - -6.0 ps
+     - 0
+     - 0
+     -
+     - ``closure-1.rst``
+   * - ``eco-6``
+     - timing ECO on ``route-5``
+     - +8.7 ps / 0
+     - +8.3 ps
+     - 0
+     - 0
+     -
+     - ``closure-1.rst``
