@@ -68,12 +68,16 @@ block's own synchronizers or the Gray-coded FIFO, so the chip needs no phase rel
 them. In scan shift (``test_mode`` = 1) the clk_fab logic is clocked from ``clk_pix`` through a
 clock mux, and ``clk_fab`` is not used.
 
-Each clock pin feeds a tree of its own. The clk_pix trunk runs east along the strip on M6 with
-branches on M7, clock gates sit beside the registers that they serve, and every SRAM clock pin
-hangs on a leaf buffer of its own so that it is balanced with the flops. The tree is balanced to
-80 ps of skew over every clk_pix sink, SRAM clock pins included, at every corner, and sign-off
-holds the slew at the clock pins to 60 ps at TT. The clk_fab tree clocks only the east end. The
-timing models carry each tree's insertion delay as clock tree path arcs.
+Both clock pins are on M6 at mid-height. Each clock feeds a tree of its own, built by the
+block's own clock tree stage. The clk_pix trunk runs east along the middle of the strip on M6 to
+a one-dimensional H-tree of three levels, whose eight ends feed taps in eight slices of the
+strip. Under each tap, every clock gate has a copy beside its registers in that slice, and each
+gate or branch buffer drives up to four leaf buffers of up to 12 registers. Every SRAM clock pin
+has a leaf buffer of its own at the same depth as the registers. Nets above the leaf buffers are
+routed on M6 and M7. The skew budget is 80 ps over every clk_pix sink, SRAM clock pins included,
+at every corner, and both modes' constraints hold every clock pin to 60 ps of slew at every
+corner. The clk_fab tree clocks only the east end, behind the clock mux. The timing models
+carry each tree's insertion delay as clock tree path arcs.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 The chip must therefore balance its own launching and capturing registers against that arrival,
@@ -100,41 +104,45 @@ which includes the block's insertion delay. Every input is timed as if driven by
    * - ``scan_out`` and the other outputs, in scan shift
      - output delay 5.0 ns (50% of the period) to clk_pix
 
-The figures below are from run ``signoff-5`` and change whenever the clock tree is rebuilt. The
-sign-off command gives the mean arrivals, the slew and the port skew, and our own skew check
-(``scripts/check_skew.tcl``) gives the sink range and the skew.
+The figures below are from the release run ``signoff-7`` and change whenever the clock tree is
+rebuilt. The sign-off command gives the mean arrivals, the slew and the port skew, and our own
+skew check (``scripts/check_skew.tcl``) gives the sink range and the skew.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``signoff-5``)
+   * - Figure (``signoff-7``)
      - SS
      - TT
      - FF
-   * - clk_pix pin to register clock pins, earliest to latest
-     - 821.6 to 883.5 ps
-     - 606.3 to 665.2 ps
-     - 482.5 to 538.3 ps
+   * - clk_pix pin to register and SRAM clock pins, earliest to latest
+     - 404.5 to 473.8 ps
+     - 318.2 to 376.2 ps
+     - 268.1 to 320.4 ps
    * - clk_pix skew over every sink
-     - 61.9 ps
-     - 59.0 ps
-     - 55.8 ps
+     - 69.3 ps
+     - 58.0 ps
+     - 52.3 ps
    * - clk_pix mean arrival at the registers
-     - 800.2 ps
-     - 591.4 ps
-     - 471.7 ps
+     - 422.2 ps
+     - 329.6 ps
+     - 276.6 ps
    * - clk_fab mean arrival at the registers
-     - 258.9 ps
-     - 188.4 ps
-     - 147.8 ps
+     - 163.1 ps
+     - 115.3 ps
+     - 88.1 ps
    * - slew at the clock pins
      -
-     - 31.6 ps
+     - 36.9 ps
      -
    * - skew at the port registers
-     - 33.4 ps clk_pix, 6.9 ps clk_fab
+     - 44.1 ps
      -
      -
+
+Our own check reads the slew at every pin of the trees, and the inputs of some taps and the
+clock mux's shift input exceed the 60 ps limit (129.1 ps at SS at worst). The chip's clock budget
+should allow for the latest sink above rather than the mean.
 
 Resets and start-up
 -------------------
@@ -190,9 +198,9 @@ Power and IR drop
 -----------------
 
 On the testbench's workload run (a full calibration load, then 12 lines with 80-cycle blanking and
-``out_ready`` always high, 21.7 us in all), the signed block draws 70.7 mW at TT (run
-``signoff-5``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
-4 mW, 9.9 mW is the clock network and 1.4 mW is leakage. The activity comes from a simulation
+``out_ready`` always high, 21.7 us in all), the block draws 63.7 mW at TT (run
+``signoff-7``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
+4 mW, 3.3 mW is the clock network and 1.4 mW is leakage. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
 The M9 supply straps are 1.6 um wide and alternate VDD and VSS every 3.2 um, so each rail has a
@@ -207,8 +215,8 @@ strips see the array at different heights, so sign-off uses the worst of the 13 
 that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. Over those
 positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
 VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
-every SRAM counted at 4 mW. On the signed database at that worst position, run ``signoff-5`` reads
-8.0 mV (1.14%) on VDD and 10.2 mV (1.45%) on VSS. The whole 3% is the block's own, and the drop
+every SRAM counted at 4 mW. On the release database at that worst position, run ``signoff-7``
+reads a worst drop of 11.6 mV (1.65%). The whole 3% is the block's own, and the drop
 from the package to the bumps is not included. A coarser array, smaller pads or a different rail
 assignment needs a new analysis, for which ``scripts/power_sources.tcl`` holds the bump values and
 writes the feed points.
@@ -286,7 +294,7 @@ of each edge, and x and y give the pin's centre in um from the block's south-wes
 
 .. pin table start
 
-.. Pin table of cashew_pol, generated by flow/views.tcl (make views) from build/cashew_pol/7_eco.odb with sha256 113edfe08c6f93a77e35e281342c1fc7b59d1a6ad65b94082800959dce9adf2e. Do not edit.
+.. Pin table of cashew_pol, generated by flow/views.tcl (make views) from build/cashew_pol/7_eco.odb with sha256 e1f9cc2a98e08b70eeece2b56c7c12aff489124b778316132a9225992a3f06bf. Do not edit.
 
 .. csv-table::
    :header: Edge, Order, Pin, Direction, Layer, x (um), y (um), Width (um)
@@ -321,7 +329,7 @@ of each edge, and x and y give the pin's centre in um from the block's south-wes
    west,27,pix_valid,input,M4,0.120,45.324,0.024
    west,28,rst_fab_n,input,M4,0.120,44.748,0.024
    west,29,rst_pix_n,input,M4,0.120,44.172,0.024
-   west,30,clk_pix,input,M4,0.120,43.596,0.024
+   west,30,clk_pix,input,M6,0.120,43.600,0.032
    west,31,pix_data[24],input,M4,0.120,43.020,0.024
    west,32,pix_data[25],input,M4,0.120,42.444,0.024
    west,33,pix_data[26],input,M4,0.120,41.868,0.024
@@ -439,7 +447,7 @@ of each edge, and x and y give the pin's centre in um from the block's south-wes
    east,81,out_last,output,M4,523.080,44.748,0.024
    east,82,out_first,output,M4,523.080,44.364,0.024
    east,83,out_valid,output,M4,523.080,43.980,0.024
-   east,84,clk_fab,input,M4,523.080,43.596,0.024
+   east,84,clk_fab,input,M6,523.080,43.600,0.032
    east,85,out_data[80],output,M4,523.080,43.212,0.024
    east,86,out_data[81],output,M4,523.080,42.828,0.024
    east,87,out_data[82],output,M4,523.080,42.444,0.024

@@ -102,3 +102,23 @@ views were still those of ``signoff-5``. Our own checks failed in three places:
 
 Setup at SS fell from +17.1 to +8.7 ps because the ECO repaired to a 5 ps margin. It now repairs
 to 20 ps. Port skew rose from 39.2 to 44.4 ps and stays within sign-off's limits.
+
+Attempts at the tree slew
+-------------------------
+
+Two changes to the node level were tried after ``signoff-6``, neither of which is in the flow.
+
+- ``cts-14`` gave each group of at most four taps within 30 um a copy of its node buffer at the
+  group's median, added a third trunk repeater and put the clock mux beside the east node. On the
+  tree stage's database, with placement-estimated parasitics at SS, the slew moved up a level
+  (150.3 ps at ``clock_level2_228/A``) and the ``clk_pix`` spread grew to 103.7 ps. The run was
+  stopped in detailed routing.
+- ``tree-9`` kept the copies beside the node buffer instead, groups of at most three taps. On the
+  tree database the worst clock slew at SS fell to 69.9 ps (``clock_level2_359_copy9/A``, where
+  the node inputs now share one net) and the ``clk_pix`` spread was 66.1 ps at SS and 32.6 ps at
+  FF, but in shift mode the ``clk_fab`` registers came 20 ps after the latest ``clk_pix``
+  register, 85.9 ps over all sinks at SS.
+
+On ``signoff-6`` the routed tree pins were about 1.7 times their placement estimate (129.1 ps at
+``clock_tap_5_5/A`` against 77.7 ps on ``tree-8``), so the stage's 50 ps target on the estimate
+does not hold the 60 ps limit after routing.

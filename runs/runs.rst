@@ -324,3 +324,43 @@ typical-only view and is an estimate.
      - 0
      -
      - ``closure-1.rst``
+   * - ``cts-14``
+     - node buffer copies at the tap groups, stopped in detailed route
+     -
+     -
+     -
+     -
+     -
+     - ``closure-1.rst``
+   * - ``tree-9``
+     - node buffer copies beside the node, tree stage only
+     -
+     -
+     -
+     -
+     -
+     - ``closure-1.rst``
+   * - ``place-5`` to ``route-6``
+     - release build from a clean checkout, equal to ``place-4``/``cts-12`` to ``route-5``
+     - -6.0 ps / -6.9 ps after the finish stage
+     - -6.0 ps
+     - 0
+     - 0
+     -
+     - ``release-1.rst``
+   * - ``eco-9``
+     - timing ECO to 20 ps setup margin
+     - +20.9 ps / 0
+     - +8.1 ps
+     - 0
+     - 0
+     -
+     - ``release-1.rst``
+   * - ``signoff-7``
+     - whole sign-off of ``eco-9``, release run
+     - +20.9 ps func SS, +632.7 ps shift SS
+     - +8.1 ps (FF)
+     - 0
+     - 0 (DRC 0)
+     - 10,608 um2
+     - ``release-1.rst``
