@@ -92,3 +92,21 @@ Hold, ``func`` and ``shift`` at FF, +8.1 ps, a register into an SRAM write-data 
 
 The SRAM's clock pin sits at register depth, 48 ps after the launching register here, and the
 macro's 50 ps hold time is taken from its typical-only view.
+
+Release bars
+------------
+
+After the views were committed, ``signoff run signoff/cashew_pol.toml --release -j 12`` on the
+same database (commit e0bb464) ended::
+
+    FAIL  faults       8 of 11 items passed, 343 s
+            error sram_at_3mw: the command fails without the fault: error: cannot read build/signoff/cashew_pol/power/instances.tsv
+            error clock_wire_on_m4: the command fails without the fault: RULE clock_layers FAIL: 343 violations
+            fail clock_buffer_downsized: the command exited with 0 and did not print 'slew: FAIL'
+    SIGNOFF FAIL cashew_pol (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+``rebuilt`` passed on all five committed views. The clock-layer fault cannot be shown while the
+clean database fails that rule. The SRAM-power fault's command reads the power table of an earlier
+sign-off run, which the release run's copy of the build did not hold. The downsized clock buffer
+of the third fault no longer takes the tree over 60 ps on the new tree. The other eight faults
+were caught.

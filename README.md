@@ -17,7 +17,7 @@ clock gates only, so the other cells are light grey. The clock trees of the same
 The block is **not signed off**. Release 1.0 (the commit tagged `release-1.0`) comes from the release run
 `signoff-7`, built by `make signoff` from a clean checkout. The sign-off command passed every
 check on that database but `rebuilt`, whose views were committed after it, and our own clock-layer
-rule and clock-tree slew checks failed; `signoff run --release` gave RELEASE_VERDICT. What stays
+rule and clock-tree slew checks failed; `signoff run --release` gave SIGNOFF FAIL, with 30 checks passed and 3 of the 11 planted faults of our own checks not shown. What stays
 open is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -85,8 +85,10 @@ Open (in `signoff/pending`, with figures, from run `signoff-7` unless named):
   which judges the functional mode (review R6-2).
 - The ECO still routes every signal wire again: an incremental route stopped on DRT-1231 in three
   attempts (`runs/eco-route.rst`).
-- The faults of the clock-layer and tree-slew checks cannot be shown while those checks fail on
-  the clean database, so the release bars fail there too.
+- Three planted faults are not shown at release: the clock-layer fault (the clean database fails
+  that rule), the SRAM-power fault (its command reads the power table of an earlier sign-off run,
+  which the release run's copy lacks) and the downsized clock buffer (it no longer breaks the
+  60 ps limit on the new tree, so that fault needs a new target).
 - The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
   built because it halves the line rate.
 - A capture cycle with back-annotated delays is not simulated (review R2-2).
@@ -99,7 +101,11 @@ Release 1.0 is the commit tagged `release-1.0`. Its database was built from a cl
 e047cb0, which has the same flow, by `make signoff` (run `signoff-7`, recorded in
 `runs/signoff.csv`), followed by `make update-views`, which wrote `views/` and the pin table of the
 integration notes. `signoff run signoff/cashew_pol.toml --release` on that database then gave
-RELEASE_VERDICT (`runs/release-1.rst`).
+SIGNOFF FAIL (`runs/release-1.rst`): every check passed, `rebuilt` included, except `faults`, where
+8 of 11 planted faults were caught. The clock-layer fault cannot be shown while the clean database
+fails that rule, the SRAM-power fault reads the power table of an earlier sign-off run that the
+release run's copy did not have, and the downsized clock buffer no longer breaks the slew limit on
+the new tree.
 
 The chip team receives the abstract LEF, the Liberty models at SS, TT and FF and the pin order in
 `views/`, and rebuilds the GDS, netlist, SPEF and constraints with `make views`. The integration
