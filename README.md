@@ -35,7 +35,7 @@ estimate in that sense. The records are in `runs/`.
 | line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-7` (bench `test=workload`) |
 | latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-7` (`tests/latency/run.sh`) |
 | cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis, 86,081 placed | `signoff-7` |
-| SLVT share of instances | <= 25% | 0.65% | `eco-9` (flow report), `scripts/check_vt.tcl` passes in `signoff-7` |
+| SLVT share of instances | <= 25% | 0.69% | `signoff-7` (`scripts/check_vt.tcl`) |
 | SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-7` (`scripts/check_sram_power.py`) |
 | static IR drop per rail | <= 3% | 1.65% (11.6 mV), assumed bump array | `signoff-7` |
 | clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner | 69.3 ps SS, 52.3 ps FF, 58.0 ps TT (functional mode) | `signoff-7` (`scripts/check_skew.tcl`) |
