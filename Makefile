@@ -156,7 +156,8 @@ signoff: $(SIGNED).odb views
 	run rules env ODB=$(SIGNED).odb $(OPENROAD) scripts/check_rules.tcl; \
 	run skew env ODB=$(SIGNED).odb $(SIGNED_SPEF) $(OPENROAD) scripts/check_skew.tcl; \
 	run vt env ODB=$(SIGNED).odb $(OPENROAD) scripts/check_vt.tcl; \
-	run sram_power python3 scripts/check_sram_power.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_CONFIG); \
+	cp $(SIGNOFF_OUT)/power/instances.tsv $(BUILD)/reports/power_instances.tsv 2>/dev/null; \
+	run sram_power python3 scripts/check_sram_power.py $(BUILD)/reports/power_instances.tsv $(SIGNOFF_CONFIG); \
 	run floorplan env CHECK_DB=$(SIGNED).odb $(OPENROAD) scripts/check_floorplan.tcl; \
 	run latency tests/latency/run.sh; \
 	run xcheck tests/xcheck/run.sh; \

@@ -1,4 +1,4 @@
-# deliberate test bug: the clk_fab tree buffer with the most loads swapped for BUFx2 RVT
+# deliberate test bug: the clk_fab tree buffer that drives the most tree cells swapped for BUFx2 RVT
 read_db build/cashew_pol/7_eco.odb
 set block [ord::get_db_block]
 
@@ -24,7 +24,15 @@ while {[llength $queue]} {
       if {[[$output getMTerm] getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
         continue
       }
-      set loads [expr {[llength [[$output getNet] getITerms]] - 1}]
+      # Loads that are tree cells, not register clock pins
+      set loads 0
+      foreach load [[$output getNet] getITerms] {
+        set load_master [[$load getInst] getMaster]
+        if {[[$load getMTerm] getIoType] eq "INPUT" && ![$load_master isBlock]
+            && !([[$load getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$load_master getName]])} {
+          incr loads
+        }
+      }
       if {[string match BUF* $master] && $loads > $widest_loads} {
         set widest $inst
         set widest_loads $loads

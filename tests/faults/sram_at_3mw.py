@@ -3,7 +3,7 @@
 
 import pathlib
 
-table = pathlib.Path("build/signoff/cashew_pol/power/instances.tsv")
+table = pathlib.Path("build/cashew_pol/reports/power_instances.tsv")
 lines = table.read_text().splitlines()
 for number, line in enumerate(lines):
     fields = line.split("\t")
