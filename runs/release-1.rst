@@ -110,3 +110,17 @@ clean database fails that rule. The SRAM-power fault's command reads the power t
 sign-off run, which the release run's copy of the build did not hold. The downsized clock buffer
 of the third fault no longer takes the tree over 60 ps on the new tree. The other eight faults
 were caught.
+
+After the release, commit 1f1d797 gave the downsized-buffer fault a new target (the clk_fab
+buffer that drives the most tree cells, now the tap behind the clock mux) and has ``make signoff``
+keep the power table in the build folder, where the SRAM-power check and its fault read it. Run
+``faults-1`` judged the faults alone on the release database, with the power table of the release
+run copied there and the faults' release flags taken off in a scratch copy of the configuration
+(``signoff run --only faults -j 12``)::
+
+    ERROR faults       10 of 11 items passed, 342 s
+            error clock_wire_on_m4: the command fails without the fault: RULE clock_layers FAIL: 343 violations
+            pass clock_buffer_downsized: the command exited with 1 and printed 'slew: FAIL'
+            pass sram_at_3mw: the command exited with 1 and printed 'SRAM_POWER FAIL'
+
+Every other fault was caught as before. The clock-layer fault stays unshown while the rule fails.

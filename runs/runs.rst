@@ -364,3 +364,11 @@ typical-only view and is an estimate.
      - 0 (DRC 0)
      - 10,608 um2
      - ``release-1.rst``
+   * - ``faults-1``
+     - planted faults alone on the release database, after commit 1f1d797
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.rst``

@@ -85,10 +85,12 @@ Open (in `signoff/pending`, with figures, from run `signoff-7` unless named):
   which judges the functional mode (review R6-2).
 - The ECO still routes every signal wire again: an incremental route stopped on DRT-1231 in three
   attempts (`runs/eco-route.rst`).
-- Three planted faults are not shown at release: the clock-layer fault (the clean database fails
-  that rule), the SRAM-power fault (its command reads the power table of an earlier sign-off run,
-  which the release run's copy lacks) and the downsized clock buffer (it no longer breaks the
-  60 ps limit on the new tree, so that fault needs a new target).
+- Three planted faults were not shown at release: the clock-layer fault (the clean database fails
+  that rule), the SRAM-power fault (its command read the power table of an earlier sign-off run,
+  which the release run's copy lacked) and the downsized clock buffer (it no longer broke the
+  60 ps limit on the new tree). Commit 1f1d797, after the release, mends the last two, and run
+  `faults-1` on the release database caught 10 of 11 (`runs/release-1.rst`). The clock-layer
+  fault stays unshown while that rule fails.
 - The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
   built because it halves the line rate.
 - A capture cycle with back-annotated delays is not simulated (review R2-2).
