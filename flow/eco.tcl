@@ -147,9 +147,12 @@ set_case_analysis 1 [get_ports test_mode]
 source /opt/signoff/sdc.tcl
 set shift_edge [at_mean_arrival clk_pix]
 set_input_delay {*}$shift_edge -min 0 [get_ports scan_en]
-# The shift constraints count the west inputs from the mean with the clk_fab registers included,
-# so their shift budgets are added to the functional ones, and hold is repaired against both.
-set_input_delay {*}$shift_edge -min 0 -add_delay [get_ports {scan_in* pix_valid pix_type* pix_data*}]
+# The shift constraints count the inputs from the mean with the clk_fab registers included, so
+# their shift budgets are added to the functional ones, and hold is repaired against both.
+# out_ready is among them: its functional budget is on clk_fab, which clocks nothing while
+# test_mode is high, so without its own shift budget this repair never saw its hold path
+# (signoff-8: +6.1 ps at FF into out_valid, the worst hold of the run).
+set_input_delay {*}$shift_edge -min 0 -add_delay [get_ports {scan_in* pix_valid pix_type* pix_data* out_ready}]
 # The functional constraints count the west inputs from the clk_pix registers' mean arrival with
 # test_mode low. In shift mode the clk_fab tree's registers join that mean and move it by a few
 # picoseconds, so this repair keeps a larger margin (signoff-4: -0.2 ps on pix_data[36] at FF).
