@@ -55,10 +55,11 @@ $(STAMPS)/cts.sha: $(BUILD)/3_scan.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/reports.tcl $(call STAGE_SETTINGS,stitch cts) $(FUNC_SDC))
 $(STAMPS)/grt.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/clock_access.tcl flow/reports.tcl scripts/check_clock_guides.tcl $(call STAGE_SETTINGS,route) $(FUNC_SDC))
+CLOCK_PASS = flow/clock_route.tcl flow/settings/clock_route.tcl flow/clock_access.tcl scripts/wire_shapes.tcl scripts/check_rules.tcl
 $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl $(call STAGE_SETTINGS,route))
+	$(call stamp,$< flow/pin_access.tcl flow/detail_route.tcl $(CLOCK_PASS) $(call STAGE_SETTINGS,route))
 $(STAMPS)/eco.sha: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/reports.tcl $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
+	$(call stamp,$< flow/eco.tcl flow/eco_outputs.tcl flow/reports.tcl $(CLOCK_PASS) $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
 $(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.py $(call STAGE_SETTINGS,route))
 
@@ -97,7 +98,30 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
 	@env ODB=$@ $(OPENROAD) scripts/check_clock_guides.tcl > $(BUILD)/reports/5_1_clock_guides.txt 2>&1; \
 	  grep -E '^guides:|GUIDES' $(BUILD)/reports/5_1_clock_guides.txt
 
+# Clock passes on a database, $(1), with guides $(2): the rule check lists the clock nets that
+# leave M6 and M7 away from their pins, and a pass routes them again, up to two times. Nets
+# still listed after that are left to the rule check at sign-off.
+define clock_repair
+	@for pass in 2 3 4; do \
+	  nets=$(BUILD)/reports/$(notdir $(basename $(1)))_clock_nets.txt; \
+	  report=$(BUILD)/reports/$(notdir $(basename $(1)))_clock_rules_$$pass.txt; \
+	  rm -f $$nets; \
+	  env ODB=$(1) RULES_NETS_FILE=$$nets $(OPENROAD) scripts/check_rules.tcl > $$report 2>&1; \
+	  if ! grep -q '^rule clock_layers [0-9]' $$report || [ ! -f $$nets ]; then tail -5 $$report; exit 1; fi; \
+	  echo "clock pass $$((pass - 1)): $$(grep '^rule clock_layers [0-9]' $$report), $$(wc -l < $$nets) nets"; \
+	  if [ ! -s $$nets ] || [ $$pass -eq 4 ]; then break; fi; \
+	  log=$(BUILD)/logs/$(notdir $(basename $(1)))_clock_$$pass.log; \
+	  env CLOCK_ROUTE_IN=$(1) CLOCK_ROUTE_OUT=$(1) CLOCK_ROUTE_GUIDES=$(2) CLOCK_ROUTE_NETS=$$nets \
+	    $(TIME) $(OPENROAD) flow/clock_route.tcl > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
+	done
+endef
+
+# Detailed route in sessions: pin access, the clock pass with its repairs, then the signals
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
+	$(TIME) $(OPENROAD) flow/pin_access.tcl > $(BUILD)/logs/5_2_access.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_access.log; exit 1)
+	env CLOCK_ROUTE_IN=$(BUILD)/5_2_access.odb CLOCK_ROUTE_OUT=$(BUILD)/5_2_clock.odb CLOCK_ROUTE_GUIDES=$(BUILD)/5_1_grt.guide \
+	  $(TIME) $(OPENROAD) flow/clock_route.tcl > $(BUILD)/logs/5_2_clock_1.log 2>&1 || (tail -40 $(BUILD)/logs/5_2_clock_1.log; exit 1)
+	$(call clock_repair,$(BUILD)/5_2_clock.odb,$(BUILD)/5_1_grt.guide)
 	$(TIME) $(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_2_route.log 2>&1 || (tail -40 $(BUILD)/logs/5_2_route.log; exit 1)
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(BUILD)/logs/5_2_route.log | tail -3
 
@@ -110,6 +134,8 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 # Timing ECO on the routed block, only where sign-off timing needs it
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -40 $(BUILD)/logs/7_eco.log; exit 1)
+	$(call clock_repair,$(BUILD)/7_eco.odb,$(BUILD)/7_eco.guide)
+	$(TIME) $(OPENROAD) flow/eco_outputs.tcl > $(BUILD)/logs/7_eco_outputs.log 2>&1 || (tail -40 $(BUILD)/logs/7_eco_outputs.log; exit 1)
 	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/7_eco.def -rd gds=$(BUILD)/7_eco.gds \
 	  -rd image=$(BUILD)/7_eco.png > $(BUILD)/logs/7_gds.log 2>&1 || (tail -20 $(BUILD)/logs/7_gds.log; exit 1)
 	@cat $(BUILD)/reports/7_eco.txt
