@@ -396,6 +396,16 @@ global-route stage moves each tree cell with such a pin to the nearest free site
 reports every guide of those nets below M6 away from a pin, and the rule check at sign-off judges
 the routed wires.
 
+The detailed router keeps to the guides only loosely. Where another clock net's via stack takes
+an M6 track it steps the wire aside on M5 rather than M7, and it has no option that holds a net to
+a layer range. So detailed routing starts with a clock pass, in which these nets are routed alone
+with M2 to M5 blocked everywhere but 0.35 um around their pins. A net that still leaves M6 and M7
+away from its own pins, because it passed through the window of another net's pin, is routed again
+with windows at its own pins only and the wires already routed opened by 0.1 um, at most twice.
+The signals are then routed around the clock wires, which they keep. The ECO stage repeats the
+repair passes for any clock net that its route changes. The rule check lists the nets for these
+passes, so the flow and sign-off use one test.
+
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, minimum-width M7 connectors on free
 tracks every 10.24 um, M8 straps 1.6 um wide every 10.8 um along the strip, and M9 straps 1.6 um wide
 across it. M9 is the block's supply pin layer, and each rail has an M9 strap every 6.4 um, so that a
