@@ -103,14 +103,14 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
 # still listed after that are left to the rule check at sign-off.
 define clock_repair
 	@for pass in 2 3 4; do \
-	  nets=$(BUILD)/reports/$(notdir $(basename $(1)))_clock_nets.txt; \
-	  report=$(BUILD)/reports/$(notdir $(basename $(1)))_clock_rules_$$pass.txt; \
+	  nets=$(BUILD)/reports/$(notdir $(basename $(1)))_repair_nets.txt; \
+	  report=$(BUILD)/reports/$(notdir $(basename $(1)))_rules_$$((pass - 1)).txt; \
 	  rm -f $$nets; \
 	  env ODB=$(1) RULES_NETS_FILE=$$nets $(OPENROAD) scripts/check_rules.tcl > $$report 2>&1; \
 	  if ! grep -q '^rule clock_layers [0-9]' $$report || [ ! -f $$nets ]; then tail -5 $$report; exit 1; fi; \
 	  echo "clock pass $$((pass - 1)): $$(grep '^rule clock_layers [0-9]' $$report), $$(wc -l < $$nets) nets"; \
 	  if [ ! -s $$nets ] || [ $$pass -eq 4 ]; then break; fi; \
-	  log=$(BUILD)/logs/$(notdir $(basename $(1)))_clock_$$pass.log; \
+	  log=$(BUILD)/logs/$(notdir $(basename $(1)))_repair_$$pass.log; \
 	  env CLOCK_ROUTE_IN=$(1) CLOCK_ROUTE_OUT=$(1) CLOCK_ROUTE_GUIDES=$(2) CLOCK_ROUTE_NETS=$$nets \
 	    $(TIME) $(OPENROAD) flow/clock_route.tcl > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
 	done
