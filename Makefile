@@ -26,6 +26,8 @@ STAGE_SETTINGS = $(SETTINGS) $(addprefix flow/settings/,$(addsuffix .tcl,$(1)))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 
+.DELETE_ON_ERROR:
+
 .PHONY: all synth scan floorplan pdn place stitch cts grt route final eco skew-cts check-floorplan early \
 	pin-access-trial signoff ci clean FORCE
 all: final
@@ -59,7 +61,7 @@ CLOCK_PASS = flow/clock_route.tcl flow/settings/clock_route.tcl flow/clock_acces
 $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/pin_access.tcl flow/detail_route.tcl $(CLOCK_PASS) $(call STAGE_SETTINGS,route))
 $(STAMPS)/eco.sha: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_outputs.tcl flow/reports.tcl $(CLOCK_PASS) $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
+	$(call stamp,$< flow/eco.tcl flow/reports.tcl $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
 $(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.py $(call STAGE_SETTINGS,route))
 
@@ -98,8 +100,8 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
 	@env ODB=$@ $(OPENROAD) scripts/check_clock_guides.tcl > $(BUILD)/reports/5_1_clock_guides.txt 2>&1; \
 	  grep -E '^guides:|GUIDES' $(BUILD)/reports/5_1_clock_guides.txt
 
-# Clock passes on a database, $(1), with guides $(2): the rule check lists the clock nets that
-# leave M6 and M7 away from their pins, and a pass routes them again, up to two times. Nets
+# Clock repair passes on a database, $(1), with guides $(2): the rule check lists the clock nets
+# that leave M6 and M7 away from their pins, and a pass routes them again, up to two times. Nets
 # still listed after that are left to the rule check at sign-off.
 define clock_repair
 	@for pass in 2 3 4; do \
@@ -134,8 +136,6 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 # Timing ECO on the routed block, only where sign-off timing needs it
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -40 $(BUILD)/logs/7_eco.log; exit 1)
-	$(call clock_repair,$(BUILD)/7_eco.odb,$(BUILD)/7_eco.guide)
-	$(TIME) $(OPENROAD) flow/eco_outputs.tcl > $(BUILD)/logs/7_eco_outputs.log 2>&1 || (tail -40 $(BUILD)/logs/7_eco_outputs.log; exit 1)
 	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/7_eco.def -rd gds=$(BUILD)/7_eco.gds \
 	  -rd image=$(BUILD)/7_eco.png > $(BUILD)/logs/7_gds.log 2>&1 || (tail -20 $(BUILD)/logs/7_gds.log; exit 1)
 	@cat $(BUILD)/reports/7_eco.txt

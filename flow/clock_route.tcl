@@ -105,15 +105,19 @@ foreach region $regions {
   }
 }
 set guide_file $::env(CLOCK_ROUTE_OUT).guide
-set in [open $::env(CLOCK_ROUTE_GUIDES)]
 set out [open $guide_file w]
-set keep 0
+set guided {}
 set nearby {}
+set in [open $::env(CLOCK_ROUTE_GUIDES)]
+set keep 0
 while {[gets $in line] >= 0} {
   if {$line in {( )}} {
   } elseif {[llength $line] == 1} {
     set name $line
-    set keep [dict exists $names $name]
+    set keep [expr {[dict exists $names $name] && ![dict exists $guided $name]}]
+    if {$keep} {
+      dict set guided $name 1
+    }
   } elseif {$repair && ![dict exists $nearby $name]} {
     lassign $line x0 y0 x1 y1
     for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin && ![dict exists $nearby $name]} {incr x} {
@@ -134,6 +138,11 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
+foreach name [dict keys $names] {
+  if {![dict exists $guided $name]} {
+    error "clock route: no guides for $name"
+  }
+}
 
 # Wires kept in a later pass
 set opened 0
