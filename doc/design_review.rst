@@ -10,7 +10,8 @@ R3-12. The change to upright macros was reviewed in turn (R4-1 to R4-3), and so 
 clock tree, the denser M9 grid with its bump model and the fixed outline (R5-1). The clock trees built
 by the project's own stage, and the clock pins on M6, were reviewed on the tree stage's first
 database (R6-1 to R6-8), and the slice spines that replaced each slice's single node net were
-reviewed on the databases of run ``tree-10`` (R7-1 to R7-4). Bench runs are named
+reviewed on the databases of run ``tree-10`` (R7-1 to R7-4). The clock pass of detailed routing
+was reviewed on the databases of run ``layers-17`` (R8-1 to R8-5). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -274,3 +275,28 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - Node buffers are BUFx16f like the rest of the distribution and are upsized only for slew. The plan's figures name the run that made them.
      - plan, Clock, power and scan
+   * - R8-1
+     - The signal route ripped up clock wires of the clock pass to clear its own violations. On ``layers-17`` the check gave 0 after the clock passes and 6 after the signal route, with ``clock_branch_net_217`` on M4 from x = 102.144 to 104.097 um and on M5 1.70 um from its nearest pin.
+     - serious
+     - Every clock wire is written again as FIXED before the signal route and checked to decode to the same shapes. The router leaves FIXED nets alone.
+     - rule check (clock layers) on ``signoff-9``
+   * - R8-2
+     - The ECO's global route writes no guides for clock nets that it does not change, so the repair pass of the ECO stage read an empty guide file and stopped on GRT-0253 in ``layers-17``.
+     - serious
+     - The ECO runs no repair pass. It keeps the FIXED clock wires, and only a clock net whose pins it changes is routed again.
+     - ``make eco`` in ``signoff-9``
+   * - R8-3
+     - On a fully routed database the 0.1 um openings around every wire leave 85% of M2 and M4 open in the repair region of ``clock_branch_net_217``, and a repair pass there rose from 23 to 89 router violations by its 45th iteration. The pass does not read its violation count.
+     - serious
+     - Repair passes run only on the clock pass's own database, where only clock wires exist (see R8-2). A violation that a pass leaves stays in the database, where the signal route reports it and sign-off's DRC counts it.
+     - router report of the clock passes, DRC at sign-off
+   * - R8-4
+     - Repair windows are open at the pins of every net of the pass. Three listed nets have pins within about 1 um near (474, 31.5) um, their windows merge, and ``clock_branch_net_56`` needed the second and last repair pass.
+     - minor
+     - Not changed. The passes end at 0 in ``layers-16`` and ``signoff-9``. A net left after the last pass is counted by the rule check at sign-off.
+     - Makefile clock repair log, rule check at sign-off
+   * - R8-5
+     - The ECO stage wrote ``7_eco.odb`` before its repair and outputs, with no ``.DELETE_ON_ERROR``, so a failed repair left a target that the next ``make`` took as up to date.
+     - serious
+     - The ECO is one session again, and the Makefile deletes the target of a failed recipe.
+     - Makefile

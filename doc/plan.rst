@@ -402,9 +402,12 @@ a layer range. So detailed routing starts with a clock pass, in which these nets
 with M2 to M5 blocked everywhere but 0.35 um around their pins. A net that still leaves M6 and M7
 away from its own pins, because it passed through the window of another net's pin, is routed again
 with windows at its own pins only and the wires already routed opened by 0.1 um, at most twice.
-The signals are then routed around the clock wires, which they keep. The ECO stage repeats the
-repair passes for any clock net that its route changes. The rule check lists the nets for these
-passes, so the flow and sign-off use one test.
+The rule check lists the nets for these passes, so the flow and sign-off use one test. The
+signals are then routed around the clock wires, which are first written again as FIXED, since the
+router otherwise rips up a routed net to clear a violation of its own and may route it again off
+M6 and M7. The ECO keeps them the same way. A clock net whose pins the ECO changes (a resized tree
+cell) is routed again by the ECO's own route, without blockages, and only the rule check at
+sign-off judges it.
 
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, minimum-width M7 connectors on free
 tracks every 10.24 um, M8 straps 1.6 um wide every 10.8 um along the strip, and M9 straps 1.6 um wide

@@ -175,3 +175,91 @@ run on it, so the moved tree cells have not been timed on extracted wires. The t
 was not rerun. The procedure was run on ``4_cts.odb`` alone (160 cells moved, ``check_placement``
 clean). The layer-assignment fallback was read in the router's source and confirmed by these
 reruns, not by a trace of the router.
+
+Runs layers-10 to layers-16: a clock pass before the signals
+------------------------------------------------------------
+
+``layers-9`` showed that blockages on M2 to M5 keep the clock nets up, and that what remains falls
+in the windows left open for other clock nets' pins. These runs made that into a stage. They
+started from the global-route database of ``signoff-8`` (commit 2bf72c4), with the access points
+found in a session of their own, and routed the 358 clock nets above the final buffer level alone,
+four threads a run. The rule count is that of ``scripts/check_rules.tcl`` on the clock wires only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets routed, windows
+     - Router violations after the first pass / at the end
+     - Clock-layer rule
+   * - ``layers-10``
+     - all, 0.12 um around each pin's access point
+     - 4,182 / 5,357 in the second pass, stopped
+     - not measured
+   * - ``layers-11``
+     - all, 0.2 um around each access point
+     - 587 / 168 after nine passes, stopped
+     - not measured
+   * - ``layers-12``
+     - all, 0.35 um around each pin
+     - 103 / 0
+     - 55 shapes on 17 nets
+   * - ``layers-13``
+     - the 17 nets, 0.35 um around their own pins, other clock wires opened by 0.1 um
+     - 41 / 0
+     - 6 shapes on 1 net
+   * - ``layers-14``
+     - as ``layers-13`` with 0.6 um windows
+     - 37 / 0
+     - 14 shapes on 7 nets
+   * - ``layers-15``
+     - as ``layers-13``, other wires opened by 0.05 um, blockages at minimum-width spacing
+     - 3,828 in the first pass, stopped
+     - not measured
+   * - ``layers-16``
+     - the one net of ``layers-13``, as ``layers-13``
+     - 2 / 0
+     - 0
+
+Windows at the access points alone are too small for the landings and their spacing to the
+blockages (``layers-10``, ``layers-11``). With 0.35 um windows the router converges, and the 55
+shapes left are doglegs and access runs through the windows of other clock nets' pins. A pass
+with windows at the net's own pins only removes them, but the wires already routed must be opened
+too, and wide enough for the router's 0.072 um spacing to a wide blockage. The first try, with
+the other wires left under the blockages, stopped at 6,757 violations in its first pass, and one
+with a 0.05 um opening at 11,904. A wider window (``layers-14``) lets shapes reach past the rule's
+1 um, since a window merges with the opening of a wire beside it.
+
+The flow now runs these passes as ``layers-12``, ``layers-13`` and ``layers-16`` do
+(``flow/clock_route.tcl``), then routes the signals around the kept clock wires. A repair pass
+opens only the wires of nets whose global-route guides come within 1 um of its regions, which
+leaves the results unchanged.
+
+Run layers-17: the clock pass in the flow
+-----------------------------------------
+
+``layers-17`` ran ``make route final eco`` from a clean checkout of commit d9595fe, with the
+stages up to global route taken from ``signoff-8`` (their inputs had not changed), at eight
+threads. The clock passes gave the same counts as ``layers-12`` to ``layers-16``::
+
+    clock pass 1: rule clock_layers 55, 17 nets
+    clock pass 2: rule clock_layers 6, 1 nets
+    clock pass 3: rule clock_layers 0, 0 nets
+
+They took 483 s, 345 s and 264 s, and pin access 123 s. The signal route ended with no router
+violations in 20.5 minutes, but the rule check on its database found 6 shapes again, all on
+``clock_branch_net_217``, an M4 run of 2 um and an M5 landing 1.70 um from its nearest pin. The
+router had ripped up two kept clock wires to clear violations of its own. The ECO stage then
+stopped: its repair pass found no guides for that net, since the ECO's incremental global route
+writes none for clock nets that it leaves alone::
+
+    [ERROR GRT-0253] Detected invalid guide dimensions: (0, 0).
+
+A repair of the same net on the ECO's database with the global-route guides stopped on
+
+    [ERROR DRT-1231] Pin g_lane\[1\].u_calib.transport_word\[94\]$_DFF_P_/SE does not have access point
+
+because that database keeps no access points for the router's ``-no_pin_access`` mode. The review
+of the change (R8-1 to R8-5) found the same two faults and showed that a repair on a fully routed
+database does not converge. So the clock wires are now written again as FIXED before the signal
+route, which the router never changes, and the ECO is one session again without repair passes.

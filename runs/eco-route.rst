@@ -252,6 +252,37 @@ A try that estimated the new nets from placement (``estimate_parasitics -placeme
 the extracted parasitics) stopped the repairs with EST-0104 (inconsistent parasitics state), so
 the repairs still take wire load models for the nets that they create.
 
+Run eco-16: out_ready in the shift-mode hold repair
+---------------------------------------------------
+
+The worst hold of ``signoff-8`` is on ``out_ready`` in shift mode at FF, +6.1 ps into
+``out_valid``. The ECO's shift-mode repair adds the shift budgets of the west inputs to their
+functional ones, but ``out_ready`` has its functional budget on ``clk_fab``, which clocks nothing
+while ``test_mode`` is high. So that repair never saw the path. It now takes ``out_ready`` with the
+west inputs.
+
+``eco-16`` ran the changed ECO stage on the ``6_final.odb`` of ``signoff-8`` at four threads. The
+shift-mode figures below come from OpenSTA on the netlist and parasitics of each ECO, at FF with
+the shift constraints, as sign-off times them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-8``
+     - ``eco-16``
+   * - ``out_ready`` to ``out_valid``, shift hold at FF
+     - +6.1 ps
+     - +32.6 ps
+   * - worst shift hold at FF
+     - +6.1 ps
+     - +16.8 ps (``beat_word[71]`` to ``u_fifo.entry_word[706]``)
+   * - ``7_eco_corners.txt`` setup / hold, clk_pix
+     - +25.0 ps SS / +16.8 ps FF
+     - +25.0 ps SS / +16.8 ps FF
+
+The ECO of ``eco-16`` was not signed off. Its route took 19.9 minutes at four threads.
+
 Open
 ----
 

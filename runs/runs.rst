@@ -428,3 +428,27 @@ typical-only view and is an estimate.
      - 0 (DRC 0)
      - 10,603 um2
      - ``signoff-8.rst``
+   * - ``layers-10`` to ``layers-16``
+     - clock nets routed alone behind blockages on M2 to M5, from the global routes of ``signoff-8`` (four threads)
+     -
+     -
+     -
+     - 0 (``layers-12``, ``-13``, ``-14``, ``-16``)
+     -
+     - ``clock-layers.rst``
+   * - ``eco-16``
+     - ECO on ``signoff-8`` with ``out_ready`` in the shift-mode hold repair (four threads)
+     - +25.0 ps (``7_eco_corners.txt``)
+     - +16.8 ps (shift, FF, OpenSTA)
+     - 0
+     - 0
+     -
+     - ``eco-route.rst``
+   * - ``layers-17``
+     - clock pass in the flow, ``make route final eco``, stopped in the ECO
+     - -20.4 ps / -30.0 ps (``6_final.txt``)
+     - -2.2 ps (``6_final.txt``)
+     - 0
+     - 0
+     -
+     - ``clock-layers.rst``
