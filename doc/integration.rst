@@ -104,44 +104,44 @@ which includes the block's insertion delay. Every input is timed as if driven by
    * - ``scan_out`` and the other outputs, in scan shift
      - output delay 5.0 ns (50% of the period) to clk_pix
 
-The figures below are from the sign-off run ``signoff-8`` and change whenever the clock tree is
+The figures below are from the sign-off run ``signoff-9`` and change whenever the clock tree is
 rebuilt. The sign-off command gives the mean arrivals, the slew and the port skew, and our own
 skew check (``scripts/check_skew.tcl``) gives the sink range and the skew.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``signoff-8``)
+   * - Figure (``signoff-9``)
      - SS
      - TT
      - FF
    * - clk_pix pin to register and SRAM clock pins, earliest to latest
-     - 429.7 to 503.6 ps
-     - 333.5 to 388.7 ps
-     - 278.1 to 323.2 ps
+     - 427.0 to 501.2 ps
+     - 329.4 to 385.9 ps
+     - 273.2 to 321.1 ps
    * - clk_pix skew over every sink
-     - 73.9 ps
-     - 55.2 ps
-     - 45.2 ps
+     - 74.2 ps
+     - 56.5 ps
+     - 47.8 ps
    * - clk_pix mean arrival at the registers
-     - 441.6 ps
-     - 340.3 ps
-     - 282.8 ps
+     - 440.5 ps
+     - 339.2 ps
+     - 281.7 ps
    * - clk_fab mean arrival at the registers
      - 154.7 ps
      - 111.0 ps
      - 86.0 ps
    * - slew at the clock pins
      -
-     - 42.1 ps
+     - 40.6 ps
      -
    * - skew at the port registers (worst of both modes)
-     - 39.6 ps
+     - 41.6 ps
      -
      -
 
-Our own check reads the slew at every pin of the trees, and the inputs of some taps and the
-clock mux's shift input exceed the 60 ps limit (129.1 ps at SS at worst). The chip's clock budget
+Our own check reads the slew at every pin of the trees at every corner in both modes, and no pin
+is over the 60 ps limit (57.5 ps at SS at worst, at a leaf buffer output). The chip's clock budget
 should allow for the latest sink above rather than the mean.
 
 Resets and start-up
@@ -199,7 +199,7 @@ Power and IR drop
 
 On the testbench's workload run (a full calibration load, then 12 lines with 80-cycle blanking and
 ``out_ready`` always high, 21.7 us in all), the block draws 63.7 mW at TT (run
-``signoff-8``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
+``signoff-9``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
 4 mW, 3.5 mW is the clock network and 1.3 mW is leakage. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
@@ -215,8 +215,8 @@ strips see the array at different heights, so sign-off uses the worst of the 13 
 that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. Over those
 positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
 VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
-every SRAM counted at 4 mW. On the signed database at that worst position, run ``signoff-8``
-reads a worst drop of 9.6 mV on VSS (1.37%) and 7.7 mV on VDD. The whole 3% is the block's own, and the drop
+every SRAM counted at 4 mW. On the database of run ``signoff-9`` at that worst position, sign-off
+reads a worst drop of 9.6 mV on VSS (1.37%) and 7.6 mV on VDD. The whole 3% is the block's own, and the drop
 from the package to the bumps is not included. A coarser array, smaller pads or a different rail
 assignment needs a new analysis, for which ``scripts/power_sources.tcl`` holds the bump values and
 writes the feed points.

@@ -452,3 +452,11 @@ typical-only view and is an estimate.
      - 0
      -
      - ``clock-layers.rst``
+   * - ``signoff-9``
+     - whole sign-off with the clock pass, then the release bars
+     - +26.2 ps func SS, +612.7 ps shift SS
+     - +9.6 ps (func and shift, FF)
+     - 0
+     - 0 in the flow, 15 markers at one place at sign-off (DRC 0)
+     - 10,601 um2
+     - ``signoff-9.rst``

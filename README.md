@@ -6,53 +6,54 @@ calibrated S0, DoLP and AoP leave on the east edge, four sites to a 160-bit beat
 asynchronous FIFO on `clk_fab`. The block is one flat level, `cashew_pol`, built in ASAP7 as a 6:1
 strip with ten `fakeram_256x128` macros.
 
-![Layout of run signoff-8: the ten macros in grey, registers coloured by unit, pins on the west and east edges](runs/signoff-8-units.png)
+![Layout of run signoff-9: the ten macros in grey, registers coloured by unit, pins on the west and east edges](runs/signoff-9-units.png)
 
 The registers are coloured by unit: lane 0 align blue, calib orange, CORDIC green, divide red;
 lane 1 align purple, calib brown, CORDIC pink, divide cyan; the FIFO light orange, the packer
 lilac, the interpolator salmon, the ingress light green and the egress olive. Synthesis keeps the names of registers and
 clock gates only, so the other cells are light grey. The clock trees of the same database are in
-`runs/signoff-8-clock-tree.png`.
+`runs/signoff-9-clock-tree.png`.
 
-The block is **not signed off**. The last whole run, `signoff-8`, was built by `make signoff` from a
-clean checkout of commit 2bf72c4, with its ECO stage from commit 5165338 (`runs/signoff-8.rst`
-says why). The sign-off command passed every check on that database but `rebuilt`, whose views
-were committed after it (commit f0ca7de), and every own check passed but the clock-layer
-manufacturability rule, which still finds 147 shapes. What stays open is listed in
-`signoff/pending` and below.
+The block is **not signed off**. The last whole run, `signoff-9`, was built by `make signoff` from a
+clean checkout of commit 60212f7, with the stages up to global route from a clean build of commit
+02472f4, whose results for those stages are byte for byte the same (`runs/signoff-9.rst`). Every
+own check passed on that database, the clock-layer manufacturability rule included. The sign-off
+command failed on `routing` and `lvs`, at one place where a clock net of the clock pass is shorted
+to a signal net, and on `rebuilt`, whose views were committed after the run (commit 8e63464). What
+stays open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Every figure comes from run `signoff-8` unless the last column names another run. Every figure
+Every figure comes from run `signoff-9` unless the last column names another run. Every figure
 rests on the SRAM's typical-only timing view with its 10% derate and is an estimate in that sense.
 The records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +25.0 ps (TT +90.8, FF +118.9) | `signoff-8` |
-| clk_fab setup | 625 MHz, slack >= 0 | +364.1 ps at SS (flow report) | `signoff-8` (`7_eco.txt`) |
-| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +30.1 ps SS, +25.4 ps TT, +16.8 ps FF | `signoff-8` |
-| scan shift at 100 MHz | slack >= 0 | setup +602.5 ps (SS), hold +31.5 ps SS, +13.3 ps TT, +6.1 ps FF | `signoff-8` |
-| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-8` (bench `test=workload`) |
-| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-8` (`tests/latency/run.sh`) |
-| cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis | `signoff-8` |
-| SLVT share of instances | <= 25% | 0.32% | `signoff-8` (`scripts/check_vt.tcl`) |
-| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-8` (`scripts/check_sram_power.py`) |
-| static IR drop per rail | <= 3% | 1.37% (9.6 mV, VSS), 1.10% VDD, assumed bump array | `signoff-8` |
-| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 73.9 ps SS, 45.2 ps FF, 55.2 ps TT in both modes | `signoff-8` (`scripts/check_skew.tcl`) |
-| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 57.5 ps at SS, none over; clock pins 42.1 ps at TT | `signoff-8` (`scripts/check_skew.tcl`, sign-off) |
-| port skew at the port registers | sign-off's limits | 39.6 ps | `signoff-8` |
-| slew at every pin (Liberty 0.32 ns) | no pin over | none over | `signoff-8` |
-| outline | 6:1, fixed at RTL freeze | die 523.2 x 87.21 um (45,628 um2) | `signoff-8` (goal `die_area_um2`) |
+| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.2 ps (TT +90.9, FF +118.7) | `signoff-9` |
+| clk_fab setup | 625 MHz, slack >= 0 | +293.8 ps at SS (flow report) | `signoff-9` (`7_eco.txt`) |
+| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +33.4 ps SS, +20.5 ps TT, +9.6 ps FF | `signoff-9` |
+| scan shift at 100 MHz | slack >= 0 | setup +612.7 ps (SS), hold +33.4 ps SS, +20.5 ps TT, +9.6 ps FF | `signoff-9` |
+| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-9` (bench `test=workload`) |
+| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-9` (`tests/latency/run.sh`) |
+| cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis | `signoff-9` |
+| SLVT share of instances | <= 25% | 0.32% | `signoff-9` (`scripts/check_vt.tcl`) |
+| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-9` (`scripts/check_sram_power.py`) |
+| static IR drop per rail | <= 3% | 1.37% (9.6 mV, VSS), assumed bump array | `signoff-9` |
+| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 74.2 ps SS, 47.8 ps FF, 56.5 ps TT in both modes | `signoff-9` (`scripts/check_skew.tcl`) |
+| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 57.5 ps at SS, none over; clock pins 40.6 ps at TT | `signoff-9` (`scripts/check_skew.tcl`, sign-off) |
+| port skew at the port registers | sign-off's limits | 41.6 ps | `signoff-9` |
+| slew at every pin (Liberty 0.32 ns) | no pin over | none over | `signoff-9` |
+| outline | 6:1, fixed at RTL freeze | die 523.2 x 87.21 um (45,628 um2) | `signoff-9` (goal `die_area_um2`) |
 | starting utilization, padding not counted | 52% | 52.00% | `place-5` |
-| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-8` (`scripts/check_floorplan.tcl`) |
-| manufacturability rule check | 0 violations | padding 0, reserved tracks 0, clock layers 147 shapes | `signoff-8` (`runs/rules-signoff-8.txt`) |
-| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits a chain | `signoff-8` (`tests/scan/run.sh`) |
-| power (workload, TT) | | 63.7 mW, of which clock 3.5 mW and SRAMs 40.3 mW | `signoff-8` |
-| routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | `signoff-8` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-8` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-8` |
-| four-state reset simulation | no unknown control output | none | `signoff-8` (`tests/xcheck/run.sh`) |
+| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-9` (`scripts/check_floorplan.tcl`) |
+| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-9` (`runs/rules-signoff-9.txt`) |
+| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits a chain | `signoff-9` (`tests/scan/run.sh`) |
+| power (workload, TT) | | 63.7 mW, of which clock 3.5 mW and SRAMs 40.3 mW | `signoff-9` |
+| routing, DRC, LVS | no violation | DRC passes; 15 router markers and one short at one place (`clock_branch_net_217`), so routing and LVS fail | `signoff-9` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-9` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-9` |
+| four-state reset simulation | no unknown control output | none | `signoff-9` (`tests/xcheck/run.sh`) |
 
 ## What is closed and what is open
 
@@ -66,8 +67,15 @@ Closed:
 - The flow from synthesis to GDS with clock trees that the flow builds itself, the timing ECO, the
   hand-off views with the pin order (`make views`), the layout pictures, and CI, which does not
   need the lock to be present.
-- Every item of the sign-off command on the database of `signoff-8` except `rebuilt`, whose views
-  were committed after that run.
+- Every item of the sign-off command on the database of `signoff-9` except `routing` and `lvs`
+  (one short, below) and `rebuilt`, whose views were committed after that run. Timing passes in
+  both modes at SS, TT and FF.
+- The clock-layer manufacturability rule (0 shapes, from 147 in `signoff-8`). Detailed routing
+  starts with a clock pass that routes the clock nets above the final buffer level alone, with
+  M2 to M5 blocked except around their pins, and repairs the few that still leave M6 and M7. The
+  signal route keeps those wires as FIXED (`runs/clock-layers.rst`, review R8-1 to R8-5).
+- Hold margin: the worst hold is +9.6 ps (functional, FF), above the +6.8 ps of `signoff-5`.
+  `out_ready` now takes its shift budget in the ECO's shift-mode repair (`runs/eco-route.rst`).
 - Clock-tree slew: each slice has a node buffer at its centre that drives a spine with the taps
   on it, so no distribution net spans a slice (`runs/tree.rst`). The worst tree pin is 57.5 ps at
   SS against 129.1 ps in `signoff-7`.
@@ -79,16 +87,15 @@ Closed:
   skew and tree slew. Each own check has a planted fault in the sign-off configuration that it
   must catch.
 
-Open (in `signoff/pending`, with figures, from run `signoff-8` unless named):
+Open (in `signoff/pending`, with figures, from run `signoff-9` unless named):
 
-- The clock-layer manufacturability rule: 147 shapes below M6 on 49 tap and branch nets (343 in
-  `signoff-7`, 1,536 in `signoff-5`). The global routes of these nets are all on M6 and M7, and
-  the guide check passes. 105 shapes lie in the east slice, where the FIFO's gate copies and
-  leaves stand densest, and most are short M5 doglegs between neighbouring via stacks of one net.
-  Three attempts have each removed a cause (`runs/clock-layers.rst`, `runs/signoff-8.rst`).
-- Hold margin: the worst hold, +6.1 ps on `out_ready` in shift mode at FF, is 0.7 ps under the
-  +6.8 ps of `signoff-5`. It passes.
-- The clock-layer fault cannot be shown while the clean database fails that rule.
+- One short: `clock_branch_net_217` is shorted to `_008115_` and too close to
+  `g_lane[0].u_calib.in_i0[9]` at (103.8, 14.7) um, beside the leaf buffer that it drives. The
+  clock pass placed the net's via stack where the neighbouring signal pins need their access, and
+  the signal route neither moves a FIXED wire nor counts the violation. So `routing` (15 markers,
+  all at that place) and `lvs` fail. A fix would block the access points of signal pins inside
+  the clock windows during the clock pass. The database of this commit is therefore not fit for
+  tape-out, while the clock-layer rule passes on it.
 - The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
   built because it halves the line rate.
 - A capture cycle with back-annotated delays is not simulated (review R2-2).
@@ -120,7 +127,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: design, bench, coverage and mutants (and the lock where one is found), the flow through placement, early sign-off and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/cashew_pol/` |
-| `make final` | scan stitching, clock trees, global route with the clock guide check, detailed route, GDS |
+| `make final` | scan stitching, clock trees, global route with the clock guide check, detailed route (pin access, the clock pass and its repairs, the signals), GDS |
 | `make eco` | the timing ECO on the routed database, which is the signed database |
 | `make signoff` | the hand-off views, the whole `signoff` run and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift) |
 | `make views` | hand-off views of the signed database: LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, GDS, SDC, checked against each other and against the floorplan |
@@ -143,4 +150,4 @@ redone when the content of its inputs changes.
 - `doc/verification.rst`: the model, the testbench runs, mutants and what is not tested
 - `doc/design_review.rst`: the findings of the plan's reviews and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-8`, generated by `make views`
+- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-9`, generated by `make views`
