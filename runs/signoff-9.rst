@@ -103,7 +103,21 @@ Release bars
 ------------
 
 ``signoff run signoff/cashew_pol.toml --release -j 12`` on the same database, after commit
-8e63464, is recorded below.
+8e63464:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   FAIL  lvs          6 of 7 items passed, 411 s
+   FAIL  routing      4 of 14 items passed, 1188 s
+   PASS  faults       12 of 12 items passed, 799 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL cashew_pol (not signed off): 28 passed; failed: routing, lvs; not applicable: lock, frozen, antenna, levels
+
+Every planted fault was caught, ``clock_wire_on_m4`` for the first time, since the clean database
+now passes the clock-layer rule. Only the short fails. The clone lay where no lock is found, so
+``lock`` was not applicable there. ``signoff run --only lock`` in the project's checkout passed
+(2 of 2 items).
 
 What was not run
 ----------------

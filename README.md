@@ -85,7 +85,7 @@ Closed:
   wires cut on their own pins, which the ECO now routes again.
 - Our own checks for the Vt share, SRAM power, floorplan, latency, four-state reset, scan shift,
   skew and tree slew. Each own check has a planted fault in the sign-off configuration that it
-  must catch.
+  must catch, and the release bars of `signoff-9` caught all 12.
 
 Open (in `signoff/pending`, with figures, from run `signoff-9` unless named):
 
@@ -104,13 +104,14 @@ Open (in `signoff/pending`, with figures, from run `signoff-9` unless named):
 
 ## Release
 
-Release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was the first hand-off. The
-views in `views/` and the pin table of the integration notes now come from `signoff-8`, written by
-`make update-views` (commit f0ca7de). `signoff run signoff/cashew_pol.toml --release` on that
-database gave SIGNOFF FAIL: 29 checks passed, `rebuilt` included, and `faults` caught 11 of the 12
-planted faults. The clock-layer fault cannot be shown while the clean database fails that rule
-(`runs/signoff-8.rst`). That run was made outside the checkout's usual place, where no lock is
-found, and `signoff run --only lock` in the checkout passed.
+Release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was the first hand-off and is
+still the last release. The views in `views/` and the pin table of the integration notes now come
+from `signoff-9`, written by `make update-views` (commit 8e63464). `signoff run
+signoff/cashew_pol.toml --release` on that database gave SIGNOFF FAIL: 28 checks passed, `rebuilt`
+and `faults` included (12 of 12 planted faults caught, the clock-layer fault among them), and only
+`routing` and `lvs` failed, on the short above (`runs/signoff-9.rst`). That run was made outside the
+checkout's usual place, where no lock is found, and `signoff run --only lock` in the checkout
+passed. No new release is made while that short stands.
 
 The chip team receives the abstract LEF, the Liberty models at SS, TT and FF and the pin order in
 `views/`, and rebuilds the GDS, netlist, SPEF and constraints with `make views`. The integration
