@@ -57,7 +57,7 @@ $(STAMPS)/cts.sha: $(BUILD)/3_scan.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/reports.tcl $(call STAGE_SETTINGS,stitch cts) $(FUNC_SDC))
 $(STAMPS)/grt.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/clock_access.tcl flow/reports.tcl scripts/check_clock_guides.tcl $(call STAGE_SETTINGS,route) $(FUNC_SDC))
-CLOCK_PASS = flow/clock_route.tcl flow/settings/clock_route.tcl flow/clock_access.tcl scripts/wire_shapes.tcl scripts/check_rules.tcl
+CLOCK_PASS = flow/clock_route.tcl flow/access_landings.tcl flow/settings/clock_route.tcl flow/clock_access.tcl scripts/wire_shapes.tcl scripts/check_rules.tcl
 $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/pin_access.tcl flow/detail_route.tcl $(CLOCK_PASS) $(call STAGE_SETTINGS,route))
 $(STAMPS)/eco.sha: $(BUILD)/6_final.odb FORCE

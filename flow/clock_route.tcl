@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/settings/clock_route.tcl
 source flow/clock_access.tcl
+source flow/access_landings.tcl
 source scripts/wire_shapes.tcl
 set_thread_count $thread_count
 
@@ -59,29 +60,6 @@ foreach net $nets {
 # A window is a pin's box widened by the reach, on every blocked layer. In a later pass the
 # wires of all other nets are opened too, widened by the clearance that the router keeps from a
 # wide blockage.
-proc widen {box margin} {
-  lassign $box x0 y0 x1 y1
-  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
-set pin_windows {}
-set regions {}
-foreach net $nets {
-  set net_box {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lappend pin_windows [widen $pin $reach]
-    if {![llength $net_box]} {
-      set net_box $pin
-    }
-    lassign $net_box x0 y0 x1 y1
-    set net_box [list [expr {min($x0, [lindex $pin 0])}] [expr {min($y0, [lindex $pin 1])}] \
-      [expr {max($x1, [lindex $pin 2])}] [expr {max($y1, [lindex $pin 3])}]]
-  }
-  if {$repair} {
-    lappend regions [widen $net_box [expr {round($clock_repair_region_um * $dbu)}]]
-  }
-}
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 if {!$repair} {
@@ -91,13 +69,69 @@ foreach layer $clock_blocked_layers {
   dict set windows $layer $pin_windows
 }
 
+# Signal access kept clear
+# The access pads of signal pins inside the windows are blocked as well, except where one comes
+# within spacing of a pad of this pass's own pins, which must stay reachable.
+set bin [expr {2 * $dbu}]
+set window_bins {}
+foreach window $pin_windows {
+  foreach key [box_bins $window $bin] {
+    dict lappend window_bins $key $window
+  }
+}
+set spacing [expr {round($landing_spacing_um * $dbu)}]
+set pads [landing_pads $tech]
+set own_bins {}
+foreach net $nets {
+  foreach iterm [$net getITerms] {
+    foreach landing [pin_landings $iterm $pads] {
+      foreach key [box_bins [lrange $landing 1 4] $bin] {
+        dict lappend own_bins $key $landing
+      }
+    }
+  }
+}
+set upper_names {}
+foreach net $upper {
+  dict set upper_names [$net getName] 1
+}
+set landing_blocks {}
+set shared 0
+foreach landing [access_landings $block $window_bins $bin $upper_names] {
+  set layer [lindex $landing 1]
+  set box [lrange $landing 2 5]
+  set inside 0
+  set clash 0
+  foreach key [box_bins $box $bin] {
+    if {[dict exists $window_bins $key]} {
+      foreach window [dict get $window_bins $key] {
+        if {[boxes_overlap $box $window]} {
+          set inside 1
+        }
+      }
+    }
+    if {[dict exists $own_bins $key]} {
+      foreach own [dict get $own_bins $key] {
+        if {[lindex $own 0] eq $layer && [boxes_overlap [widen_box $box $spacing] [lrange $own 1 4]]} {
+          set clash 1
+        }
+      }
+    }
+  }
+  if {$inside && $clash} {
+    incr shared
+  } elseif {$inside} {
+    lappend landing_blocks [list $layer {*}$box]
+  }
+}
+puts "clock route: [llength $landing_blocks] signal access pads blocked, $shared left open beside the pads of clock pins"
+
 # Guides
 # The pass reads the guides of its own nets. In a later pass the guides also tell which other
 # nets may have wires in its regions, so that only those are decoded.
-set bin [expr {2 * $dbu}]
 set region_bins {}
 foreach region $regions {
-  lassign [widen $region $dbu] x0 y0 x1 y1
+  lassign [widen_box $region $dbu] x0 y0 x1 y1
   for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
     for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
       dict set region_bins $x,$y 1
@@ -159,7 +193,7 @@ if {$repair} {
     foreach shape [wire_shapes [$net getWire]] {
       set layer [lindex $shape 0]
       if {[dict exists $windows $layer]} {
-        dict lappend windows $layer [widen [lrange $shape 1 4] $clearance]
+        dict lappend windows $layer [widen_box [lrange $shape 1 4] $clearance]
         incr opened
       }
     }
@@ -208,11 +242,20 @@ foreach layer_name $clock_blocked_layers {
     }
   }
 }
+foreach block_box $landing_blocks {
+  lassign $block_box layer_name x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+}
 puts "clock route: [llength $nets] nets, [llength $pin_windows] pin windows, $opened wire shapes of [dict size $nearby] nearby nets opened, [llength $obstructions] blockages on $clock_blocked_layers"
 
 read_guides $guide_file
 
-detailed_route -no_pin_access -output_drc $::env(CLOCK_ROUTE_OUT).drc.rpt -verbose 1
+set drc_report $::env(CLOCK_ROUTE_OUT).drc.rpt
+file delete $drc_report
+detailed_route -no_pin_access -output_drc $drc_report -verbose 1
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  error "clock route: violations left, see $drc_report"
+}
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
