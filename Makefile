@@ -61,7 +61,7 @@ CLOCK_PASS = flow/clock_route.tcl flow/access_landings.tcl flow/settings/clock_r
 $(STAMPS)/route.sha: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/pin_access.tcl flow/detail_route.tcl $(CLOCK_PASS) $(call STAGE_SETTINGS,route))
 $(STAMPS)/eco.sha: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/reports.tcl $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
+	$(call stamp,$< flow/eco.tcl flow/reports.tcl flow/access_landings.tcl scripts/wire_shapes.tcl $(call STAGE_SETTINGS,route eco) $(FUNC_SDC))
 $(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.py $(call STAGE_SETTINGS,route))
 

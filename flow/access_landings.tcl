@@ -113,3 +113,48 @@ proc widen_box {box margin} {
   lassign $box x0 y0 x1 y1
   return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
+
+# Access pads of signal pins within spacing of the wires of the given clock nets on the pad
+# layers are listed in the report, and any such pad stops the stage.
+proc check_access_pads {block clock_names report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $dbu}]
+  set spacing [expr {round($::landing_spacing_um * $dbu)}]
+  set shape_bins {}
+  set skip {}
+  foreach name $clock_names {
+    set net [$block findNet $name]
+    dict set skip $name 1
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] in [dict keys $::landing_vias]} {
+        foreach key [box_bins [lrange $shape 1 4] $bin] {
+          dict lappend shape_bins $key [list $name {*}$shape]
+        }
+      }
+    }
+  }
+  set landings [access_landings $block $shape_bins $bin $skip]
+  set covered {}
+  foreach landing $landings {
+    lassign $landing name layer
+    set box [widen_box [lrange $landing 2 5] $spacing]
+    foreach key [box_bins $box $bin] {
+      if {![dict exists $shape_bins $key]} {
+        continue
+      }
+      foreach shape [dict get $shape_bins $key] {
+        if {[lindex $shape 1] eq $layer && [boxes_overlap $box [lrange $shape 2 5]]} {
+          dict set covered [format "%s %s at (%.3f, %.3f) um by %s" $name $layer \
+            [expr {[lindex $landing 2] / double($dbu)}] [expr {[lindex $landing 3] / double($dbu)}] [lindex $shape 0]] 1
+        }
+      }
+    }
+  }
+  set out [open $report w]
+  puts $out [join [dict keys $covered] "\n"]
+  close $out
+  if {[dict size $covered]} {
+    error "access landings: [dict size $covered] signal access pads within spacing of clock wires, listed in $report"
+  }
+  puts "access landings: [llength $landings] signal access pads near the clock wires, all clear of them"
+}

@@ -114,22 +114,12 @@ proc fixed_copy {net} {
   $net setWireType FIXED
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {2 * $dbu}]
-set shape_bins {}
 set clock_nets {}
 foreach net [upper_clock_nets $block {clk_pix clk_fab}] {
   if {[$net getWire] eq "NULL"} {
     error "detail route: [$net getName] has no wire from the clock pass"
   }
   set shapes [lsort [wire_shapes [$net getWire]]]
-  foreach shape $shapes {
-    if {[lindex $shape 0] in [dict keys $landing_vias]} {
-      foreach key [box_bins [lrange $shape 1 4] $bin] {
-        dict lappend shape_bins $key [list [$net getName] {*}$shape]
-      }
-    }
-  }
   fixed_copy $net
   if {[lsort [wire_shapes [$net getWire]]] ne $shapes || [$net getWireType] ne "FIXED"} {
     error "detail route: the FIXED copy of [$net getName] differs from its wire"
@@ -138,34 +128,9 @@ foreach net [upper_clock_nets $block {clk_pix clk_fab}] {
 }
 puts "detail route: [dict size $clock_nets] clock wires kept as FIXED"
 
-# Signal access beside the clock wires
-# Every access pad of a signal pin near a kept clock wire must keep spacing from it, since the
-# router can neither reach the pin otherwise nor move the clock wire.
-set spacing [expr {round($landing_spacing_um * $dbu)}]
-set landings [access_landings $block $shape_bins $bin $clock_nets]
-set covered {}
-foreach landing $landings {
-  lassign $landing name layer
-  set box [widen_box [lrange $landing 2 5] $spacing]
-  foreach key [box_bins $box $bin] {
-    if {![dict exists $shape_bins $key]} {
-      continue
-    }
-    foreach shape [dict get $shape_bins $key] {
-      if {[lindex $shape 1] eq $layer && [boxes_overlap $box [lrange $shape 2 5]]} {
-        dict set covered "$name $layer at [format {(%.3f, %.3f)} [expr {[lindex $landing 2] / double($dbu)}] \
-          [expr {[lindex $landing 3] / double($dbu)}]] um by [lindex $shape 0]" 1
-      }
-    }
-  }
-}
-set out [open $report_dir/5_2_route_access.txt w]
-puts $out [join [dict keys $covered] "\n"]
-close $out
-if {[dict size $covered]} {
-  error "detail route: [dict size $covered] signal access pads within spacing of clock wires, listed in $report_dir/5_2_route_access.txt"
-}
-puts "detail route: [llength $landings] signal access pads near the clock wires, all clear of them"
+# Every access pad of a signal pin must keep spacing from the kept clock wires, since the router
+# can neither reach the pin otherwise nor move the clock wire.
+check_access_pads $block [dict keys $clock_nets] $report_dir/5_2_route_access.txt
 
 # Guides of every net but those
 set in [open $build_dir/5_1_grt.guide]

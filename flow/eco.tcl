@@ -2,6 +2,8 @@
 source flow/settings.tcl
 source flow/settings/eco.tcl
 source flow/reports.tcl
+source flow/access_landings.tcl
+source scripts/wire_shapes.tcl
 set_thread_count $thread_count
 
 read_lef $tech_lef
@@ -348,6 +350,15 @@ if {$failed} {
   }
   error "eco: DRT-1231 on kept wires; add [join [lsort -unique $nets]] to eco_reroute_nets and run the stage again"
 }
+
+# A new or moved cell may have its pin access under a clock wire, which stays FIXED
+set clock_names {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWireType] eq "FIXED"} {
+    lappend clock_names [$net getName]
+  }
+}
+check_access_pads $block $clock_names $report_dir/7_eco_access.txt
 
 # Filler, deliverables and timing, as in the finish stage
 set fillers {}
