@@ -60,6 +60,25 @@ foreach net $nets {
 # A window is a pin's box widened by the reach, on every blocked layer. In a later pass the
 # wires of all other nets are opened too, widened by the clearance that the router keeps from a
 # wide blockage.
+set pin_windows {}
+set regions {}
+foreach net $nets {
+  set net_box {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend pin_windows [widen_box $pin $reach]
+    if {![llength $net_box]} {
+      set net_box $pin
+    }
+    lassign $net_box x0 y0 x1 y1
+    set net_box [list [expr {min($x0, [lindex $pin 0])}] [expr {min($y0, [lindex $pin 1])}] \
+      [expr {max($x1, [lindex $pin 2])}] [expr {max($y1, [lindex $pin 3])}]]
+  }
+  if {$repair} {
+    lappend regions [widen_box $net_box [expr {round($clock_repair_region_um * $dbu)}]]
+  }
+}
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 if {!$repair} {
