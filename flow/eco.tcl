@@ -351,14 +351,59 @@ if {$failed} {
   error "eco: DRT-1231 on kept wires; add [join [lsort -unique $nets]] to eco_reroute_nets and run the stage again"
 }
 
-# A new or moved cell may have its pin access under a clock wire, which stays FIXED
+# Access beside the clock wires
+# A new or moved cell may have its pin access under a clock wire, which stays FIXED. On the
+# routed block a pad listed by the check counts only where the pin's own wire covers it, since
+# the router may leave an access point along M2 without the via to M3.
 set clock_names {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWireType] eq "FIXED"} {
     lappend clock_names [$net getName]
   }
 }
-check_access_pads $block $clock_names $report_dir/7_eco_access.txt
+set access_report $report_dir/7_eco_access.txt
+if {[catch {check_access_pads $block $clock_names $access_report} message]} {
+  if {![string match "access landings: *" $message]} {
+    error $message
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set pad_size {}
+  foreach pad [landing_pads [ord::get_db_tech]] {
+    lassign $pad layer x0 y0 x1 y1
+    dict set pad_size $layer [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+  set file [open $access_report]
+  set listed [split [string trim [read $file]] "\n"]
+  close $file
+  set used {}
+  foreach line $listed {
+    if {![regexp {^(\S+) (M[23]) at \(([-0-9.]+), ([-0-9.]+)\) um by (\S+)$} $line -> name layer x y clock]} {
+      error "eco: unparsed line in $access_report: $line"
+    }
+    set x0 [expr {round($x * $dbu)}]
+    set y0 [expr {round($y * $dbu)}]
+    lassign [dict get $pad_size $layer] width height
+    set pad [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: no routed net $name for a pad in $access_report"
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq $layer && [boxes_overlap $pad [lrange $shape 1 4]]} {
+        lappend used $line
+        break
+      }
+    }
+  }
+  set file [open $access_report a]
+  puts $file "used by the pin's wire: [llength $used] of [llength $listed]"
+  close $file
+  if {[llength $used]} {
+    write_db $build_dir/7_eco_rejected.odb
+    error "eco: [llength $used] access pads used by their pins' wires lie within spacing of clock wires: [join $used {; }]"
+  }
+  puts "eco: [llength $listed] access pads near clock wires, none of them used by the pin's wire"
+}
 
 # Filler, deliverables and timing, as in the finish stage
 set fillers {}
