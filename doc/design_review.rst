@@ -11,7 +11,8 @@ clock tree, the denser M9 grid with its bump model and the fixed outline (R5-1).
 by the project's own stage, and the clock pins on M6, were reviewed on the tree stage's first
 database (R6-1 to R6-8), and the slice spines that replaced each slice's single node net were
 reviewed on the databases of run ``tree-10`` (R7-1 to R7-4). The clock pass of detailed routing
-was reviewed on the databases of run ``layers-17`` (R8-1 to R8-5). Bench runs are named
+was reviewed on the databases of run ``layers-17`` (R8-1 to R8-5), and the blocked access pads of
+signal pins in the clock pass on the databases of run ``signoff-9`` (R9-1 and R9-2). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -300,3 +301,13 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - serious
      - The ECO is one session again, and the Makefile deletes the target of a failed recipe.
      - Makefile
+   * - R9-1
+     - The change that blocked the access pads also dropped the loop that builds the pin windows, so every clock pass stopped on an unset variable. The pad check had been shown on the old databases, but the clock pass itself had not been run.
+     - serious
+     - The loop is back. The whole clock pass sequence then ran on the access database of ``signoff-9`` and in ``signoff-10``, and a clock pass now stops on any router violation.
+     - clock passes of ``signoff-10`` (54, 6, 0 rule shapes, router violations 0)
+   * - R9-2
+     - The plan said that the signal route must use a pin's access point. On the routed database of ``signoff-9``, 62% of the sampled M1 pins have their via elsewhere on the pin, and 8,466 points lie on M2 pins with no via from M1.
+     - minor
+     - The plan now says that pin access proves one point legal, which is the only way in where the pin is crowded, and names the M2 case. A check of every signal wire against the clock wires after routing was suggested and not added, because the routing and LVS checks of sign-off judge the wires.
+     - plan, Clock, power and scan; routing and LVS at sign-off

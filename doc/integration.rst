@@ -104,36 +104,36 @@ which includes the block's insertion delay. Every input is timed as if driven by
    * - ``scan_out`` and the other outputs, in scan shift
      - output delay 5.0 ns (50% of the period) to clk_pix
 
-The figures below are from the sign-off run ``signoff-9`` and change whenever the clock tree is
+The figures below are from the sign-off run ``signoff-10`` and change whenever the clock tree is
 rebuilt. The sign-off command gives the mean arrivals, the slew and the port skew, and our own
 skew check (``scripts/check_skew.tcl``) gives the sink range and the skew.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``signoff-9``)
+   * - Figure (``signoff-10``)
      - SS
      - TT
      - FF
    * - clk_pix pin to register and SRAM clock pins, earliest to latest
-     - 427.0 to 501.2 ps
-     - 329.4 to 385.9 ps
-     - 273.2 to 321.1 ps
+     - 427.2 to 501.4 ps
+     - 329.6 to 385.9 ps
+     - 273.4 to 321.3 ps
    * - clk_pix skew over every sink
      - 74.2 ps
-     - 56.5 ps
+     - 56.3 ps
      - 47.8 ps
    * - clk_pix mean arrival at the registers
-     - 440.5 ps
-     - 339.2 ps
-     - 281.7 ps
+     - 440.6 ps
+     - 339.3 ps
+     - 281.8 ps
    * - clk_fab mean arrival at the registers
      - 154.7 ps
      - 111.0 ps
      - 86.0 ps
    * - slew at the clock pins
      -
-     - 40.6 ps
+     - 40.3 ps
      -
    * - skew at the port registers (worst of both modes)
      - 41.6 ps
@@ -199,7 +199,7 @@ Power and IR drop
 
 On the testbench's workload run (a full calibration load, then 12 lines with 80-cycle blanking and
 ``out_ready`` always high, 21.7 us in all), the block draws 63.7 mW at TT (run
-``signoff-9``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
+``signoff-10``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
 4 mW, 3.5 mW is the clock network and 1.3 mW is leakage. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
@@ -215,7 +215,7 @@ strips see the array at different heights, so sign-off uses the worst of the 13 
 that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. Over those
 positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
 VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
-every SRAM counted at 4 mW. On the database of run ``signoff-9`` at that worst position, sign-off
+every SRAM counted at 4 mW. On the database of run ``signoff-10`` at that worst position, sign-off
 reads a worst drop of 9.6 mV on VSS (1.37%) and 7.6 mV on VDD. The whole 3% is the block's own, and the drop
 from the package to the bumps is not included. A coarser array, smaller pads or a different rail
 assignment needs a new analysis, for which ``scripts/power_sources.tcl`` holds the bump values and

@@ -409,17 +409,23 @@ M6 and M7. The ECO keeps them the same way. A clock net whose pins the ECO chang
 cell) is routed again by the ECO's own route, without blockages, and only the rule check at
 sign-off judges it.
 
-A FIXED clock wire also takes away the access of any signal pin beneath it. Pin access puts a via
-from M1 at each pin's access point, with a 0.028 x 0.018 um pad on M2 and, for the via above, an
-M3 pad, and the signal route must use that point. In ``signoff-9`` the clock pass ran an M2 wire
+A FIXED clock wire also takes away the access of any signal pin beneath it. Pin access proves one
+access point legal for each pin: a via from M1 with a 0.028 x 0.018 um pad on M2 and an M3 pad for
+the via above, or, on a pin with an M2 shape (the D and SI pins of the scan flop, for example),
+the via to M3 alone. The signal route may reach the pin anywhere along it, but where the pin is
+crowded that point is its only legal way in. In ``signoff-9`` the clock pass ran an M2 wire
 of ``clock_branch_net_217`` over the SI pad of a scan flop beside its leaf buffer, and the signal
 route shorted to it without counting the short in its own last report. So every clock pass also
 blocks the M2 and M3 pads of the signal pins inside its windows, except a pad that comes within
 spacing (0.018 um) of a pad of the pass's own pins, and a pass that leaves a router violation stops
 the flow. Before the signal route, and again after the ECO route, where new cells get access
 points of their own, every signal pad near a clock wire is checked to keep that spacing on M2 and
-M3, and the stage stops otherwise. On the clock database of ``signoff-9`` this check lists 50 pads,
-the shorted pair among them.
+M3, and the stage stops otherwise. After the ECO route a listed pad counts only where the pin's own
+wire covers it, since the router may leave a point along M2 without the via to M3. On the clock
+database of ``signoff-9`` the check lists 50 pads, and on its final database 2 of those are covered
+by their pins' wires, which are exactly the shorted pair. In ``signoff-10`` the clock passes blocked
+17,498 pads, all 98,500 pads near clock wires were clear before the signal route, and after the ECO
+route 2 pads were listed and neither was covered.
 
 The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, minimum-width M7 connectors on free
 tracks every 10.24 um, M8 straps 1.6 um wide every 10.8 um along the strip, and M9 straps 1.6 um wide

@@ -460,3 +460,11 @@ typical-only view and is an estimate.
      - 0 in the flow, 15 markers at one place at sign-off (DRC 0)
      - 10,601 um2
      - ``signoff-9.rst``
+   * - ``signoff-10``
+     - whole sign-off with the signal access pads kept clear of the clock pass, then the release bars
+     - +26.2 ps func SS, +612.8 ps shift SS
+     - +9.5 ps (func and shift, FF)
+     - 0
+     - 0 in the flow, 0 at sign-off
+     - 10,601 um2
+     - ``signoff-10.rst``
