@@ -28,7 +28,9 @@ The run
 -------
 
 The stages up to global route were taken from the clean build of ``signoff-9`` (byte for byte
-those of a clean build of commit 02472f4). Detailed routing ran at commit 26eef4d, the ECO at
+those of a clean build of commit 02472f4). A run of ``make signoff`` at commit 473851a from an
+empty build folder (``signoff-11``) gave the same ``5_1_grt.odb`` and ``5_1_grt.guide``, byte for
+byte. Detailed routing ran at commit 26eef4d, the ECO at
 71f49ae, at eight threads. ``make signoff`` in that clone failed only on the stale pending rows
 (the command found nothing failing under them) and on ``rebuilt``, since the views were not yet
 committed. The views, the pin table and the removal of the pending rows went into commit 473851a,
@@ -132,6 +134,24 @@ The worst setup path is still the lane 1 coefficient register to its product reg
 the worst hold path is ``beat_word[155]`` to a FIFO entry's scan input at FF, in both modes.
 The pictures of this database are ``signoff-10-units.png`` and ``signoff-10-clock-tree.png``, and
 the rule report is ``rules-signoff-10.txt``.
+
+Release bars
+------------
+
+``signoff run signoff/cashew_pol.toml --release -j 6`` on the same database in the same clone, at
+commit 473851a:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 364 s
+   PASS  routing      6 of 6 items passed, 1081 s
+   PASS  faults       12 of 12 items passed, 939 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cashew_pol: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The clone lay where no lock is found, so ``lock`` was not applicable there. ``signoff run --only
+lock`` in the project's checkout passed (2 of 2 items).
 
 What was not run
 ----------------

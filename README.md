@@ -6,54 +6,53 @@ calibrated S0, DoLP and AoP leave on the east edge, four sites to a 160-bit beat
 asynchronous FIFO on `clk_fab`. The block is one flat level, `cashew_pol`, built in ASAP7 as a 6:1
 strip with ten `fakeram_256x128` macros.
 
-![Layout of run signoff-9: the ten macros in grey, registers coloured by unit, pins on the west and east edges](runs/signoff-9-units.png)
+![Layout of run signoff-10: the ten macros in grey, registers coloured by unit, pins on the west and east edges](runs/signoff-10-units.png)
 
 The registers are coloured by unit: lane 0 align blue, calib orange, CORDIC green, divide red;
 lane 1 align purple, calib brown, CORDIC pink, divide cyan; the FIFO light orange, the packer
 lilac, the interpolator salmon, the ingress light green and the egress olive. Synthesis keeps the names of registers and
 clock gates only, so the other cells are light grey. The clock trees of the same database are in
-`runs/signoff-9-clock-tree.png`.
+`runs/signoff-10-clock-tree.png`.
 
-The block is **not signed off**. The last whole run, `signoff-9`, was built by `make signoff` from a
-clean checkout of commit 60212f7, with the stages up to global route from a clean build of commit
-02472f4, whose results for those stages are byte for byte the same (`runs/signoff-9.rst`). Every
-own check passed on that database, the clock-layer manufacturability rule included. The sign-off
-command failed on `routing` and `lvs`, at one place where a clock net of the clock pass is shorted
-to a signal net, and on `rebuilt`, whose views were committed after the run (commit 8e63464). What
-stays open is listed in `signoff/pending` and below.
+The block is **signed off**. Run `signoff-10` gave SIGNOFF PASS with every own check passing in
+`make signoff` from a clean clone of commit 473851a, and SIGNOFF PASS with 30 checks passed in
+the release bars on the same database, `rebuilt`, `faults` (12 of 12) and `record` included
+(`runs/signoff-10.rst`). Its stages up to global route were taken from a clean build with an empty
+build folder, whose `5_1_grt.odb` and guides are byte for byte those of a later empty-build run of
+commit 473851a. Detailed routing, the ECO, the views and sign-off ran in `signoff-10` itself.
 
 ## Targets and results
 
-Every figure comes from run `signoff-9` unless the last column names another run. Every figure
+Every figure comes from run `signoff-10` unless the last column names another run. Every figure
 rests on the SRAM's typical-only timing view with its 10% derate and is an estimate in that sense.
 The records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.2 ps (TT +90.9, FF +118.7) | `signoff-9` |
-| clk_fab setup | 625 MHz, slack >= 0 | +293.8 ps at SS (flow report) | `signoff-9` (`7_eco.txt`) |
-| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +33.4 ps SS, +20.5 ps TT, +9.6 ps FF | `signoff-9` |
-| scan shift at 100 MHz | slack >= 0 | setup +612.7 ps (SS), hold +33.4 ps SS, +20.5 ps TT, +9.6 ps FF | `signoff-9` |
-| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-9` (bench `test=workload`) |
-| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-9` (`tests/latency/run.sh`) |
-| cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis | `signoff-9` |
-| SLVT share of instances | <= 25% | 0.32% | `signoff-9` (`scripts/check_vt.tcl`) |
-| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-9` (`scripts/check_sram_power.py`) |
-| static IR drop per rail | <= 3% | 1.37% (9.6 mV, VSS), assumed bump array | `signoff-9` |
-| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 74.2 ps SS, 47.8 ps FF, 56.5 ps TT in both modes | `signoff-9` (`scripts/check_skew.tcl`) |
-| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 57.5 ps at SS, none over; clock pins 40.6 ps at TT | `signoff-9` (`scripts/check_skew.tcl`, sign-off) |
-| port skew at the port registers | sign-off's limits | 41.6 ps | `signoff-9` |
-| slew at every pin (Liberty 0.32 ns) | no pin over | none over | `signoff-9` |
-| outline | 6:1, fixed at RTL freeze | die 523.2 x 87.21 um (45,628 um2) | `signoff-9` (goal `die_area_um2`) |
+| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.2 ps; TT +90.9 and FF +118.7 ps, both on output paths | `signoff-10` |
+| clk_fab setup | 625 MHz, slack >= 0 | +293.7 ps at SS (flow report) | `signoff-10` (`7_eco.txt`) |
+| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +33.2 ps SS, +20.3 ps TT, +9.5 ps FF | `signoff-10` |
+| scan shift at 100 MHz | slack >= 0 | setup +612.8 ps (SS), hold +33.2 ps SS, +20.3 ps TT, +9.5 ps FF | `signoff-10` |
+| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-10` (bench `test=workload`) |
+| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-10` (`tests/latency/run.sh`) |
+| cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis | `signoff-10` |
+| SLVT share of instances | <= 25% | 0.32% | `signoff-10` (`scripts/check_vt.tcl`) |
+| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-10` (`scripts/check_sram_power.py`) |
+| static IR drop per rail | <= 3% | 1.37% (9.6 mV, VSS), 1.08% (7.6 mV, VDD), assumed bump array | `signoff-10` |
+| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 74.2 ps SS, 56.3 ps TT, 47.8 ps FF in both modes | `signoff-10` (`scripts/check_skew.tcl`) |
+| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 57.5 ps at SS, none over; clock pins 40.3 ps at TT | `signoff-10` (`scripts/check_skew.tcl`, sign-off) |
+| port skew at the port registers | sign-off's limits | 40.2 ps (func), 41.6 ps (shift) | `signoff-10` |
+| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.314 ns at SS | `signoff-10` |
+| outline | 6:1, fixed at RTL freeze | die 523.2 x 87.21 um (45,628 um2) | `signoff-10` (goal `die_area_um2`) |
 | starting utilization, padding not counted | 52% | 52.00% | `place-5` |
-| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-9` (`scripts/check_floorplan.tcl`) |
-| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-9` (`runs/rules-signoff-9.txt`) |
-| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits a chain | `signoff-9` (`tests/scan/run.sh`) |
-| power (workload, TT) | | 63.7 mW, of which clock 3.5 mW and SRAMs 40.3 mW | `signoff-9` |
-| routing, DRC, LVS | no violation | DRC passes; 15 router markers and one short at one place (`clock_branch_net_217`), so routing and LVS fail | `signoff-9` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-9` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-9` |
-| four-state reset simulation | no unknown control output | none | `signoff-9` (`tests/xcheck/run.sh`) |
+| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-10` (`scripts/check_floorplan.tcl`) |
+| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-10` (`runs/rules-signoff-10.txt`) |
+| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits a chain | `signoff-10` (`tests/scan/run.sh`) |
+| power (workload, TT) | | 63.7 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-10` |
+| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-10` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-10` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-10` |
+| four-state reset simulation | no unknown control output | none | `signoff-10` (`tests/xcheck/run.sh`) |
 
 ## What is closed and what is open
 
@@ -67,15 +66,18 @@ Closed:
 - The flow from synthesis to GDS with clock trees that the flow builds itself, the timing ECO, the
   hand-off views with the pin order (`make views`), the layout pictures, and CI, which does not
   need the lock to be present.
-- Every item of the sign-off command on the database of `signoff-9` except `routing` and `lvs`
-  (one short, below) and `rebuilt`, whose views were committed after that run. Timing passes in
-  both modes at SS, TT and FF.
+- Every item of the sign-off command and every own check on the database of `signoff-10`, timing
+  in both modes at SS, TT and FF included.
 - The clock-layer manufacturability rule (0 shapes, from 147 in `signoff-8`). Detailed routing
   starts with a clock pass that routes the clock nets above the final buffer level alone, with
   M2 to M5 blocked except around their pins, and repairs the few that still leave M6 and M7. The
   signal route keeps those wires as FIXED (`runs/clock-layers.rst`, review R8-1 to R8-5).
-- Hold margin: the worst hold is +9.6 ps (functional, FF), above the +6.8 ps of `signoff-5`.
-  `out_ready` now takes its shift budget in the ECO's shift-mode repair (`runs/eco-route.rst`).
+- The short of `signoff-9`, where a clock wire of the clock pass covered a signal pin's access pad.
+  The clock pass now blocks the access pads of signal pins in its windows, and the route and ECO
+  stages stop if a pad in use lies within spacing of a clock wire (`runs/signoff-10.rst`, review
+  R9-1 and R9-2).
+- Hold margin: the worst hold is +9.5 ps (functional and shift, FF), above the +6.8 ps of
+  `signoff-5`. Setup is +26.2 ps at SS, above the +17.1 ps of `signoff-5`.
 - Clock-tree slew: each slice has a node buffer at its centre that drives a spine with the taps
   on it, so no distribution net spans a slice (`runs/tree.rst`). The worst tree pin is 57.5 ps at
   SS against 129.1 ps in `signoff-7`.
@@ -85,33 +87,25 @@ Closed:
   wires cut on their own pins, which the ECO now routes again.
 - Our own checks for the Vt share, SRAM power, floorplan, latency, four-state reset, scan shift,
   skew and tree slew. Each own check has a planted fault in the sign-off configuration that it
-  must catch, and the release bars of `signoff-9` caught all 12.
+  must catch.
 
-Open (in `signoff/pending`, with figures, from run `signoff-9` unless named):
+Open:
 
-- One short: `clock_branch_net_217` is shorted to `_008115_` and too close to
-  `g_lane[0].u_calib.in_i0[9]` at (103.8, 14.7) um, beside the leaf buffer that it drives. The
-  clock pass placed the net's via stack where the neighbouring signal pins need their access, and
-  the signal route neither moves a FIXED wire nor counts the violation. So `routing` (15 markers,
-  all at that place) and `lvs` fail. A fix would block the access points of signal pins inside
-  the clock windows during the clock pass. The database of this commit is therefore not fit for
-  tape-out, while the clock-layer rule passes on it.
 - The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
   built because it halves the line rate.
-- A capture cycle with back-annotated delays is not simulated (review R2-2).
+- A capture cycle with back-annotated delays is not simulated (review R2-2). Shift-mode timing
+  covers those paths at sign-off.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (`doc/integration.rst`).
 
 ## Release
 
-Release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was the first hand-off and is
-still the last release. The views in `views/` and the pin table of the integration notes now come
-from `signoff-9`, written by `make update-views` (commit 8e63464). `signoff run
-signoff/cashew_pol.toml --release` on that database gave SIGNOFF FAIL: 28 checks passed, `rebuilt`
-and `faults` included (12 of 12 planted faults caught, the clock-layer fault among them), and only
-`routing` and `lvs` failed, on the short above (`runs/signoff-9.rst`). That run was made outside the
-checkout's usual place, where no lock is found, and `signoff run --only lock` in the checkout
-passed. No new release is made while that short stands.
+Release 1.1 is commit 473851a with the database of run `signoff-10`, the first signed-off
+hand-off. Release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from the
+best routed database while it was not signed off. The views in `views/` and the pin table of the
+integration notes come from `signoff-10`, written by `make update-views`, and the rule-check report
+of the release is `runs/rules-signoff-10.txt`. The release bars ran outside the checkout's usual
+place, where no lock is found, and `signoff run --only lock` in the checkout passed.
 
 The chip team receives the abstract LEF, the Liberty models at SS, TT and FF and the pin order in
 `views/`, and rebuilds the GDS, netlist, SPEF and constraints with `make views`. The integration
@@ -151,4 +145,4 @@ redone when the content of its inputs changes.
 - `doc/verification.rst`: the model, the testbench runs, mutants and what is not tested
 - `doc/design_review.rst`: the findings of the plan's reviews and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-9`, generated by `make views`
+- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-10`, generated by `make views`
