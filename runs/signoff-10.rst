@@ -29,8 +29,9 @@ The run
 
 The stages up to global route were taken from the clean build of ``signoff-9`` (byte for byte
 those of a clean build of commit 02472f4). A run of ``make signoff`` at commit 473851a from an
-empty build folder (``signoff-11``) gave the same ``5_1_grt.odb`` and ``5_1_grt.guide``, byte for
-byte. Detailed routing ran at commit 26eef4d, the ECO at
+empty build folder (``signoff-11``) gave the same ``5_1_grt.odb`` and ``5_1_grt.guide``, and then
+the same ``5_2_clock.odb``, ``5_2_route.odb``, ``6_final.odb`` and ``7_eco.odb`` (sha256 5c0ef6b0...),
+byte for byte. Detailed routing ran at commit 26eef4d, the ECO at
 71f49ae, at eight threads. ``make signoff`` in that clone failed only on the stale pending rows
 (the command found nothing failing under them) and on ``rebuilt``, since the views were not yet
 committed. The views, the pin table and the removal of the pending rows went into commit 473851a,

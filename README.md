@@ -18,8 +18,8 @@ The block is **signed off**. Run `signoff-10` gave SIGNOFF PASS with every own c
 `make signoff` from a clean clone of commit 473851a, and SIGNOFF PASS with 30 checks passed in
 the release bars on the same database, `rebuilt`, `faults` (12 of 12) and `record` included
 (`runs/signoff-10.rst`). Its stages up to global route were taken from a clean build with an empty
-build folder, whose `5_1_grt.odb` and guides are byte for byte those of a later empty-build run of
-commit 473851a. Detailed routing, the ECO, the views and sign-off ran in `signoff-10` itself.
+build folder. A later `make signoff` of commit 473851a from an empty build folder (`signoff-11`)
+built the same signed database, `7_eco.odb`, byte for byte.
 
 ## Targets and results
 
