@@ -468,3 +468,11 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,601 um2
      - ``signoff-10.rst``
+   * - ``signoff-11``
+     - ``make signoff`` of 473851a from an empty build folder, same signed database as ``signoff-10``
+     - +26.2 ps func SS, +612.8 ps shift SS
+     - +9.5 ps (func and shift, FF)
+     - 0
+     - 0 in the flow, 0 at sign-off
+     - 10,601 um2
+     - ``signoff-10.rst``

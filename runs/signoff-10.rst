@@ -154,6 +154,25 @@ commit 473851a:
 The clone lay where no lock is found, so ``lock`` was not applicable there. ``signoff run --only
 lock`` in the project's checkout passed (2 of 2 items).
 
+Empty-build run signoff-11
+--------------------------
+
+``make signoff`` in a clean clone of commit 473851a with an empty build folder, at eight threads,
+took about 2 h 40 min from synthesis to the last own check. Its signed database is byte for byte
+that of ``signoff-10``, and its results are the same:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   SIGNOFF PASS cashew_pol: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   RULES PASS
+   SKEW PASS
+   SCAN PASS
+   signoff: all passed
+
+``runs/signoff.csv``, which the run records, came out unchanged. The release bars were not run
+again on it, since the database is the same.
+
 What was not run
 ----------------
 

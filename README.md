@@ -19,7 +19,8 @@ The block is **signed off**. Run `signoff-10` gave SIGNOFF PASS with every own c
 the release bars on the same database, `rebuilt`, `faults` (12 of 12) and `record` included
 (`runs/signoff-10.rst`). Its stages up to global route were taken from a clean build with an empty
 build folder. A later `make signoff` of commit 473851a from an empty build folder (`signoff-11`)
-built the same signed database, `7_eco.odb`, byte for byte.
+built the same signed database, `7_eco.odb`, byte for byte, and also gave SIGNOFF PASS with every
+own check passing.
 
 ## Targets and results
 
