@@ -114,8 +114,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - serious
      - The shift mode leaves ``scan_en`` free, so capture paths across the two trees are timed at
        10 ns with clk_pix propagated through both, with no exception between them.
-     - shift-mode timing at sign-off (after the clock tree). A capture simulation with back-annotated
-       delays is not built yet.
+     - shift-mode timing at sign-off (after the clock tree), and ``tests/capture/run.sh``, a capture cycle with FF delays back-annotated, compared bit for bit with a zero-delay run (one pattern on the netlist of ``signoff-10``, passing)
    * - R2-3
      - A clk_pix reset that ends just after a packet header makes the parser take coefficient data
        as a header, or drops packets sent straight after reset.

@@ -178,4 +178,8 @@ Not tested
 - ``period_ns`` other than 1.0 and clocks drifting against each other. clk_fab is exactly 1.6 ns,
   so the clocks repeat their relation every 8 ns, and the reset sweeps vary the phase on purpose.
 - Resets shorter than the minimum length.
-- A capture cycle in scan with back-annotated delays.
+- The capture cycle with back-annotated delays (``tests/capture/run.sh``) in more than one
+  pattern on the signed netlist, and with SRAM delays. It was run with one pattern at FF on the
+  netlist of ``signoff-10``. The SRAM model has no delays, Icarus enforces no timing check, and
+  conditional delays are taken at one value per arc. Its ``--broken`` run, with the clock of one
+  clk_fab synchronizer flop made 3 ns late, failed at that flop on the netlist of ``signoff-9``.

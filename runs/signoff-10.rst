@@ -176,6 +176,14 @@ again on it, since the database is the same.
 What was not run
 ----------------
 
-The capture cycle with back-annotated delays (review R2-2) is not part of this run. Whether a
+The capture cycle with back-annotated delays (review R2-2) is not part of ``make signoff``. It was
+run afterwards on the netlist and SPEF of this run, one pattern at FF (seed 1), in 999 s:
+
+.. code-block:: text
+
+   scan_out[4]: sta 354.7 ps, simulated fastest 354.1 ps
+   8545 bits compared (354 unknown in the zero-delay run), 0 mismatches at 0 flops
+   CAPTURE PASS
+ Whether a
 clock net can become unroutable because of blocked pads, and the exception for pads beside a clock
 pin's own pad, were not exercised, since neither case occurred.

@@ -94,8 +94,9 @@ Open:
 
 - The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
   built because it halves the line rate.
-- A capture cycle with back-annotated delays is not simulated (review R2-2). Shift-mode timing
-  covers those paths at sign-off.
+- The capture simulation with back-annotated delays (`tests/capture/run.sh`, review R2-2) ran
+  one pattern at FF on the `signoff-10` netlist and passed. It is not part of `make signoff` yet,
+  and its SRAM model has no delays.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (`doc/integration.rst`).
 
@@ -134,6 +135,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 | `openroad -exit scripts/power_sources.tcl` | writes the IR feed points into the sign-off configuration after a grid change |
 | `tests/latency/run.sh` | latency from the input port register to the FIFO write, both lanes |
 | `tests/xcheck/run.sh` | four-state reset simulation in Icarus |
+| `tests/capture/run.sh` | one scan capture cycle with delays back-annotated from OpenSTA, against a zero-delay run (about 16 minutes) |
 
 `build/` is a plain folder in a fresh checkout. Each flow stage saves its database there and is
 redone when the content of its inputs changes.
