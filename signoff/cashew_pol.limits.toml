@@ -72,8 +72,9 @@ macro_mw.fakeram_256x128 = 1.2
 figure = "bench_line_rate_khz"
 min = 905
 
-# outline fixed at RTL freeze: 523.2 x 87.21 um, 6:1 from 52% starting utilization
+# outline on the chip's grids: 518.4 x 86.4 um, 6:1, both sides multiples of 8.64 um,
+# the grid outline nearest to 52% starting utilization of the frozen netlist
 [[goal]]
 figure = "die_area_um2"
-min = 45627
-max = 45629
+min = 44789
+max = 44791
