@@ -44,15 +44,22 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $cor
 source $platform_dir/openRoad/make_tracks.tcl
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+# Headroom
+# The cell area that the netlist may still gain before it leaves the utilization window. A
+# netlist change is judged against this figure before the build.
+set headroom [expr {($start_utilization + $start_utilization_tolerance) * $core_width * $core_height \
+  - $cell_area - $macro_area}]
 set report [open $report_dir/floorplan.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $report [format "core_um %.3f %.3f %.3f %.3f" {*}$core_box]
 puts $report [format "start_utilization_pct %.2f" $utilization]
+puts $report [format "utilization_headroom_um2 %.1f" $headroom]
 close $report
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
-  $die_width $die_height $core_width $core_height $utilization]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%, %.1f um2 of headroom" \
+  $die_width $die_height $core_width $core_height $utilization $headroom]
 if {abs($utilization / 100.0 - $start_utilization) > $start_utilization_tolerance} {
   error [format "floorplan: the netlist fills %.2f%% of the fixed core, not %.0f%%" $utilization \
     [expr {100.0 * $start_utilization}]]
