@@ -228,11 +228,11 @@ A detailed route of a turned macro's pins then found no access point on any of t
 obstruction, and a turned macro's M4 pins can only be left by a via up to M5, whose M4 enclosure
 reaches into it. Upright, the pins are left by M4 in its preferred direction, which the same run
 works for an unturned macro, and run ``pin-access-4`` routed every pin of a facing pair with the
-kit's own abstract. The scan-inserted cells take about 9,290 um2, so the 52% outline gives a die of
-523.2 x 87.21 um with a core of 319 rows (86.13 um), and an 84 um macro fits with about 1 um to spare
-above and below. Each macro's lower edge is put on the M4 track nearest the centre, so that every
-pin lies on an M4 track. The strips above and below each
-macro are blocked for placement.
+kit's own abstract. The scan-inserted cells take about 9,290 um2, so the outline is 518.4 x 86.4 um
+with a core of 316 rows (85.32 um), and an 84 um macro fits with 0.66 um to spare above and below
+(see the outline section below). Each macro's lower edge is put on the M4 track nearest the centre,
+so that every pin lies on an M4 track. The strips above and below each macro are blocked for
+placement, and the macro halo in y (0.66 um) takes all of them.
 
 The macros stand in five pairs. In each pair the west macro is placed ``MY`` (pins facing east) and
 the east macro ``R0`` (pins facing west), so both face the logic channel between them. Neighbouring
@@ -266,13 +266,59 @@ channels, the interpolator's output for lane 1, and the polar results of lane 0 
 packer, about 270 um, so each of the last two has a transport register. Pins are ordered along the
 short edges to follow the lane and site order of the registers that they meet.
 
-The outline only just admits upright macros. The die was made six times as wide as it is tall from
+The outline only just admits upright macros. The die is six times as wide as it is tall from
 52% starting utilization, with margins of 1.08 um in x and 0.54 um in y, and the core rounded to whole
 0.27 um rows. The macro and a row on each side need 314 rows (84.78 um), which are reached at about
-8,500 um2 of scan-inserted cells. At RTL freeze the outline was fixed at 523.2 x 87.21 um
-(45,628 um2), with a core of 319 rows, and written into the floorplan settings. The floorplan stage
-stops if the netlist fills that core more than a point away from 52%, and the floorplan check fails
-on fewer than 314 rows.
+8,500 um2 of scan-inserted cells. The floorplan stage stops if the netlist fills the core more than a
+point away from 52%, and the floorplan check fails on fewer than 314 rows.
+
+Outline on the chip's grids
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was fixed at RTL freeze at 523.2 x 87.21 um. Its height is 323 rows, so rows and the M2
+pattern repeat from copy to copy, but it is not a whole number of M4, M6 or M8 pitches. In the stack
+of eight abutted copies each copy's pins and horizontal tracks therefore sit off the chip's tracks by
+a different amount (0.042 um a copy on M4 and M6, 0.010 um on M8), and with an odd row count the row
+orientation and the rail order flip from copy to copy. From release 2.0 both sides of the die are
+multiples of 8.64 um, with an even number of rows.
+
+8.64 um is the least common multiple of the grids that a copy must repeat:
+
+================================================  ==========================
+grid                                              pitch (um)
+================================================  ==========================
+row height, and period of the M2 track pattern    0.27
+horizontal layers (M4, M6, M8)                    0.048, 0.064, 0.08
+site                                              0.054
+vertical layers (M1 and M3, M5, M7, M9)           0.036, 0.048, 0.064, 0.08
+reserved M7 track step                            0.32
+================================================  ==========================
+
+The 6:1 outline on this grid nearest to 52% starting utilization is 518.4 x 86.4 um (60 x 10 steps,
+44,789.76 um2, 320 rows). The frozen netlist has 9,287.1 um2 of scan-inserted cells and 14,044.8 um2
+of macros (23,331.9 um2). With the margins above the core is 516.24 x 85.32 um (316 rows), so the
+starting utilization is 52.97%. The next outlines on the grid, 77.76 and 95.04 um tall, give about
+65% and 44%. Padding is not counted, as before.
+
+The floorplan stage allows one point around 52%, so at 52.97% only 12.3 um2 of cell area is left
+before it stops (about 34 scan flops). The floorplan report prints this headroom
+(``utilization_headroom_um2``, 12.2 um2 in the first build on this outline, since the stage sums
+the exact cell areas), and a netlist change is judged against it first.
+
+The macros keep their upright facing pairs. The core's 85.32 um leaves 0.66 um above and below an
+84 um macro, which the macro halo takes, and the macro's y is the M4 track that centres it (1.20 um
+from the die's south edge). The channels lose 4.8 um of width in all and are derived from cell area
+by the floorplan stage as before. Pins keep their layers and pitches. The west edge holds 63 signal
+pins at 0.576 um (36.3 um) and ``clk_pix``, the east edge 175 signal pins at 0.384 um (67.2 um) and
+``clk_fab``, all inside the core height. With 316 core rows the rails at both long edges are VSS.
+The M9 straps keep their 6.4 um pitch and the M8 straps their 10.8 um pitch, and 86.4 um is eight
+M8 periods, so the M8 straps of neighbouring copies line up. The clock tree is derived again from
+the new macro columns by the clock tree stage.
+
+The chip places each copy with x a multiple of 2.88 um (the vertical pitches and the reserved track
+step) and y a multiple of 8.64 um, and the copies abut at 86.4 um. ``make views`` checks that the
+die's sides are multiples of every layer's track pitch and that every pin's centre is on a track of
+its layer.
 
 Manufacturability rules
 -----------------------

@@ -22,6 +22,12 @@ build folder. A later `make signoff` of commit 473851a from an empty build folde
 built the same signed database, `7_eco.odb`, byte for byte, and also gave SIGNOFF PASS with every
 own check passing.
 
+Release 1.1 was signed off under the outline goal of its own commit (523.2 x 87.21 um). The locked
+limits now hold the outline on the chip's grids, 518.4 x 86.4 um, as the goal on `die_area_um2`,
+so the database of `signoff-10` fails that one goal, which stands in `signoff/pending` until the
+new outline is built and signed off. Main's flow settings already build the new outline
+(`doc/plan.rst`, Floorplan), and release 1.1 stays the hand-off until then.
+
 ## Targets and results
 
 Every figure comes from run `signoff-10` unless the last column names another run. Every figure
