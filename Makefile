@@ -238,7 +238,8 @@ $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sha
 $(VIEW_COPIES): $(VIEWS)/$(DESIGN).%: $(STAMPS)/views.sha
 	cp $(SIGNED).$* $@
 
-# The views are checked against each other and the pin order against the floorplan on every call.
+# The views are checked against each other, the pin order against the floorplan, and the outline
+# and pins of the signed database against the platform's track grids, on every call.
 views: $(VIEW_FILES)
 	@env VIEW=check $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_check.log 2>&1; status=$$?; \
 	  grep '^check:' $(BUILD)/logs/views_check.log | tee $(BUILD)/reports/views_check.txt; \

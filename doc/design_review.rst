@@ -12,7 +12,9 @@ by the project's own stage, and the clock pins on M6, were reviewed on the tree 
 database (R6-1 to R6-8), and the slice spines that replaced each slice's single node net were
 reviewed on the databases of run ``tree-10`` (R7-1 to R7-4). The clock pass of detailed routing
 was reviewed on the databases of run ``layers-17`` (R8-1 to R8-5), and the blocked access pads of
-signal pins in the clock pass on the databases of run ``signoff-9`` (R9-1 and R9-2). Bench runs are named
+signal pins in the clock pass on the databases of run ``signoff-9`` (R9-1 and R9-2). The move to an
+outline on the chip's grids was reviewed on the plan's outline section and the floorplan, power grid
+and clock tree scripts (OG-1 to OG-3), with no serious fault found. Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -310,3 +312,18 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - The plan now says that pin access proves one point legal, which is the only way in where the pin is crowded, and names the M2 case. A check of every signal wire against the clock wires after routing was suggested and not added, because the routing and LVS checks of sign-off judge the wires.
      - plan, Clock, power and scan; routing and LVS at sign-off
+   * - OG-1
+     - The core of 516.24 x 85.32 um holds the frozen 23,331.9 um2 at 52.97%, and the floorplan stage stops above 53%, which is 23,344.2 um2. A 34-bit register of scan flops added before the build would stop ``make floorplan``.
+     - minor
+     - The plan states the headroom (12.3 um2 by its figures), and the floorplan stage prints it in its report.
+     - floorplan report of the first build on the new outline (``utilization_headroom_um2 12.2``, run ``grid-1``)
+   * - OG-2
+     - With the old outline goal a build of the new outline could only reach SIGNOFF OPEN, and with the new goal the release 1.1 database fails it and its limits copy differs from the locked one, so the two could not both hold in any order.
+     - minor
+     - The limits carry the new goal from now on, and the release 1.1 database lists that one goal in ``signoff/pending`` until the new outline is signed off.
+     - ``lock`` and ``goals`` in the release run of 2.0
+   * - OG-3
+     - The reason for the move left out M6 and the row parity, and the pin counts mixed the clock pins in. 87.21 um is exactly 323 rows, so rows and M2 were in phase, while M4 and M6 were off by 0.042 um a copy and M8 by 0.010 um, and the odd row count flips row orientation and rail order from copy to copy.
+     - minor
+     - The plan's reason and pin counts are corrected: 320 rows, 63 signal pins and ``clk_pix`` on the west edge, 175 and ``clk_fab`` on the east.
+     - pin table of the new views, and the track check of ``make views``

@@ -2,28 +2,36 @@ Cashew-POL integration notes
 ============================
 
 Eight copies of ``cashew_pol`` stack north to south between the sensor receiver and the line
-stitcher. Each copy is a 6:1 strip, 523.2 x 87.21 um, with its inputs on the west edge and its
-outputs on the east edge. Its north and south edges abut the neighbouring copies and carry no
-signal pins. The ports and registers themselves are specified in the interface document.
+stitcher. Each copy is a 6:1 strip, 518.4 x 86.4 um, with its inputs on the west edge and its
+outputs on the east edge. Its north and south edges abut the neighbouring copies, 86.4 um apart,
+and carry no signal pins. The ports and registers themselves are specified in the interface
+document.
 
 Placement
 ---------
 
-The block must be placed at an x that is a multiple of 0.32 um, which is five M7 pitches, so that
-its reserved M7 tracks fall on the chip's tracks. Every M7 track whose index from the block's west
-edge is a multiple of five is kept free of block shapes. These are the tracks at
-``x = 0.016 + 0.32n`` um from the west edge, track 0 included, 1,635 of them over the width of the
-block. The chip may route its north-south nets that cross all eight strips there, with
-minimum-width wires. The other M7 tracks over the block are not free, although the abstract leaves
-them looking legal (see Views).
+The block must be placed on the chip's grid, at an x that is a multiple of 2.88 um and a y that
+is a multiple of 8.64 um. 2.88 um is a whole number of every vertical pitch (M1 and M3 0.036, M5
+0.048, M7 0.064 and M9 0.08 um) and of the 0.32 um step of the reserved M7 tracks, and 8.64 um is
+a whole number of rows (0.27 um), of the M2 track pattern and of every horizontal pitch (M4 0.048,
+M6 0.064 and M8 0.08 um).
+
+Every M7 track whose index from the block's west edge is a multiple of five is kept free of block
+shapes. These are the tracks at ``x = 0.016 + 0.32n`` um from the west edge, track 0 included,
+1,620 of them over the width of the block. The chip may route its north-south nets that cross all
+eight strips there, with minimum-width wires. The other M7 tracks over the block are not free,
+although the abstract leaves them looking legal (see Views).
 
 The block's signals use M1 to M7. M8 and M9 carry power, and the supply pins are the M9 straps
 that run across the strip.
 
-Note that the height, 87.21 um, is 323 rows of 0.27 um but not a whole number of M4 or M6 pitches.
-The pins of each copy lie on that copy's own tracks, counted from its south edge, so in a stack of
-abutted copies they move off the chip's M4 grid by 0.042 um per copy (modulo the 0.048 um pitch).
-The chip's router must reach each copy's pins on that copy's tracks.
+``make views`` fails unless the signed block fits the platform's track grids. The die's width
+must be a whole number of track pitches on every vertical layer and its height on every horizontal
+layer, M1 to M9, and the centre of every signal and clock pin must lie on a track of its layer (in
+y for the M4 and M6 pins on the west and east edges). The pitches and offsets are read from the
+track grids in the signed database, and these must match the ones that the platform defines. So
+when the chip lays its own tracks out as the platform does from its origin, a block placed on the
+grid above has every signal and clock pin on the chip's tracks, in every copy of the stack.
 
 Pins
 ----

@@ -404,6 +404,183 @@ if {$view eq "abstract"} {
   puts "check: pin order has [dict size $written] pins, floorplan [dict size $expected], $mismatches mismatches"
   incr failures $mismatches
 
+  # Outline and pins on the chip's tracks
+  # Every copy in the stack sits on a multiple of all the pitches, so each side of the die must be
+  # a whole number of the pitches across it and every pin centre must lie on a track of its layer.
+  # Pitches and offsets come from the database's track grids, which are held against the kit's.
+  set track_db $signed.odb
+  if {[info exists ::env(TRACK_DB)]} {
+    set track_db $::env(TRACK_DB)
+  }
+  set track_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+  proc um {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+  }
+
+  # Kit's tracks
+  # The kit's script runs in an interpreter of its own, where make_tracks only records its
+  # arguments.
+  set kit [interp create]
+  $kit eval {
+    set tracks {}
+    proc make_tracks {layer args} {
+      lappend ::tracks [dict create layer $layer {*}$args]
+    }
+  }
+  set kit_status [catch {$kit eval [list source $platform_dir/openRoad/make_tracks.tcl]} kit_message]
+  set kit_tracks [$kit eval {set tracks}]
+  interp delete $kit
+
+  set database [odb::dbDatabase_create]
+  if {[catch {odb::read_db $database $track_db} message]} {
+    puts "check: FAIL $track_db does not read: $message"
+    incr failures
+  } else {
+    set block [[$database getChip] getBlock]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Track patterns across each layer's direction, as {origin count pitch}
+    set grids [dict create]
+    set differences {}
+    foreach name $track_layers {
+      set layer [[$database getTech] findLayer $name]
+      set grid [expr {$layer eq "NULL" ? "NULL" : [$block findTrackGrid $layer]}]
+      set direction [expr {$layer eq "NULL" ? "" : [$layer getDirection]}]
+      set axis [expr {$direction eq "HORIZONTAL" ? "y" : "x"}]
+      set low [expr {$axis eq "y" ? [$die yMin] : [$die xMin]}]
+      set patterns {}
+      if {$grid ne "NULL"} {
+        set count [expr {$axis eq "y" ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+        for {set index 0} {$index < $count} {incr index} {
+          lappend patterns [expr {$axis eq "y" ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}]
+        }
+      }
+      dict set grids $name [dict create direction $direction axis $axis low $low patterns $patterns]
+
+      set found [lsort -unique [lmap pattern $patterns {
+        lassign $pattern origin count pitch
+        list [um [expr {($origin - $low) % $pitch}]] [um $pitch]
+      }]]
+      set expected {}
+      foreach entry $kit_tracks {
+        if {[dict get $entry layer] eq $name && $direction ne ""} {
+          set pitch [expr {round($dbu * [dict get $entry -${axis}_pitch])}]
+          set offset [expr {round($dbu * [dict get $entry -${axis}_offset]) % $pitch}]
+          lappend expected [list [um $offset] [um $pitch]]
+        }
+      }
+      set expected [lsort -unique $expected]
+      if {$layer eq "NULL"} {
+        lappend differences "$name no layer"
+      } elseif {![llength $found]} {
+        lappend differences "$name no $axis tracks"
+      } elseif {$found ne $expected} {
+        lappend differences "$name $axis offset and pitch [join $found {, }], kit [join $expected {, }]"
+      }
+    }
+    if {$kit_status} {
+      lappend differences "kit script does not run: $kit_message"
+    }
+    if {[llength $differences]} {
+      puts "check: FAIL track grids of $track_db against the kit: [join $differences {; }]"
+      incr failures
+    } else {
+      puts "check: PASS track grids of $track_db, [join $track_layers {, }] as the kit makes them"
+    }
+
+    # Die sides in pitches
+    # A layer's tracks run along its direction, so the vertical layers' pitches divide the width.
+    foreach {side direction extent} [list \
+        width VERTICAL [expr {[$die xMax] - [$die xMin]}] \
+        height HORIZONTAL [expr {[$die yMax] - [$die yMin]}]] {
+      set figures {}
+      set misses 0
+      dict for {name grid} $grids {
+        if {[dict get $grid direction] ni [list $direction ""]} {
+          continue
+        }
+        set pitches [lsort -unique -integer [lmap pattern [dict get $grid patterns] {lindex $pattern 2}]]
+        if {![llength $pitches]} {
+          lappend figures "$name no tracks"
+          incr misses
+        }
+        foreach pitch $pitches {
+          if {$extent % $pitch} {
+            lappend figures "$name [format %.3f [expr {double($extent) / $pitch}]]"
+            incr misses
+          } else {
+            lappend figures "$name [expr {$extent / $pitch}]"
+          }
+        }
+      }
+      if {$misses || ![llength $figures]} {
+        set result FAIL
+        incr failures
+      } else {
+        set result PASS
+      }
+      puts "check: $result die $side [um $extent] um in track pitches [join $figures {, }]"
+    }
+
+    # Pins on tracks
+    # Distances are kept in half units, since a centre can fall between two units.
+    set pins 0
+    set off 0
+    set worst -1
+    set by_layer [dict create]
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set boxes {}
+      foreach pin [$term getBPins] {
+        lappend boxes {*}[$pin getBoxes]
+      }
+      if {![llength $boxes]} {
+        incr pins
+        incr off
+        set worst_pin "[$term getName] has no pin shape"
+        set worst inf
+        continue
+      }
+      foreach box $boxes {
+        incr pins
+        set name [[$box getTechLayer] getName]
+        dict incr by_layer $name
+        set distance inf
+        if {[dict exists $grids $name]} {
+          set axis [dict get $grids $name axis]
+          set centre [expr {$axis eq "y" ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+          foreach pattern [dict get $grids $name patterns] {
+            lassign $pattern origin count pitch
+            set track [expr {min($count - 1, max(0, round(($centre / 2.0 - $origin) / $pitch)))}]
+            set distance [expr {min($distance, abs($centre - 2 * ($origin + $track * $pitch)))}]
+          }
+        }
+        if {$distance > 0} {
+          incr off
+        }
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_pin "[$term getName] on $name"
+        }
+      }
+    }
+    set layers [join [lsort [lmap {name count} $by_layer {list $name $count}]] {, }]
+    if {$pins == 0} {
+      puts "check: FAIL pins on tracks, $track_db has no signal or clock pins"
+      incr failures
+    } elseif {$off} {
+      set worst [expr {$worst eq "inf" ? "no track" : "[um [expr {$worst / 2.0}]] um"}]
+      puts "check: FAIL pins on tracks, $off of $pins signal and clock pins off, worst offset $worst ($worst_pin)"
+      incr failures
+    } else {
+      puts "check: PASS pins on tracks, $pins signal and clock pins ($layers), worst offset 0.000 um"
+    }
+  }
+  odb::dbDatabase_destroy $database
+
   # Reserved M7 tracks
   # The chip's minimum-width wire on each reserved track must keep the kit's spacing to every
   # obstruction, which depends on the obstruction's width. Coordinates are in nanometres.
