@@ -214,6 +214,116 @@ per cycle while it is high. Up to 4 entries are taken by the pointer synchronize
 write side a read pointer that is two to three cycles old, and by the burst of the write side. That
 leaves a budget of 12 beats, which is 15 ``clk_fab`` cycles of ``out_ready`` low from an empty FIFO.
 
+Size
+----
+
+The block is built at ``LANES = 2``, and the requirements gave about 48,000 cells for it. That
+figure was an estimate, and the measured size now takes its place. The figures below come from the
+build of release 1.1 (commit 473851a, run ``signoff-10``), read by run ``size-1``. Logic cells leave
+out the ten macros, the 6,071 tap cells from placement on and the 589,912 fillers of the signed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - synthesis
+     - 70,459
+     - 8,545
+     - 8,664
+   * - scan insertion
+     - 70,459
+     - 8,545
+     - 9,287
+   * - placement
+     - 71,941
+     - 8,545
+     - 9,417
+   * - signed database
+     - 85,832
+     - 8,545 and 8 lockup latches
+     - 10,601
+
+Placement removes the 2,071 buffers of synthesis and adds 3,442 repair and port buffers and 111 tie
+cells. The signed database then adds 12,268 hold buffers, 1,068 clock tree cells (182 of them copies
+of clock gates), 338 scan-enable, test-mode and scan port buffers, 217 more repair buffers and the
+lockup latches, and it has 8 fewer tie cells. The locked ceiling of 96,000 cells is judged on the
+synthesis count.
+
+The flat netlist does not keep the units apart, so the split by unit comes from a synthesis of the
+same RTL with its hierarchy kept (run ``size-1``). It has 72,979 cells and 8,678 flops, which is
+2,520 cells (3.6%) and 133 flops more than the flat run. Of those flops, 132 hold bits that nothing
+reads once the hierarchy is flattened (mostly the line flags of lane 1 and the column registers of
+the aligners and the interpolator), and the flat run removes them. The rest of the difference comes
+from mapping each unit on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (hierarchical synthesis)
+     - Cells, lane 0
+     - Cells, lane 1
+     - Flops
+   * - calibration
+     - 15,134
+     - 15,362
+     - 1,033 a lane
+   * - CORDIC
+     - 9,563
+     - 9,518
+     - 579 a lane
+   * - divider
+     - 5,414
+     - 5,385
+     - 553 a lane
+   * - three datapath units
+     - 30,111
+     - 30,265
+     - 2,165 a lane
+   * - aligner
+     - 879
+     - 876
+     - 331 a lane
+   * - FIFO
+     - 7,881
+     -
+     - 2,650
+   * - ingress, interpolator, packer, egress, reset synchronizers, clock mux and top level
+     - 2,967
+     -
+     - 1,036
+
+The estimate came as one figure, without a split by unit, so we check it against the units. The
+units outside calibration, CORDIC and divider measure 12,603 cells. Had 48,000 been right, it would
+have left about 17,700 cells a lane for those three, which measure 30,111 and 30,265. The datapath
+is 83% of the block, and the estimate was low there.
+
+Calibration is half of a lane. Its 3x4 matrix has twelve products of a 9-bit signed coefficient and
+a 12-bit intensity, and one such product, synthesized alone with the same settings, maps to 935
+cells. The twelve take about 11,200 of the unit's 15,134 cells, and the products of both lanes alone
+come to 22,440 cells, 47% of the 48,000. The products, partial sums and row sums are registered at
+21, 22 and 23 bits, and the coefficient word is held at 117 bits in the load, capture and transport
+registers and at 108 bits in the coefficient register, which makes up most of the unit's 1,033
+flops.
+
+The CORDIC has eight stages on a 23-bit x and y and a 16-bit angle. Each of its six double stages
+builds both outcomes of its second micro-rotation, so that a stage has only one carry chain in
+series, and a stage comes to about 1,120 cells of logic on average. Each of the divider's six 2-bit
+stages runs its three trial subtractions in parallel for the same reason.
+
+Flops are only 12% of the count, but they weigh more in the area. The scan flop (``SDFHx1``,
+0.3645 um2) is 25% larger than the flop that synthesis maps (``DFFHQNx1``, 0.2916 um2), so after the
+swap the 8,545 flops take 3,115 of the 9,287 um2. The area per cell was estimated well, though. The
+6,500 um2 that went with 48,000 cells is 0.135 um2 a cell, and the scan-inserted netlist has
+0.132 um2 a cell, so its area is 43% above the estimate because its count is 47% above.
+
+This corrects the estimate and leaves the design as it is. The RTL and ``LANES = 2`` are kept, the
+locked ceiling stays, and the outline follows the measured area of 9,287 um2 after scan insertion,
+as derived under Floorplan.
+
 Floorplan
 ---------
 
@@ -228,7 +338,7 @@ A detailed route of a turned macro's pins then found no access point on any of t
 obstruction, and a turned macro's M4 pins can only be left by a via up to M5, whose M4 enclosure
 reaches into it. Upright, the pins are left by M4 in its preferred direction, which the same run
 works for an unturned macro, and run ``pin-access-4`` routed every pin of a facing pair with the
-kit's own abstract. The scan-inserted cells take about 9,290 um2, so the outline is 518.4 x 86.4 um
+kit's own abstract. The scan-inserted cells take 9,287 um2 (see Size), so the outline is 518.4 x 86.4 um
 with a core of 316 rows (85.32 um), and an 84 um macro fits with 0.66 um to spare above and below
 (see the outline section below). Each macro's lower edge is put on the M4 track nearest the centre,
 so that every pin lies on an M4 track. The strips above and below each macro are blocked for

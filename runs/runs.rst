@@ -476,3 +476,11 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,601 um2
      - ``signoff-10.rst``
+   * - ``size-1``
+     - cell counts of the ``signoff-10`` databases, synthesis with the hierarchy kept
+     -
+     -
+     -
+     -
+     - 8,990 um2 (72,979 cells, hierarchy kept)
+     - ``size-1.rst``

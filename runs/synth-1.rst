@@ -33,3 +33,10 @@ divider) take about 21,800 cells a lane, measured when each unit was synthesized
 nearer the estimate, but one lane takes one site a cycle, which halves the line rate to 452.9 kHz
 against the 905 kHz goal of the limits and the requirement of two sites a cycle. ``LANES = 2`` is
 therefore kept, as the plan's review decided for this case (DR-7, DR-13).
+
+Run ``size-1`` later split the count by unit in a synthesis with the hierarchy kept. There the three
+datapath units take 30,111 and 30,265 cells a lane rather than about 21,800, and removing one lane's
+datapath leaves about 42,800 of its 72,979 cells. The area column above takes the macros off at
+their abstract area (14,045 um2) from a total that counts them at their Liberty area (13,759 um2),
+so both cell areas are 285 um2 low, and the cells of the second mapping take 8,664 um2. The choice
+of ``LANES = 2`` stands, because it rests on the line rate.

@@ -42,7 +42,7 @@ The records are in `runs/`.
 | scan shift at 100 MHz | slack >= 0 | setup +612.8 ps (SS), hold +33.2 ps SS, +20.3 ps TT, +9.5 ps FF | `signoff-10` |
 | line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-10` (bench `test=workload`) |
 | latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-10` (`tests/latency/run.sh`) |
-| cells | 48,000 planned, 96,000 locked ceiling | 70,459 at synthesis | `signoff-10` |
+| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,832 logic cells signed | `signoff-10` (`runs/size-1.rst`) |
 | SLVT share of instances | <= 25% | 0.32% | `signoff-10` (`scripts/check_vt.tcl`) |
 | SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-10` (`scripts/check_sram_power.py`) |
 | static IR drop per rail | <= 3% | 1.37% (9.6 mV, VSS), 1.08% (7.6 mV, VDD), assumed bump array | `signoff-10` |
@@ -92,14 +92,16 @@ Closed:
   clk_pix, and has a planted fault for it.
 - The ECO routes only the nets that it changes (`runs/eco-route.rst`). DRT-1231 came from kept
   wires cut on their own pins, which the ECO now routes again.
+- The size of `LANES = 2` is measured and replaces the 48,000-cell estimate in the plan, as a
+  corrected estimate: 70,459 cells at synthesis and 85,832 logic cells in the signed database, with
+  the three datapath units at about 30,100 cells a lane (`runs/size-1.rst`). The design, `LANES = 2`
+  and the locked ceiling of 96,000 cells are unchanged.
 - Our own checks for the Vt share, SRAM power, floorplan, latency, four-state reset, scan shift,
   skew and tree slew. Each own check has a planted fault in the sign-off configuration that it
   must catch.
 
 Open:
 
-- The cell count is 47% above the 48,000-cell estimate (`runs/synth-1.rst`). `LANES = 1` is not
-  built because it halves the line rate.
 - The capture simulation with back-annotated delays (`tests/capture/run.sh`, review R2-2) ran
   one pattern at FF on the `signoff-10` netlist and passed. It is not part of `make signoff` yet,
   and its SRAM model has no delays.
