@@ -188,6 +188,7 @@ signoff: $(SIGNED).odb views
 	run latency tests/latency/run.sh; \
 	run xcheck tests/xcheck/run.sh; \
 	run scan env NETLIST=$(SIGNED).v tests/scan/run.sh; \
+	run capture env NETLIST=$(SIGNED).v SPEF=$(SIGNED).spef tests/capture/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
 
 # Layout pictures of the signed database: registers by unit with macros and pins, and the clock trees

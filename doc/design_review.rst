@@ -116,7 +116,11 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - serious
      - The shift mode leaves ``scan_en`` free, so capture paths across the two trees are timed at
        10 ns with clk_pix propagated through both, with no exception between them.
-     - shift-mode timing at sign-off (after the clock tree), and ``tests/capture/run.sh``, a capture cycle with FF delays back-annotated, compared bit for bit with a zero-delay run (one pattern on the netlist of ``signoff-10``, passing)
+     - shift-mode timing at sign-off (after the clock tree), and the capture check of ``make signoff``
+       (``tests/capture/run.sh``), a capture cycle with SS and FF delays back-annotated, compared bit
+       for bit with a zero-delay run. Its first runs on the netlist of ``signoff-10`` passed at SS
+       and FF (8,545 bits each, 0 mismatches), and the planted fault ``capture_clock_late`` failed
+       at both corners with one mismatch at the delayed flop
    * - R2-3
      - A clk_pix reset that ends just after a packet header makes the parser take coefficient data
        as a header, or drops packets sent straight after reset.

@@ -137,8 +137,98 @@ Own scripts
    * - ``tests/scan/run.sh``
      - shifts a pattern through all eight chains of a stitched netlist in Icarus and checks it at
        ``scan_out``, with the inversion that each chain's SDFH stages give
+   * - ``tests/capture/run.sh``
+     - one scan capture cycle of the signed netlist with SS and FF delays from OpenSTA, against a
+       zero-delay run (below)
 
 Each was seen to fail once on a bad input, as recorded with the change that added it.
+
+Capture with back-annotated delays
+----------------------------------
+
+In capture (``test_mode`` = 1, ``scan_en`` = 0) ``clk_pix`` drives both clock trees, and the clk_fab
+tree gets the edge late. ``tests/capture/run.sh`` simulates that cycle on the signed netlist in
+Icarus with delays and compares it with a zero-delay run of the same netlist and stimulus. The
+bench loads a pseudo-random pattern into the eight chains at 100 MHz, gives one capture pulse with
+``scan_en`` low and unloads the result. Every bit read at ``scan_out`` must equal the same bit of
+the zero-delay run. That run takes the cells' Liberty functions, with 10 ps from clock to output in
+flops and latches so that its zero-delay clock tree cannot race the data. ``make signoff`` runs the
+check on the signed netlist and SPEF, at SS and FF in two Icarus processes at once.
+
+The delays come from OpenSTA. For each corner it reads the netlist, the SPEF, the shift-mode
+constraints with propagated clocks and that corner's cell Liberty, removes every derate of the
+constraints (5% on cell and net delays, 10% on the SRAMs) with ``unset_timing_derate``, and writes
+an SDF. Each value in it is a min::max pair. The SS run takes the max of each pair and the FF run the
+min (``iverilog -T``). Icarus finds SDF instances too slowly on a flat netlist, so the script
+writes a small SDF for each cell and annotates it on that instance. A wire delay into a
+combinational input is added to the cell's arcs from that pin, with the smaller of its rise and fall
+values at FF and the larger at SS. A wire delay into a flop, latch or clock-gate pin becomes a
+delayed copy of the net, so that the cell samples the net late. The cell models are the kit's
+Verilog models without their timing checks.
+
+The check fails if any of these holds:
+
+- an input file or tool is missing, or a tool runs past its time limit (30 minutes, or 90 minutes
+  for a simulation)
+- OpenSTA reports an error, or a warning other than the kit's Liberty warning 1212
+- a netlist cell whose model has a path is missing from the SDF, a model path lacks a rise or fall
+  delay, or an SDF arc has no path in the model
+- Icarus, run with SDF warnings on, prints anything but the bench's own lines, or reports fewer
+  annotated cells than the SDF holds
+- a simulated delay from a ``clk_pix`` edge to a ``scan_out`` change differs from OpenSTA's arrival
+  (min at FF, max at SS) by more than 5 ps or 3%
+- a bit differs from the zero-delay run
+
+The first runs of the check were on the netlist and SPEF of ``signoff-10``, one pattern with seed 1.
+Both corners passed in 792 s of wall time. The zero-delay run (4.6 minutes) ran while the delays
+were prepared, and then the two timed runs took 7.8 minutes (FF) and 8.4 minutes (SS) side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Bits compared
+     - Unknown in both runs
+     - Mismatches
+     - ``scan_out[4]`` delay, OpenSTA and simulated
+   * - SS (max)
+     - 8,545
+     - 354
+     - 0
+     - 608.4 ps, 607.8 ps
+   * - FF (min)
+     - 8,545
+     - 354
+     - 0
+     - 354.7 ps, 354.1 ps
+
+The planted fault ``capture_clock_late`` raises the resistance into the clock pin of
+``u_fifo.g_pointer_sync[0].u_to_read.stage1`` to 5.5 Mohm in the SPEF, which OpenSTA turns into
+1.7 ns of wire delay at FF and 1.8 ns at SS. That flop then takes the Gray pointer bit that the
+capture edge launches, and on the same netlist both corners failed, in 814 s:
+
+.. code-block:: text
+
+   FF: mismatch: pattern 0 chain 1 position 1023 (u_fifo.g_pointer_sync[0].u_to_read.stage1$_DFF_P_): timed 1, zero-delay 0
+   FF: 8545 bits compared (354 unknown in the zero-delay run), 1 mismatches at 1 flops
+   CAPTURE FAIL at SS: mismatches against the zero-delay run
+   CAPTURE FAIL at FF: mismatches against the zero-delay run
+
+The check leaves these untested:
+
+- The SRAM model has no delays. Its read data changes at its clock edge, and the wires into its pins
+  are left out, so paths into and out of the macros carry no macro delay.
+- No timing check (setup, hold, pulse width) is run. The models have them removed, and Icarus 13
+  would not run them anyway, since it only warns that timing checks are not supported. A path
+  fails only where the timed run captures a different value, so one that is short of the Liberty
+  setup or hold time but still samples the right value passes.
+- The SDF keeps one value per conditional arc. Conditional arcs beside an unconditional one are
+  dropped, and a cell with only conditional arcs (the XOR and XNOR) takes the fastest of them at FF
+  and the slowest at SS.
+- One pattern of 8,545 bits is simulated. The 354 bits that are unknown in both runs come from SRAM
+  read data, which the model leaves unknown outside the cycle after a read, so those flops are not
+  really compared. Each further pattern (``PATTERNS``) adds 1,069 shift cycles to every run.
+- TT is not simulated, and both corners use the one SPEF that the flow writes.
 
 Mutants and coverage
 --------------------
@@ -178,8 +268,4 @@ Not tested
 - ``period_ns`` other than 1.0 and clocks drifting against each other. clk_fab is exactly 1.6 ns,
   so the clocks repeat their relation every 8 ns, and the reset sweeps vary the phase on purpose.
 - Resets shorter than the minimum length.
-- The capture cycle with back-annotated delays (``tests/capture/run.sh``) in more than one
-  pattern on the signed netlist, and with SRAM delays. It was run with one pattern at FF on the
-  netlist of ``signoff-10``. The SRAM model has no delays, Icarus enforces no timing check, and
-  conditional delays are taken at one value per arc. Its ``--broken`` run, with the clock of one
-  clk_fab synchronizer flop made 3 ns late, failed at that flop on the netlist of ``signoff-9``.
+- What the capture check leaves out, as listed in its section above.

@@ -120,10 +120,12 @@ module capture_tb;
       longest = (length[k] > longest) ? length[k] : longest;
     end
     if (!$value$plusargs("patterns=%d", patterns) || patterns < 1) begin
-      patterns = 4;
+      $display("no usable pattern count");
+      finish_with("CAPTURE FAIL");
     end
     if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+      $display("no seed given");
+      finish_with("CAPTURE FAIL");
     end
     for (int k = 0; k < CHAINS; k++) begin
       state[k] = 32'h9e37_79b9 * (seed + 1) + 32'h7f4a_7c15 * (k + 1);

@@ -1,111 +1,131 @@
 #!/bin/bash
-# Capture-cycle simulation of the final netlist with back-annotated delays, against a zero-delay run.
-# Usage: tests/capture/run.sh [--broken]   (from the project root; NETLIST, SPEF, CORNER, PATTERNS,
-# SEED and BUILD may be set)
+# Scan capture of the signed netlist with SS and FF delays from OpenSTA, against a zero-delay run
+# Usage: tests/capture/run.sh   (from the project root; NETLIST, SPEF, PATTERNS and SEED may be set)
 set -o pipefail
 cd "$(dirname "$0")/../.."
-build=${BUILD:-build/capture}
+build=build/capture
 netlist=${NETLIST:-build/cashew_pol/7_eco.v}
 spef=${SPEF:-build/cashew_pol/7_eco.spef}
-chains=${CHAINS:-build/cashew_pol/reports/scan_chains.txt}
-order=${ORDER:-build/cashew_pol/reports/scan_order.txt}
-corner=${CORNER:-FF}
-# One pattern by default keeps a run near 20 minutes. Each further one adds a pass of 1,069 shift
-# cycles to both simulations.
-patterns=${PATTERNS:-1}
-seed=${SEED:-1}
+reports=$(dirname "$netlist")/reports
+chains=$reports/scan_chains.txt
+order=$reports/scan_order.txt
 sdc=constraints/cashew_pol.shift.sdc
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-mkdir -p "$build"
+platform=$FLOW_HOME/platforms/asap7
+started=$(date +%s)
 
 fail() {
-    echo "$1"
-    echo "CAPTURE FAIL"
+    echo "CAPTURE FAIL: $1"
     exit 1
 }
-for file in "$netlist" "$spef" "$chains" "$order" "$sdc" sim/fakeram_256x128.sv; do
-    [ -r "$file" ] || fail "cannot read $file"
+
+corner_fail() {
+    echo "CAPTURE FAIL at $1: $2"
+    exit 1
+}
+
+# Time limits
+# Every tool runs under timeout, so that a hung tool fails the check instead of holding up
+# make signoff. Simulations get the long limit, everything else the short one.
+short_limit=1800
+long_limit=5400
+background=""
+trap '[ -z "$background" ] || kill $background 2>/dev/null' EXIT
+trap 'exit 1' INT TERM
+
+outcome() {
+    case $1 in
+        0) problem="" ;;
+        124 | 137) problem="timed out after $2 s" ;;
+        *) problem="exit status $1" ;;
+    esac
+    [ "$1" -eq 0 ]
+}
+
+limited() {
+    local seconds=$1 log=$2
+    shift 2
+    timeout -k 30 "$seconds" "$@" > "$log" 2>&1
+    outcome $? "$seconds"
+}
+
+# Inputs and tools
+for file in "$netlist" "$spef" "$chains" "$order" "$sdc" flow/settings.tcl sim/fakeram_256x128.sv \
+            tests/capture/capture_tb.sv; do
+    [ -r "$file" ] && [ -s "$file" ] || fail "cannot read $file"
 done
-case $corner in
-    FF) triple=min; side=fastest ;;
-    SS) triple=max; side=slowest ;;
-    *) fail "CORNER must be FF or SS" ;;
-esac
-broken=0
-[ "$1" = "--broken" ] && broken=1
-started=$(date +%s)
+[ -n "$FLOW_HOME" ] && [ -d "$platform/verilog/stdcell" ] || fail "no ASAP7 platform under FLOW_HOME"
+for tool in sta yosys iverilog vvp python3 timeout; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
 
 # Chain lengths from the stitching report
 count=$(grep -c '^chain ' "$chains")
 [ "$count" -eq 8 ] || fail "expected 8 chains in $chains, found $count"
 lengths=$(awk '$1 == "chain" {printf "+length%s=%s ", $2, $4}' "$chains")
+patterns=${PATTERNS:-1}
+seed=${SEED:-1}
+[[ $patterns =~ ^[1-9][0-9]*$ && $seed =~ ^[0-9]+$ ]] || fail "PATTERNS and SEED must be whole numbers"
+plusargs="$lengths +patterns=$patterns +seed=$seed"
+bits=$(awk -v patterns="$patterns" '$1 == "chain" {sum += $4} END {print sum * patterns}' "$chains")
+rm -rf "$build"
+mkdir -p "$build"
 
-# Delays from OpenSTA
-# The SDF carries no OCV derate, so the shift SDC's derates are removed before it is written. The
-# scan_out arrivals are reported the same way, as the reference for the annotation check.
-sdf=$build/$corner.sdf
-cat > "$build/write_sdf_$corner.tcl" <<EOF
-source flow/settings.tcl
-foreach lib [concat \$cell_libs($corner) \$macro_libs] {
-  read_liberty \$lib
-}
-read_verilog $netlist
-link_design cashew_pol
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $spef
-unset_timing_derate
-write_sdf -divider . -digits 4 -no_timestamp $sdf
-report_checks -path_delay $triple -to [get_ports {scan_out[*]}] -group_path_count 8 -format end -digits 1
-EOF
-sdf_key=$(sha256sum "$netlist" "$spef" "$sdc" flow/settings.tcl "$build/write_sdf_$corner.tcl" | sha256sum | cut -c 1-16)
-if [ "$(cat "$sdf.key" 2>/dev/null)" != "$sdf_key" ]; then
-    rm -f "$sdf.key"
-    echo "writing the $corner SDF with sta"
-    sta -no_init -no_splash -threads 1 -exit "$build/write_sdf_$corner.tcl" > "$build/sta_$corner.log" 2>&1 \
-        || fail "sta failed (see $build/sta_$corner.log)"
-    grep -E '^Error|^\[ERROR' "$build/sta_$corner.log" && fail "sta reported errors (see $build/sta_$corner.log)"
-    [ -s "$sdf" ] || fail "sta wrote no SDF"
-    echo "$sdf_key" > "$sdf.key"
-fi
-awk '$1 ~ /^scan_out\[[0-7]\]$/ && $2 == "(output)" {gsub(/[^0-9]/, "", $1); print $1, $4}' "$build/sta_$corner.log" > "$build/sta_scan_out_$corner.txt"
-[ "$(wc -l < "$build/sta_scan_out_$corner.txt")" -eq 8 ] \
-    || fail "no scan_out arrivals in $build/sta_$corner.log"
+# Zero-delay models, as in the scan shift simulation
+mkdir -p "$build/reference"
+reads=""
+for vt in LVT SLVT RVT; do
+    for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 \
+                 SIMPLE_${vt}_SS_nldm_211120; do
+        reads="$reads read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$group.lib.gz;"
+    done
+done
+limited $short_limit "$build/reference/cells.log" yosys -q -p "$reads write_verilog -noattr $build/reference/cells.v" \
+    || fail "yosys could not read the Liberty files, $problem (see $build/reference/cells.log)"
+{
+    echo '`timescale 1ns / 1ps'
+    for tag in L SL R; do
+        for size in 1 2 3 4; do
+            echo "module SDFHx${size}_ASAP7_75t_${tag} (output reg QN, input CLK, input D, input SE, input SI);"
+            echo "  always @(posedge CLK) QN <= #0.01 !(SE ? SI : D);"
+            echo "endmodule"
+        done
+        for size in 1 2 3; do
+            echo "module DLLx${size}_ASAP7_75t_${tag} (output reg Q, input CLK, input D);"
+            echo "  always @(CLK or D) if (!CLK) Q <= #0.01 D;"
+            echo "endmodule"
+        done
+        for size in 1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do
+            echo "module ICGx${size}_ASAP7_75t_${tag} (output GCLK, input CLK, input ENA, input SE);"
+            echo "  reg enable;"
+            echo "  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;"
+            echo "  assign GCLK = CLK & enable;"
+            echo "endmodule"
+        done
+    done
+} > "$build/reference/sequential_cells.v"
 
-# The check's own test: the clock of one synchronizer flop on the clk_fab tree, which takes a
-# Gray pointer bit from a clk_pix flop, arrives 3 ns late in a copy of the SDF. It then takes the
-# bit that the capture edge launches.
-if [ $broken -eq 1 ]; then
-    late='u_fifo.g_pointer_sync[0].u_to_read.stage1$_DFF_P_'
-    python3 - "$sdf" "$build/broken_$corner.sdf" "$late" <<'EOF' || fail "could not make the broken SDF"
-import re, sys
-source, target, instance = sys.argv[1:]
-escaped = re.sub(r'([^A-Za-z0-9_])', r'\\\1', instance)
-pattern = re.compile(r'^(\s*\(INTERCONNECT \S+ ' + re.escape(escaped) + r'\.CLK )(.*)$')
-edited = 0
-with open(source) as sdf_in, open(target, 'w') as sdf_out:
-    for line in sdf_in:
-        match = pattern.match(line)
-        if match:
-            later = re.sub(r'-?\d+\.\d+', lambda value: '%.4f' % (float(value.group(0)) + 3000.0),
-                           match.group(2))
-            line = match.group(1) + later + '\n'
-            edited += 1
-        sdf_out.write(line)
-if edited != 1:
-    sys.exit('found %d clock wires of %s' % (edited, instance))
-print('clock of %s made 3000 ps later' % instance)
-EOF
-    sdf=$build/broken_$corner.sdf
-fi
+# Zero-delay run, in the background while the delays are prepared
+# The kit's models without delays are not used here: every buffer of the clock tree would then
+# pass the edge in zero time, one delta cycle each, and flops deeper in the tree would race the
+# data of shallower ones.
+limited $short_limit "$build/reference_build.log" iverilog -g2012 -o "$build/reference.vvp" -s capture_tb \
+    "$build/reference/cells.v" "$build/reference/sequential_cells.v" sim/fakeram_256x128.sv "$netlist" \
+    tests/capture/capture_tb.sv \
+    || fail "iverilog could not build the zero-delay bench, $problem (see $build/reference_build.log)"
+echo "zero-delay run started"
+timeout -k 30 $long_limit vvp -n "$build/reference.vvp" $plusargs +dump="$build/reference.dump" \
+    > "$build/reference.log" 2>&1 &
+reference_job=$!
+background=$reference_job
 
 # Timed cell models
 # The kit's RVT models give the function and the paths. Each Vt flavour is a renamed copy, with a
 # 1 ps unit and 0.1 ps precision in place of the kit's 10 ps. Conditions, timing checks and the
-# gates that only feed them are dropped, since Icarus enforces no timing check and the SDF that it
-# reads has no conditional delays.
+# gates that only feed them are dropped, since the SDF that Icarus reads has no conditional
+# delays. Every path of every model is listed, so that a path without a delay can be found.
 mkdir -p "$build/timed"
-python3 - "$platform/verilog/stdcell" "$build/timed" <<'EOF' || fail "could not write the timed models"
+limited $short_limit "$build/timed/models.log" python3 - "$platform/verilog/stdcell" "$build/timed" <<'EOF' \
+    || fail "could not write the timed models, $problem (see $build/timed/models.log)"
 import pathlib, re, sys
 kit, target = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 sources = sorted(kit.glob('asap7sc7p5t_*_RVT_TT_*.v'))
@@ -121,11 +141,13 @@ for match in re.finditer(r'^primitive (\w+).*?^endprimitive', text, re.S | re.M)
 
 path_pattern = re.compile(r'\(\s*(?:(?:posedge|negedge)\s+)?(\w+)\s*=>\s*\(?\s*(\w+)')
 modules = []
+listing = ''
 for module in re.findall(r'^module \w+_ASAP7_75t_R .*?^endmodule', text, re.S | re.M):
+    name = re.match(r'module (\w+)_ASAP7_75t_R', module).group(1)
     head, _, rest = module.partition('\t// Timing')
     block = re.search(r'specify(.*?)endspecify', rest, re.S)
     if block is None:
-        sys.exit('no specify block in ' + module.split('(')[0])
+        sys.exit('no specify block in ' + name)
     paths = []
     for source_pin, sink_pin in path_pattern.findall(block.group(1)):
         if (source_pin, sink_pin) not in paths:
@@ -133,35 +155,74 @@ for module in re.findall(r'^module \w+_ASAP7_75t_R .*?^endmodule', text, re.S | 
     delayed = re.search(r'wire (delayed_[^;]*);', head)
     copies = ''
     if delayed:
-        for name in re.split(r'\s*,\s*', delayed.group(1).strip()):
-            copies += '\tassign %s = %s;\n' % (name, name[len('delayed_'):])
+        for wire in re.split(r'\s*,\s*', delayed.group(1).strip()):
+            copies += '\tassign %s = %s;\n' % (wire, wire[len('delayed_'):])
     specify = ''.join('\t\t(%s => %s) = 0;\n' % path for path in paths)
     modules.append(head + copies + '\tspecify\n' + specify + '\tendspecify\nendmodule\n')
+    listing += ''.join('%s %s %s\n' % (name, source_pin, sink_pin) for source_pin, sink_pin in paths)
+    listing += '%s\n' % name
 for tag in ('L', 'SL', 'R'):
     renamed = [re.sub(r'_ASAP7_75t_R\b', '_ASAP7_75t_' + tag, module) for module in modules]
     (target / ('cells_%s.v' % tag)).write_text(timescale + '\n'.join(renamed))
+(target / 'paths.txt').write_text(listing)
 print('%d primitives, %d cells in each of 3 flavours' % (len(primitives), len(modules)))
 EOF
+cat "$build/timed/models.log"
 echo '`timescale 1ps / 100fs' > "$build/timed/timescale.v"
 
-# Delays for Icarus
-# Icarus looks up each SDF instance with a linear search of its scope. On this flat netlist it
-# read 350,000 of 847,000 lines of cell delays in 10 minutes, and 115,000 of 189,000 wires in 30
-# minutes, splitting escaped names at their dots on the way. So every cell gets an SDF of its
-# own, annotated by a $sdf_annotate call on that instance in a copy of the netlist, which needs no
-# search. A wire into a combinational input is added to the cell's arcs from that pin. A wire into
-# a flop, latch or clock gate pin becomes a delayed copy of the net in the netlist, so that the
-# cell samples it late. Wires into the SRAM pins and the output ports are left out. Icarus cannot
-# parse OpenSTA's COND expressions, so conditional arcs are dropped, and where a cell has only
-# conditional arcs (the LVT XOR and XNOR) the arc takes their fastest value at min and their
-# slowest at max.
-rm -rf "$build/cells_$corner"
-mkdir -p "$build/cells_$corner"
-python3 - "$sdf" "$netlist" "$build/cells_$corner" "$build/timed/netlist_$corner.v" \
-    > "$build/delays_$corner.log" <<'EOF' || { cat "$build/delays_$corner.log"; fail "could not split the SDF"; }
+# Delays from OpenSTA
+# The SDF carries no on-chip variation, so the shift SDC's derates are removed before it is
+# written. The scan_out arrivals are reported the same way, as the reference for the delays that
+# the timed run shows at the ports. FF takes the min value of each triple, SS the max.
+declare -A triple=([SS]=max [FF]=min)
+for corner in SS FF; do
+    cat > "$build/write_sdf_$corner.tcl" <<EOF
+source flow/settings.tcl
+foreach lib [concat \$cell_libs($corner) \$macro_libs] {
+  read_liberty \$lib
+}
+read_verilog $netlist
+link_design cashew_pol
+set ::clock_tree_built 1
+read_sdc $sdc
+read_spef $spef
+unset_timing_derate
+write_sdf -divider . -digits 4 -no_timestamp $build/$corner.sdf
+report_checks -path_delay ${triple[$corner]} -to [get_ports {scan_out[*]}] -group_path_count 8 -format end -digits 1
+EOF
+    echo "writing the $corner SDF"
+    limited $short_limit "$build/sta_$corner.log" sta -no_init -no_splash -threads 1 -exit "$build/write_sdf_$corner.tcl" \
+        || corner_fail $corner "sta, $problem (see $build/sta_$corner.log)"
+
+    # The kit's Liberty files warn of timing groups on output pins (1212), which are harmless.
+    warnings=$(grep -E '^Error|^\[ERROR|^Warning' "$build/sta_$corner.log" | grep -v '^Warning 1212: ')
+    if [ -n "$warnings" ]; then
+        echo "$warnings" | head -5
+        corner_fail $corner "sta reported errors or warnings (see $build/sta_$corner.log)"
+    fi
+    [ -s "$build/$corner.sdf" ] || corner_fail $corner "sta wrote no SDF"
+    awk '$1 ~ /^scan_out\[[0-7]\]$/ && $2 == "(output)" {gsub(/[^0-9]/, "", $1); print $1, $4}' \
+        "$build/sta_$corner.log" > "$build/sta_scan_out_$corner.txt"
+    [ "$(wc -l < "$build/sta_scan_out_$corner.txt")" -eq 8 ] \
+        || corner_fail $corner "no scan_out arrivals in $build/sta_$corner.log"
+
+    # Delays for Icarus
+    # Icarus looks up each SDF instance with a linear search of its scope, and on this flat
+    # netlist it read 350,000 of 847,000 lines of cell delays in 10 minutes. So every cell gets
+    # an SDF of its own, annotated by a $sdf_annotate call on that instance in a copy of the
+    # netlist. A wire into a combinational input is added to the cell's arcs from that pin. A wire
+    # into a flop, latch or clock gate pin becomes a delayed copy of the net in the netlist, so
+    # that the cell samples it late. Wires into the SRAM pins and the output ports are left out.
+    # Icarus cannot parse OpenSTA's COND expressions, so conditional arcs are dropped, and where a
+    # cell has only conditional arcs (the XOR and XNOR) the arc takes their fastest value at min
+    # and their slowest at max.
+    mkdir -p "$build/cells_$corner"
+    limited $short_limit "$build/delays_$corner.log" python3 - "$build/$corner.sdf" "$netlist" \
+        "$build/timed/paths.txt" "$build/cells_$corner" "$build/timed/netlist_$corner.v" <<'EOF'
 import collections, re, sys
-sdf_in, netlist_in, cell_dir, netlist_out = sys.argv[1:]
+sdf_in, netlist_in, paths_in, cell_dir, netlist_out = sys.argv[1:]
 sequential = re.compile(r'(SDFH|DLL|ICG)x\w+_ASAP7_75t_\w+$')
+problems = collections.Counter()
 
 def unescape(name):
     return re.sub(r'\\(.)', r'\1', name)
@@ -202,12 +263,19 @@ def blocks(lines):
                 break
         yield lines[start:index]
 
+model_paths = collections.defaultdict(set)
+for line in open(paths_in):
+    fields = line.split()
+    model_paths[fields[0]].update([tuple(fields[1:])] if len(fields) == 3 else [])
+
 counts = collections.Counter()
 wires = {}
 cells = []
 sram_cells = set()
 lines = open(sdf_in).read().split('\n')
 header = ''.join(line + '\n' for line in lines[:lines.index(' (CELL')])
+if not re.search(r'\(TIMESCALE 1ps\)', header):
+    sys.exit('the SDF is not in ps, which the delayed nets assume')
 for block in blocks(lines):
     cell_type = re.search(r'\(CELLTYPE "([^"]+)"\)', block[1]).group(1)
     instance = unescape(re.search(r'\(INSTANCE ?(.*)\)', block[2]).group(1))
@@ -242,6 +310,8 @@ for block in blocks(lines):
                 continue
         match = re.search(r'\(IOPATH (\S+) (\S+) (.*)$', text)
         if match:
+            if not re.match(r'\w+$', match.group(1)) or not re.match(r'\w+$', match.group(2)):
+                sys.exit('unexpected arc in %s: %s' % (instance, text))
             values = [triple(value) for value in re.findall(r'\(([^()]*)\)', match.group(3))]
             if pending:
                 alternatives.setdefault((match.group(1), match.group(2)), []).append(values)
@@ -259,6 +329,23 @@ for block in blocks(lines):
         plain[arc] = merged
         counts['conditional-only arcs merged'] += 1
     cells.append((cell_type, instance, plain))
+
+# Every path of the cell's model needs a rise and a fall delay, and every arc a path.
+for cell_type, instance, plain in cells:
+    name = re.sub(r'_ASAP7_75t_(L|SL|R)$', '', cell_type)
+    if name not in model_paths:
+        print('no timed model for %s (%s)' % (cell_type, instance))
+        problems['cells without a timed model'] += 1
+        continue
+    for arc in sorted(model_paths[name]):
+        values = plain.get(arc)
+        if not values or len(values) > 2 or not all(values):
+            print('no delay on %s %s -> %s (%s)' % (instance, arc[0], arc[1], cell_type))
+            problems['paths without a delay'] += 1
+    for arc in plain:
+        if arc not in model_paths[name]:
+            print('no model path for %s %s -> %s (%s)' % (instance, arc[0], arc[1], cell_type))
+            problems['arcs without a model path'] += 1
 
 # Cell delays, one SDF and one $sdf_annotate call for each cell
 folded = set()
@@ -294,8 +381,11 @@ instance_pattern = re.compile(r'^( *)(\w+) +(\\\S+ |\w+) *\((.*?)\);$', re.S | r
 pin_pattern = re.compile(r'\.(\w+)\((\\\S+ |[\w\[\]\']+)\)')
 assigns = []
 found = set(folded)
+instances = {}
 
 def delayed_pins(match):
+    if match.group(2) != 'module':
+        instances[match.group(3).strip().lstrip('\\')] = match.group(2)
     if not sequential.match(match.group(2)):
         return match.group(0)
     name = match.group(3).strip().lstrip('\\')
@@ -321,7 +411,20 @@ for key in wires:
         counts['wires to SRAM pins, left out'] += 1
     else:
         print('wire delay to %s.%s has no pin' % key)
-        counts['wires not found'] += 1
+        problems['wire delays without a pin'] += 1
+
+# Every cell of the netlist with a path in its model must be in the SDF. Tie cells have none.
+annotated = {instance for _, instance, _ in cells} | sram_cells
+for instance, cell_type in sorted(instances.items()):
+    if instance in annotated:
+        continue
+    if not model_paths.get(re.sub(r'_ASAP7_75t_(L|SL|R)$', '', cell_type), True):
+        counts['cells without paths'] += 1
+    else:
+        print('no delays for %s (%s)' % (instance, cell_type))
+        problems['cells without delays'] += 1
+counts['cells in the netlist'] = len(instances)
+
 start = text.find(');\n') + 3
 cut = text.rstrip().rfind('endmodule')
 nets = ''.join(' wire capture_wire_%d;\n' % number for number in range(len(assigns)))
@@ -331,96 +434,83 @@ open(netlist_out, 'w').write(text[:start] + nets + text[start:cut] + ''.join(ass
                              + text[cut:])
 for name, value in sorted(counts.items()):
     print('%s: %d' % (name, value))
+for name, value in sorted(problems.items()):
+    print('problem: %s: %d' % (name, value))
+sys.exit(1 if problems else 0)
 EOF
-cat "$build/delays_$corner.log"
-grep -q '^wires not found' "$build/delays_$corner.log" && fail "some wire delays found no pin"
+    status=$?
+    grep -v '^no \|^wire delay' "$build/delays_$corner.log" | sed "s/^/$corner: /"
+    grep '^no \|^wire delay' "$build/delays_$corner.log" | head -5 | sed "s/^/$corner: /"
+    if ! outcome $status $short_limit; then
+        first=$(grep -m 1 '^problem: ' "$build/delays_$corner.log" | sed 's/^problem: //')
+        corner_fail $corner "${first:-delays for Icarus, $problem} (see $build/delays_$corner.log)"
+    fi
 
-# Zero-delay reference models, as in the scan shift simulation
-mkdir -p "$build/reference"
-reads=""
-for vt in LVT SLVT RVT; do
-    for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 \
-                 SIMPLE_${vt}_SS_nldm_211120; do
-        reads="$reads read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$group.lib.gz;"
-    done
+    # Icarus elaborates the annotated netlist before the other corner's delays are made, so that
+    # at most two tools run at once.
+    limited $short_limit "$build/timed_build_$corner.log" iverilog -g2012 -gspecify -T ${triple[$corner]} \
+        -o "$build/timed_$corner.vvp" -s capture_tb "$build/timed/primitives.v" "$build/timed/cells_L.v" \
+        "$build/timed/cells_SL.v" "$build/timed/cells_R.v" sim/fakeram_256x128.sv "$build/timed/timescale.v" \
+        "$build/timed/netlist_$corner.v" tests/capture/capture_tb.sv \
+        || corner_fail $corner "iverilog could not build the bench, $problem (see $build/timed_build_$corner.log)"
 done
-yosys -q -p "$reads write_verilog -noattr $build/reference/cells.v" > "$build/reference/cells.log" 2>&1 \
-    || fail "yosys could not read the Liberty files (see $build/reference/cells.log)"
-{
-    echo '`timescale 1ns / 1ps'
-    for tag in L SL R; do
-        for size in 1 2 3 4; do
-            echo "module SDFHx${size}_ASAP7_75t_${tag} (output reg QN, input CLK, input D, input SE, input SI);"
-            echo "  always @(posedge CLK) QN <= #0.01 !(SE ? SI : D);"
-            echo "endmodule"
-        done
-        for size in 1 2 3; do
-            echo "module DLLx${size}_ASAP7_75t_${tag} (output reg Q, input CLK, input D);"
-            echo "  always @(CLK or D) if (!CLK) Q <= #0.01 D;"
-            echo "endmodule"
-        done
-        for size in 1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do
-            echo "module ICGx${size}_ASAP7_75t_${tag} (output GCLK, input CLK, input ENA, input SE);"
-            echo "  reg enable;"
-            echo "  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;"
-            echo "  assign GCLK = CLK & enable;"
-            echo "endmodule"
-        done
-    done
-} > "$build/reference/sequential_cells.v"
 
-# Zero-delay run, kept while the netlist, bench and stimulus stay the same
-# The kit's models without delays are not used here: every buffer of the clock tree would then
-# pass the edge in zero time, one delta cycle each, and flops deeper in the tree would race the
-# data of shallower ones.
-plusargs="$lengths +patterns=$patterns +seed=$seed"
-reference_key=$( { sha256sum "$netlist" tests/capture/capture_tb.sv "$build"/reference/*.v | cut -d ' ' -f 1;
-                   echo "$plusargs"; } | sha256sum | cut -c 1-16)
-if [ "$(cat "$build/reference.key" 2>/dev/null)" != "$reference_key" ]; then
-    rm -f "$build/reference.key"
-    iverilog -g2012 -o "$build/reference.vvp" -s capture_tb "$build/reference/cells.v" \
-        "$build/reference/sequential_cells.v" sim/fakeram_256x128.sv "$netlist" tests/capture/capture_tb.sv \
-        > "$build/reference_build.log" 2>&1 \
-        || { tail -20 "$build/reference_build.log"; fail "iverilog could not build the zero-delay bench"; }
-    echo "zero-delay run"
-    vvp -n "$build/reference.vvp" $plusargs +dump="$build/reference.dump" > "$build/reference.log" 2>&1
-    grep -q '^simulation done' "$build/reference.log" || { tail -5 "$build/reference.log"; fail "zero-delay run failed"; }
-    echo "$reference_key" > "$build/reference.key"
-fi
+# Zero-delay result
+wait $reference_job
+outcome $? $long_limit || fail "zero-delay run, $problem (see $build/reference.log)"
+background=""
+grep -q '^simulation done' "$build/reference.log" || fail "zero-delay run did not finish (see $build/reference.log)"
 grep -E '^patterns' "$build/reference.log" | sed 's/^/zero-delay: /'
 
-# Timed run
-iverilog -g2012 -gspecify -T $triple -o "$build/timed.vvp" -s capture_tb "$build/timed/primitives.v" \
-    "$build/timed/cells_L.v" "$build/timed/cells_SL.v" "$build/timed/cells_R.v" sim/fakeram_256x128.sv \
-    "$build/timed/timescale.v" "$build/timed/netlist_$corner.v" tests/capture/capture_tb.sv \
-    > "$build/timed_build.log" 2>&1 \
-    || { grep -v 'Timing checks' "$build/timed_build.log" | tail -20; fail "iverilog could not build the timed bench"; }
-echo "timed run at $corner ($triple delays)"
-vvp -n "$build/timed.vvp" $plusargs +dump="$build/timed.dump" \
-    > "$build/timed.log" 2>&1
-grep -q '^simulation done' "$build/timed.log" || { tail -5 "$build/timed.log"; fail "timed run failed"; }
-grep -E '^patterns' "$build/timed.log" | sed 's/^/timed: /'
+# Timed runs, both corners at once
+declare -A job
+for corner in SS FF; do
+    echo "timed run at $corner (${triple[$corner]} delays)"
+    timeout -k 30 $long_limit vvp -n "$build/timed_$corner.vvp" -sdf-warn $plusargs \
+        +dump="$build/timed_$corner.dump" > "$build/timed_$corner.log" 2>&1 &
+    job[$corner]=$!
+    background="$background ${job[$corner]}"
+done
+declare -A failures
+for corner in SS FF; do
+    wait ${job[$corner]}
+    outcome $? $long_limit || failures[$corner]="timed run, $problem"
+done
+background=""
 
-# Annotation
-# Every cell must have been annotated, and Icarus must have said nothing about the SDF.
-annotated=$(awk -F ': ' '$1 == "cells annotated" {print $2}' "$build/delays_$corner.log")
-reported=$(awk '$1 == "sdf" && $2 == "annotation:" {print $3}' "$build/timed.log")
-messages=$(grep -c '^SDF' "$build/timed.log")
-echo "annotation: ${reported:-no} of $annotated cells, $messages SDF messages"
-grep '^SDF' "$build/timed.log" | head -5
-annotation_ok=1
-[ "$messages" -eq 0 ] && [ -n "$annotated" ] && [ "$reported" = "$annotated" ] || annotation_ok=0
+# Each corner: annotation, port delays against STA, every bit against the zero-delay run
+for corner in SS FF; do
+    log=$build/timed_$corner.log
+    if [ -n "${failures[$corner]}" ] || ! grep -q '^simulation done' "$log"; then
+        tail -n 5 "$log" | sed "s/^/$corner: /"
+        failures[$corner]="${failures[$corner]:-timed run did not finish} (see $log)"
+        continue
+    fi
+    reasons=()
+    grep -E '^patterns' "$log" | sed "s/^/$corner: /"
 
-# Scan_out delay against STA, which shows that the clock tree and the output path carry delays
-# At FF the fastest change is held to the min arrival, at SS the slowest to the max arrival.
-delay_ok=$(python3 - "$build/timed.log" "$build/sta_scan_out_$corner.txt" "$side" <<'EOF'
+    # Icarus must annotate every cell and say nothing else. SDF warnings are switched on above.
+    annotated=$(awk -F ': ' '$1 == "cells annotated" {print $2}' "$build/delays_$corner.log")
+    reported=$(awk '$1 == "sdf" && $2 == "annotation:" {print $3}' "$log")
+    bench_lines='^(sdf annotation: [0-9]+ cells|patterns .*|chain [0-7] scan_out delay .*'
+    bench_lines+='|simulation done .*|.*: \$finish called at .*)$'
+    unexpected=$(grep -cvE "$bench_lines" "$log")
+    echo "$corner: annotation of ${reported:-no} of $annotated cells, $unexpected other lines in the log"
+    grep -vE "$bench_lines" "$log" | head -5 | sed "s/^/$corner: /"
+    [ "$unexpected" -eq 0 ] && [ -n "$annotated" ] && [ "$reported" = "$annotated" ] \
+        || reasons+=("SDF not applied cleanly (see $log)")
+
+    # Delay from a clk_pix edge to each scan_out change against STA, which shows that the clock
+    # tree and the output path carry their delays. At FF the fastest change is held to the min
+    # arrival, at SS the slowest to the max arrival.
+    python3 - "$log" "$build/sta_scan_out_$corner.txt" "${triple[$corner]}" <<'EOF' 2>&1 | sed "s/^/$corner: /"
 import re, sys
 log, reference, side = sys.argv[1:]
 simulated = {}
 for line in open(log):
     match = re.match(r'chain (\d) scan_out delay ([\d.]+) to ([\d.]+) ps', line)
     if match:
-        simulated[int(match.group(1))] = float(match.group(2 if side == 'fastest' else 3))
+        simulated[int(match.group(1))] = float(match.group(2 if side == 'min' else 3))
 good = True
 for line in open(reference):
     chain, arrival = line.split()
@@ -429,35 +519,38 @@ for line in open(reference):
     close = seen is not None and abs(seen - arrival) <= max(5.0, 0.03 * arrival)
     good = good and close
     print('scan_out[%d]: sta %.1f ps, simulated %s %s ps%s' % (chain, arrival, side,
-          '%.1f' % seen if seen is not None else 'none', '' if close else ', too far apart'),
-          file=sys.stderr)
-print(1 if good else 0)
+          '%.1f' % seen if seen is not None else 'none', '' if close else ', too far apart'))
+sys.exit(0 if good else 1)
 EOF
-)
+    [ $? -eq 0 ] || reasons+=("scan_out delays differ from STA")
 
-# Every bit against the zero-delay run
-python3 - "$build/reference.dump" "$build/timed.dump" "$order" "$chains" <<'EOF'
+    python3 - "$build/reference.dump" "$build/timed_$corner.dump" "$order" "$chains" "$bits" <<'EOF' 2>&1 \
+        | sed "s/^/$corner: /"
 import collections, sys
-reference_dump, timed_dump, order, chains = sys.argv[1:]
+reference_dump, timed_dump, order, chains, bits = sys.argv[1:]
 
 def read(path):
-    bits = {}
+    values = {}
     for line in open(path):
         pattern, chain, position, value = line.split()
-        bits[(int(pattern), int(chain), int(position))] = value
-    return bits
+        values[(int(pattern), int(chain), int(position))] = value
+    return values
 
-reference, timed = read(reference_dump), read(timed_dump)
+try:
+    reference, timed = read(reference_dump), read(timed_dump)
+except (OSError, ValueError) as error:
+    print('cannot read the dumps: %s' % error)
+    sys.exit(2)
 names = collections.defaultdict(list)
 for line in open(order):
     fields = line.split()
     if len(fields) == 2:
         names[int(fields[0])].append(fields[1].replace('\\', ''))
 lengths = {int(line.split()[1]): int(line.split()[3]) for line in open(chains) if line.startswith('chain ')}
-if set(reference) != set(timed) or not reference:
-    print('the two runs read different bits (%d and %d)' % (len(reference), len(timed)))
-    sys.exit(1)
-unknown = sum(1 for value in reference.values() if value not in '01')
+if set(reference) != set(timed) or len(reference) != int(bits):
+    print('the runs read %d and %d bits, expected %s' % (len(reference), len(timed), bits))
+    sys.exit(2)
+unknown = sum(1 for value in reference.values() if value not in ('0', '1'))
 mismatches = sorted(key for key in reference if reference[key] != timed[key])
 for pattern, chain, position in mismatches[:20]:
     name = names[chain][position] if len(names[chain]) == lengths.get(chain) else 'name unknown'
@@ -469,10 +562,20 @@ print('%d bits compared (%d unknown in the zero-delay run), %d mismatches at %d 
       % (len(reference), unknown, len(mismatches), len(flops)))
 sys.exit(1 if mismatches else 0)
 EOF
-compare_ok=$?
+    case $? in
+        0) ;;
+        1) reasons+=("mismatches against the zero-delay run") ;;
+        *) reasons+=("the bits could not be compared with the zero-delay run") ;;
+    esac
+    failures[$corner]=$(printf '%s\n' "${reasons[@]}")
+done
 
 echo "run time $(( $(date +%s) - started )) s"
-[ "$annotation_ok" -eq 1 ] || fail "the SDF was not applied cleanly (see $build/timed.log)"
-[ "$delay_ok" = "1" ] || fail "simulated scan_out delays do not match STA"
-[ "$compare_ok" -eq 0 ] || fail "the timed run differs from the zero-delay run"
-echo "CAPTURE PASS"
+verdict=0
+for corner in SS FF; do
+    while read -r reason; do
+        [ -z "$reason" ] || { echo "CAPTURE FAIL at $corner: $reason"; verdict=1; }
+    done <<< "${failures[$corner]}"
+done
+[ $verdict -eq 0 ] || exit 1
+echo "CAPTURE PASS at SS and FF"
