@@ -220,7 +220,13 @@ bumps with 16 um pads, each rail on a 50 um square array, and the VSS array shif
 and y from the VDD array. A pad then covers two or three straps of its own rail wherever the array
 falls, and each bump is taken to feed those straps over the length that its pad covers. The eight
 strips see the array at different heights, so sign-off uses the worst of the 13 array positions
-that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. Over those
+that we tried, with a VDD bump at (10, 20) um from the block's south-west corner. On the 518.4 x
+86.4 um outline the VDD pads then stand in two rows, at y = 20 and 70 um, and the VSS pads in one
+row at y = 45 um, with the next VSS row at y = -5 um reaching 3 um into the block at its south
+edge. The columns are at x = 10 + 50n um for VDD and 35 + 50n um for VSS, 22 VDD and 20 VSS pads
+in all, and every pad covers two or three straps of its rail. The 13 positions were compared on
+the routed block of release 1.1. On the new outline only this position has been analysed, and the
+copies of the stack, 86.4 um apart, see the array at other heights. Over those
 positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
 VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
 every SRAM counted at 4 mW. On the database of run ``signoff-10`` at that worst position, sign-off
