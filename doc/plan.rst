@@ -458,10 +458,10 @@ east edges.
 
 - A trunk of four buffers runs from the pin east along the middle of the strip on M6 to the
   centre of a one-dimensional H-tree. The repeaters stand at 15%, 27% and 40% of the die width,
-  so that no trunk segment is longer than about 76 um.
+  so that no trunk segment is longer than about 78 um.
 - The H-tree halves the strip three times. Each node drives its two halves with a buffer each,
-  and the two halves at the first level, 131 um long, get one repeater each. The eight ends lie
-  at the centres of eight slices of 65.4 um. The wire from a node to its two children has the
+  and the two halves at the first level, 130 um long, get one repeater each. The eight ends lie
+  at the centres of eight slices of 64.8 um. The wire from a node to its two children has the
   same length on both sides. Where a node falls on a macro pair (the centre does), each of its
   two buffers stands beside the pair on the side of the half that it drives. With both on one
   side, the far half was 39 um longer and arrived 35 ps later at SS after routing (run
@@ -514,23 +514,23 @@ spread, counted from its own pin.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (tree stage, placement estimate, run ``signoff-8``)
+   * - Figure (tree stage, placement estimate, run ``signoff-12``)
      - SS
      - FF
    * - ``clk_pix`` insertion delay, first to last register
-     - 413.7 to 485.1 ps
-     - 261.6 to 299.6 ps
+     - 411.6 to 482.2 ps
+     - 259.1 to 298.1 ps
    * - ``clk_pix`` skew over every sink, SRAM clock pins included
-     - 71.5 ps
-     - 38.0 ps
+     - 70.6 ps
+     - 39.1 ps
    * - Shift mode, ``clk_fab`` registers, and skew over every sink of both trees
-     - 459.2 to 475.6 ps, 71.5 ps
-     - 283.8 to 296.2 ps, 38.0 ps
+     - 455.2 to 468.6 ps, 70.6 ps
+     - 280.1 to 290.7 ps, 39.1 ps
    * - Worst clock slew at any tree pin
-     - 58.1 ps
-     - 41.3 ps
+     - 58.0 ps
+     - 43.0 ps
    * - Cells: distribution and taps, branch drivers (gate copies), leaves
-     - 89, 266 (182), 777
+     - 83, 267 (182), 785
      -
 
 The budgets are 80 ps of skew over every ``clk_pix`` sink at every corner and in both modes,
