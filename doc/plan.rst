@@ -561,9 +561,10 @@ with windows at its own pins only and the wires already routed opened by 0.1 um,
 The rule check lists the nets for these passes, so the flow and sign-off use one test. The
 signals are then routed around the clock wires, which are first written again as FIXED, since the
 router otherwise rips up a routed net to clear a violation of its own and may route it again off
-M6 and M7. The ECO keeps them the same way. A clock net whose pins the ECO changes (a resized tree
-cell) is routed again by the ECO's own route, without blockages, and only the rule check at
-sign-off judges it.
+M6 and M7. The ECO keeps them the same way and resizes no tree cell, because the router leaves a
+FIXED net alone and a new footprint would leave its wire open (run ``signoff-12``). The ECO
+checks the clock slew at SS instead and stops if a load pin is over the 60 ps limit, and it stops
+before its route if any FIXED net has lost its wire.
 
 A FIXED clock wire also takes away the access of any signal pin beneath it. Pin access proves one
 access point legal for each pin: a via from M1 with a 0.028 x 0.018 um pad on M2 and an M3 pad for

@@ -89,54 +89,34 @@ foreach net [$block getNets] {
 }
 
 # Clock slew
-# A clock tree cell whose load pins see more than the limit on the extracted parasitics at SS
-# takes the smallest larger cell of its kind that meets it, so the arrival sizing of the tree
-# stage is disturbed as little as possible.
-set db [ord::get_db]
-set sizes(BUF) [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f} {string cat BUFx${size}_ASAP7_75t_ $primary_tag}]
-set sizes(ICG) [lmap size {1 2 3 4 5 8DC} {string cat ICGx${size}_ASAP7_75t_ $primary_tag}]
-proc load_slew {inst} {
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      set output [$iterm getNet]
-    }
-  }
-  set worst 0.0
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
-set upsized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set kind [string range $master 0 2]
-  if {$kind ni {BUF ICG}} {
+# Clock tree cells keep their size here. Their nets above the leaves carry the clock pass's FIXED
+# wires, which the router leaves alone, so a cell with a new footprint would leave those nets
+# unrouted. A load pin over the clock-path limit at SS stops the stage, and the tree stage must
+# be mended instead.
+set clock_slew_worst 0.0
+set clock_slew_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      set output [$iterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_worst} {
+      set clock_slew_worst $slew
+      set clock_slew_pin $name
     }
   }
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [load_slew $inst] <= $eco_clock_slew_ps} {
-    continue
-  }
-  set cell [get_cells [$inst getName]]
-  foreach candidate [lrange $sizes($kind) [expr {[lsearch $sizes($kind) $master] + 1}] end] {
-    replace_cell $cell $candidate
-    if {[load_slew $inst] <= $eco_clock_slew_ps} {
-      break
-    }
-  }
-  incr upsized
 }
-puts "eco: $upsized clock buffers upsized"
+puts [format "eco: worst clock slew %.1f ps at SS at %s (limit %.1f ps)" $clock_slew_worst $clock_slew_pin \
+  $eco_clock_slew_limit_ps]
+if {$clock_slew_worst > $eco_clock_slew_limit_ps} {
+  error "eco: clock slew over the limit at $clock_slew_pin"
+}
 
 # Mode controls
 # scan_en and test_mode are held by case analysis in functional repair, so this repair runs with
@@ -330,6 +310,18 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, moved or resized, $rerouted wires destroyed ($cut_wires cut on a pin), $kept wires kept, $to_route nets to route"
 
 global_route -end_incremental
+
+# FIXED clock nets
+# The router leaves FIXED nets alone, so each must still have its wire.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getWireType] eq "FIXED" && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: FIXED nets without a wire, which the router would leave open: [join $unrouted]"
+}
 
 # Detailed route
 # A route started again in the same session after DRT-1231 kept 431 violations to the last pass

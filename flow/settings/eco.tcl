@@ -7,8 +7,8 @@
 set eco_setup_margin_ps 25
 set eco_hold_margin_ps 12
 set eco_shift_hold_margin_ps 20
-# Clock tree cells whose load pins see more slew than this at SS are upsized (limit 60 ps).
-set eco_clock_slew_ps 55
+# Clock-path slew limit of the constraints, checked at SS before the repairs
+set eco_clock_slew_limit_ps 60
 # Nets whose wires the ECO route destroys besides those of the changed nets. The stage names them
 # when the router stops on DRT-1231 with kept wires.
 set eco_reroute_nets {}
