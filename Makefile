@@ -133,9 +133,13 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 	  -rd image=$(BUILD)/6_final.png > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
 	@cat $(BUILD)/reports/6_final.txt
 
-# Timing ECO on the routed block, only where sign-off timing needs it
+# Timing ECO on the routed block, only where sign-off timing needs it, in two rounds
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
-	$(TIME) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -40 $(BUILD)/logs/7_eco.log; exit 1)
+	$(TIME) env ECO_IN=6_final ECO_OUT=7_eco_1 $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco_1.log 2>&1 \
+	  || (tail -40 $(BUILD)/logs/7_eco_1.log; exit 1)
+	@head -1 $(BUILD)/reports/7_eco_1.txt
+	$(TIME) env ECO_IN=7_eco_1 ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 \
+	  || (tail -40 $(BUILD)/logs/7_eco.log; exit 1)
 	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/7_eco.def -rd gds=$(BUILD)/7_eco.gds \
 	  -rd image=$(BUILD)/7_eco.png > $(BUILD)/logs/7_gds.log 2>&1 || (tail -20 $(BUILD)/logs/7_gds.log; exit 1)
 	@cat $(BUILD)/reports/7_eco.txt

@@ -16,7 +16,14 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/6_final.odb
+# Rounds
+# The stage runs twice. The second round repairs again on the first round's routed and extracted
+# database, since routing the nets that the first round changed cost up to 20 ps of setup on its
+# worst paths (signoff-12).
+set eco_in $build_dir/$::env(ECO_IN)
+set eco_name $::env(ECO_OUT)
+set eco_out $build_dir/$eco_name
+read_db $eco_in.odb
 
 # The parasitics come before the constraints: the port budgets take as reference the register
 # nearest the mean clock arrival when the SDC is read, and sign-off picks it on extracted wires.
@@ -24,7 +31,7 @@ read_db $build_dir/6_final.odb
 # saw at +14 ps missed by 3.6 ps at sign-off (run tree-11).
 set_platform_rc
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $eco_in.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -35,7 +42,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-stage_report 7_eco_before
+stage_report ${eco_name}_before
 
 # Repair
 # The filler comes out so that new buffers can be placed, and goes back after routing.
@@ -327,7 +334,7 @@ if {[llength $unrouted]} {
 # A route started again in the same session after DRT-1231 kept 431 violations to the last pass
 # (eco-12), so the stage stops instead and names the nets to list in eco_reroute_nets.
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1} message]
 set output [utl::teeStringEnd]
 if {$failed} {
   set nets {}
@@ -353,7 +360,7 @@ foreach net [$block getNets] {
     lappend clock_names [$net getName]
   }
 }
-set access_report $report_dir/7_eco_access.txt
+set access_report $report_dir/${eco_name}_access.txt
 if {[catch {check_access_pads $block $clock_names $access_report} message]} {
   if {![string match "access landings: *" $message]} {
     error $message
@@ -391,7 +398,7 @@ if {[catch {check_access_pads $block $clock_names $access_report} message]} {
   puts $file "used by the pin's wire: [llength $used] of [llength $listed]"
   close $file
   if {[llength $used]} {
-    write_db $build_dir/7_eco_rejected.odb
+    write_db ${eco_out}_rejected.odb
     error "eco: [llength $used] access pads used by their pins' wires lie within spacing of clock wires: [join $used {; }]"
   }
   puts "eco: [llength $listed] access pads near clock wires, none of them used by the pin's wire"
@@ -411,8 +418,8 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
-write_db $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
+write_db $eco_out.odb
+write_def $eco_out.def
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach cell [$lib getMasters] {
@@ -421,15 +428,15 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_cells $build_dir/7_eco.v
+write_verilog -remove_cells $physical_cells $eco_out.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
+write_spef $eco_out.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $eco_out.spef
 }
-stage_report 7_eco
-set file [open $report_dir/7_eco_corners.txt w]
+stage_report $eco_name
+set file [open $report_dir/${eco_name}_corners.txt w]
 foreach corner {SS FF} {
   foreach {kind delay} {setup max hold min} {
     foreach clock [all_clocks] {
