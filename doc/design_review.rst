@@ -14,7 +14,8 @@ reviewed on the databases of run ``tree-10`` (R7-1 to R7-4). The clock pass of d
 was reviewed on the databases of run ``layers-17`` (R8-1 to R8-5), and the blocked access pads of
 signal pins in the clock pass on the databases of run ``signoff-9`` (R9-1 and R9-2). The move to an
 outline on the chip's grids was reviewed on the plan's outline section and the floorplan, power grid
-and clock tree scripts (OG-1 to OG-3), with no serious fault found. Bench runs are named
+and clock tree scripts (OG-1 to OG-3), with no serious fault found. R10-1 came from a crash of the
+ECO in run ``signoff-12``. Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -316,6 +317,11 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - The plan now says that pin access proves one point legal, which is the only way in where the pin is crowded, and names the M2 case. A check of every signal wire against the clock wires after routing was suggested and not added, because the routing and LVS checks of sign-off judge the wires.
      - plan, Clock, power and scan; routing and LVS at sign-off
+   * - R10-1
+     - The ECO upsized clock buffers whose loads saw more than 55 ps at SS. In the first ECO of ``signoff-12`` three taps took BUFx16f, the stage destroyed the FIXED wires of their nets as those of moved cells, and the router, which leaves FIXED nets alone, never routed them again. The stage crashed on a null wire. R8-2's outcome, that the ECO routes again a clock net whose pins it changes, was wrong.
+     - serious
+     - The ECO resizes no clock tree cell. It stops if a clock load pin is over the 60 ps limit at SS, and before its route if any FIXED net has no wire.
+     - ECO of ``signoff-12`` (worst clock slew 58.7 ps at SS, no FIXED net without a wire); tree slew at every pin in the own skew check at sign-off
    * - OG-1
      - The core of 516.24 x 85.32 um holds the frozen 23,331.9 um2 at 52.97%, and the floorplan stage stops above 53%, which is 23,344.2 um2. A 34-bit register of scan flops added before the build would stop ``make floorplan``.
      - minor
