@@ -121,7 +121,8 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
        (``tests/capture/run.sh``), a capture cycle with SS and FF delays back-annotated, compared bit
        for bit with a zero-delay run. Its first runs on the netlist of ``signoff-10`` passed at SS
        and FF (8,545 bits each, 0 mismatches), and the planted fault ``capture_clock_late`` failed
-       at both corners with one mismatch at the delayed flop
+       at both corners with one mismatch at the delayed flop. In ``make signoff`` of ``signoff-12``
+       it passed at SS and FF on the signed netlist
    * - R2-3
      - A clk_pix reset that ends just after a packet header makes the parser take coefficient data
        as a header, or drops packets sent straight after reset.

@@ -112,44 +112,44 @@ which includes the block's insertion delay. Every input is timed as if driven by
    * - ``scan_out`` and the other outputs, in scan shift
      - output delay 5.0 ns (50% of the period) to clk_pix
 
-The figures below are from the sign-off run ``signoff-10`` and change whenever the clock tree is
+The figures below are from the sign-off run ``signoff-12`` and change whenever the clock tree is
 rebuilt. The sign-off command gives the mean arrivals, the slew and the port skew, and our own
 skew check (``scripts/check_skew.tcl``) gives the sink range and the skew.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``signoff-10``)
+   * - Figure (``signoff-12``)
      - SS
      - TT
      - FF
    * - clk_pix pin to register and SRAM clock pins, earliest to latest
-     - 427.2 to 501.4 ps
-     - 329.6 to 385.9 ps
-     - 273.4 to 321.3 ps
+     - 427.0 to 494.4 ps
+     - 330.8 to 381.4 ps
+     - 275.5 to 317.3 ps
    * - clk_pix skew over every sink
-     - 74.2 ps
-     - 56.3 ps
-     - 47.8 ps
+     - 67.4 ps
+     - 50.5 ps
+     - 41.8 ps
    * - clk_pix mean arrival at the registers
-     - 440.6 ps
-     - 339.3 ps
-     - 281.8 ps
+     - 437.9 ps
+     - 336.6 ps
+     - 279.2 ps
    * - clk_fab mean arrival at the registers
-     - 154.7 ps
-     - 111.0 ps
-     - 86.0 ps
+     - 147.6 ps
+     - 105.2 ps
+     - 81.1 ps
    * - slew at the clock pins
      -
-     - 40.3 ps
+     - 35.8 ps
      -
    * - skew at the port registers (worst of both modes)
-     - 41.6 ps
+     - 37.9 ps
      -
      -
 
 Our own check reads the slew at every pin of the trees at every corner in both modes, and no pin
-is over the 60 ps limit (57.5 ps at SS at worst, at a leaf buffer output). The chip's clock budget
+is over the 60 ps limit (58.7 ps at SS at worst, at the clock pin of a FIFO entry's clock gate). The chip's clock budget
 should allow for the latest sink above rather than the mean.
 
 Resets and start-up
@@ -199,15 +199,15 @@ Scan
 ----
 
 Every flop is a scan flop in one of eight chains from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, 256 or 257 bits long. Shift with ``test_mode`` = 1 and
+``scan_out[i]`` on the east edge, 1,068 or 1,069 flops long. Shift with ``test_mode`` = 1 and
 ``scan_en`` = 1 on ``clk_pix`` at up to 100 MHz. In functional use both are 0.
 
 Power and IR drop
 -----------------
 
 On the testbench's workload run (a full calibration load, then 12 lines with 80-cycle blanking and
-``out_ready`` always high, 21.7 us in all), the block draws 63.7 mW at TT (run
-``signoff-10``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
+``out_ready`` always high, 21.7 us in all), the block draws 63.6 mW at TT (run
+``signoff-12``). Of that, 40.3 mW is the ten SRAMs, each counted at no less than the specification's
 4 mW, 3.5 mW is the clock network and 1.3 mW is leakage. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
@@ -229,8 +229,8 @@ the routed block of release 1.1. On the new outline only this position has been 
 copies of the stack, 86.4 um apart, see the array at other heights. Over those
 positions the worst static drop on the earlier routed block (run ``ir-3``) was 10.0 to 11.0 mV on
 VDD and 8.8 to 10.4 mV on VSS, against 21 mV (3% of 0.7 V), with the workload's power at TT and
-every SRAM counted at 4 mW. On the database of run ``signoff-10`` at that worst position, sign-off
-reads a worst drop of 9.6 mV on VSS (1.37%) and 7.6 mV on VDD. The whole 3% is the block's own, and the drop
+every SRAM counted at 4 mW. On the database of run ``signoff-12`` at that worst position, sign-off
+reads a worst drop of 9.7 mV on VSS (1.39%) and 6.0 mV on VDD (0.85%). The whole 3% is the block's own, and the drop
 from the package to the bumps is not included. A coarser array, smaller pads or a different rail
 assignment needs a new analysis, for which ``scripts/power_sources.tcl`` holds the bump values and
 writes the feed points.

@@ -214,6 +214,12 @@ capture edge launches, and on the same netlist both corners failed, in 814 s:
    CAPTURE FAIL at SS: mismatches against the zero-delay run
    CAPTURE FAIL at FF: mismatches against the zero-delay run
 
+In ``make signoff`` of run ``signoff-12`` the check passed on the signed netlist in 850 s. Icarus
+annotated all 85,696 cells at each corner, and 8,545 bits were compared at SS and at FF with 0
+mismatches (237 unknown in both runs). ``scan_out[4]`` arrived at 583.0 ps in OpenSTA and 582.2 ps
+in simulation at SS, and at 336.2 and 336.0 ps at FF. The fault is planted again on that netlist by
+the release bars (``runs/signoff-12.rst``).
+
 The check leaves these untested:
 
 - The SRAM model has no delays. Its read data changes at its clock edge, and the wires into its pins
@@ -225,9 +231,10 @@ The check leaves these untested:
 - The SDF keeps one value per conditional arc. Conditional arcs beside an unconditional one are
   dropped, and a cell with only conditional arcs (the XOR and XNOR) takes the fastest of them at FF
   and the slowest at SS.
-- One pattern of 8,545 bits is simulated. The 354 bits that are unknown in both runs come from SRAM
-  read data, which the model leaves unknown outside the cycle after a read, so those flops are not
-  really compared. Each further pattern (``PATTERNS``) adds 1,069 shift cycles to every run.
+- One pattern of 8,545 bits is simulated. The bits that are unknown in both runs (354 on the
+  netlist of ``signoff-10``, 237 on that of ``signoff-12``) come from SRAM read data, which the
+  model leaves unknown outside the cycle after a read, so those flops are not really compared.
+  Each further pattern (``PATTERNS``) adds 1,069 shift cycles to every run.
 - TT is not simulated, and both corners use the one SPEF that the flow writes.
 
 Mutants and coverage

@@ -484,3 +484,35 @@ typical-only view and is an estimate.
      -
      - 8,990 um2 (72,979 cells, hierarchy kept)
      - ``size-1.rst``
+   * - ``signoff-12`` (global route)
+     - global route on 518.4 x 86.4 um, judged before detailed routing
+     - -43.0 ps / -831.9 ps
+     - +2.2 ps
+     - 0
+     -
+     - 10,500 um2
+     - ``signoff-12.rst``
+   * - ``signoff-12`` (first ECO)
+     - ECO crashed after its route: upsized taps had lost their FIXED clock wires
+     - -19.7 ps / -83.9 ps (routed, before the ECO)
+     - -7.8 ps (routed, before the ECO)
+     - 0
+     - 0
+     -
+     - ``signoff-12.rst``
+   * - ``signoff-12`` (second ECO)
+     - ECO without clock resizing, one round
+     - +5.1 ps / 0
+     - +19.1 ps
+     - 0
+     - 0
+     -
+     - ``signoff-12.rst``
+   * - ``signoff-12``
+     - ``make signoff`` from an empty build folder with the ECO in two rounds, release bars
+     - +25.1 ps func SS, +604.0 ps shift SS
+     - +19.1 ps (func and shift, FF)
+     - 0
+     - 0 in the flow, 0 at sign-off
+     - 10,593.5 um2
+     - ``signoff-12.rst``
