@@ -406,13 +406,13 @@ reserved M7 track step                            0.32
 
 The 6:1 outline on this grid nearest to 52% starting utilization is 518.4 x 86.4 um (60 x 10 steps,
 44,789.76 um2, 320 rows). The frozen netlist has 9,287.1 um2 of scan-inserted cells and 14,044.8 um2
-of macros (23,331.9 um2). With the margins above the core is 516.24 x 85.32 um (316 rows), so the
+of macros (23,331.9 um2). With the margins above, the core is 516.24 x 85.32 um (316 rows), so the
 starting utilization is 52.97%. The next outlines on the grid, 77.76 and 95.04 um tall, give about
 65% and 44%. Padding is not counted, as before.
 
 The floorplan stage allows one point around 52%, so at 52.97% only 12.3 um2 of cell area is left
 before it stops (about 34 scan flops). The floorplan report prints this headroom
-(``utilization_headroom_um2``, 12.2 um2 in the first build on this outline, since the stage sums
+(``utilization_headroom_um2``, 12.2 um2 in run ``signoff-12``, since the stage sums
 the exact cell areas), and a netlist change is judged against it first.
 
 The macros keep their upright facing pairs. The core's 85.32 um leaves 0.66 um above and below an
