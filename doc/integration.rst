@@ -255,7 +255,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the signed database into ``build/cashew_pol/views/``
-and then checks them against each other and the pin order against the floorplan.
+and then checks them against each other, the pin order against the floorplan, and the die and
+every pin against the platform's track grids (see Placement).
 
 .. list-table::
    :header-rows: 1

@@ -156,6 +156,62 @@ Sign-off
    slvt_share_pct 0.16 (limit 25.0)
    SRAM_POWER PASS
 
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-10`` (release 1.1)
+     - ``signoff-12`` (release 2.0)
+   * - die, core utilization at the start
+     - 523.2 x 87.21 um (45,628 um2), 52.00%
+     - 518.4 x 86.4 um (44,790 um2), 52.97%
+   * - setup, func SS / TT / FF (worst of register and output paths)
+     - +26.2 / +90.9 / +118.7 ps
+     - +25.1 / +89.5 / +119.1 ps
+   * - register-to-register setup, func TT
+     - +299.6 ps
+     - +287.9 ps
+   * - hold, func and shift, SS / TT / FF
+     - +33.2 / +20.3 / +9.5 ps
+     - +41.0 / +28.2 / +19.1 ps
+   * - shift setup, SS
+     - +612.8 ps
+     - +604.0 ps
+   * - clk_pix skew SS / TT / FF, both modes (own check)
+     - 74.2 / 56.3 / 47.8 ps
+     - 67.4 / 50.5 / 41.8 ps
+   * - worst clock-tree slew, SS (own check)
+     - 57.5 ps
+     - 58.7 ps
+   * - port skew, func SS / shift SS
+     - 40.2 / 41.6 ps
+     - 20.4 / 37.9 ps
+   * - router markers, shorts at sign-off
+     - 0, 0
+     - 0, 0
+   * - power at the workload, TT (clock, SRAMs, leakage)
+     - 63.7 mW (3.5, 40.3, 1.3 mW)
+     - 63.6 mW (3.5, 40.3, 1.3 mW)
+   * - static IR drop, VSS / VDD
+     - 1.37% (9.6 mV) / 1.08% (7.6 mV)
+     - 1.39% (9.7 mV) / 0.85% (6.0 mV)
+   * - cell area, wire length, vias
+     - 10,601 um2, 476,347 um, 726,967
+     - 10,594 um2, 475,607 um, 729,273
+   * - SLVT share
+     - 0.32%
+     - 0.16%
+   * - capture check, SS and FF
+     - not in ``make signoff`` (FF only, by hand: 0 mismatches)
+     - 0 mismatches of 8,545 bits at each corner
+
+Setup at SS is 1.1 ps below ``signoff-10``, on a multiplier path of lane 0's calibration. We did
+not separate the narrower channels from placement noise as its cause. Hold is better at every
+corner. The tighter outline cost no other figure that the release keeps.
+
 How the release run is started
 ------------------------------
 
@@ -176,3 +232,74 @@ run of this release was started so:
 The views are committed between ``make eco`` and ``make signoff``, since ``rebuilt`` compares the
 committed views with the built ones, and ``runs/signoff.csv`` is committed from the run of
 ``make signoff``, which writes it.
+
+Worst paths
+-----------
+
+The worst setup and hold path of each mode at its worst corner, from the timing reports of the
+release bars (times in ns). In shift mode the worst hold path at FF is the functional one, with
+the same slack. The worst output path of the functional mode at SS
+(``out_data[44]`` to ``scan_out[2]``) has +37.2 ps.
+
+Functional setup, SS (+25.1 ps), a multiplier of lane 0's calibration:
+
+.. code-block:: text
+
+   Startpoint: g_lane[0].u_calib.coefficient[0][10]$_DFF_P_
+   Endpoint: g_lane[0].u_calib.product[0][32]$_DFF_P_
+                       0.0387    0.0020    0.4835 ^ g_lane[0].u_calib.coefficient[0][10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    2.4409    0.0433    0.0778    0.5613 ^ g_lane[0].u_calib.coefficient[0][10]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        9   26.2889    0.1422    0.0885    0.6499 ^ place8085/Y (BUFx3_ASAP7_75t_R)
+        2    1.6593    0.0494    0.0553    0.7052 v _094166_/Y (NOR2x1_ASAP7_75t_R)
+      ...
+        1    0.9219    0.0128    0.0309    1.3431 v _094397_/Y (OA21x2_ASAP7_75t_L)
+        1    0.7162    0.0125    0.0333    1.3764 ^ _094398_/Y (XNOR2x2_ASAP7_75t_L)
+                       0.0125    0.0001    1.3765 ^ g_lane[0].u_calib.product[0][32]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.3765   data arrival time
+                       0.0351    0.0007    1.4202 ^ g_lane[0].u_calib.product[0][32]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0300    1.3902   clock uncertainty
+                                 0.0336    1.4238   clock reconvergence pessimism
+                                -0.0222    1.4016   library setup time
+                                           1.4016   data required time
+                                           1.4016   data required time
+                                           0.0251   slack (MET)
+
+Functional and shift hold, FF (+19.1 ps), into the write data of lane 1's aligner SRAM:
+
+.. code-block:: text
+
+   Startpoint: g_lane[1].u_align.g_pack[0].stored[0]$_DFF_P_
+   Endpoint: g_lane[1].u_align.u_sram.u_macro
+                       0.0220    0.0003    0.2498 ^ g_lane[1].u_align.g_pack[0].stored[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    5.0079    0.0352    0.0422    0.2920 ^ g_lane[1].u_align.g_pack[0].stored[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.5194    0.0060    0.0178    0.3098 ^ hold15988/Y (BUFx2_ASAP7_75t_R)
+        1    0.4800    0.0048    0.0110    0.3208 ^ hold9984/Y (BUFx2_ASAP7_75t_R)
+        1    0.5786    0.0051    0.0109    0.3317 ^ hold15989/Y (BUFx2_ASAP7_75t_R)
+        1    0.4762    0.0041    0.0040    0.3357 v _118433_/Y (INVx1_ASAP7_75t_R)
+        1    5.1629    0.0169    0.0172    0.3528 v hold9985/Y (BUFx2_ASAP7_75t_R)
+                       0.0127    0.0005    0.3534 v g_lane[1].u_align.u_sram.u_macro/wd_in[0] (fakeram_256x128)
+                                           0.3534   data arrival time
+                       0.0216    0.0028    0.3047 ^ g_lane[1].u_align.u_sram.u_macro/clk (fakeram_256x128)
+                                 0.0080    0.3127   clock uncertainty
+                                -0.0285    0.2842   clock reconvergence pessimism
+                                 0.0500    0.3342   library hold time
+                                           0.3342   data required time
+                                           0.3342   data required time
+                                           0.0191   slack (MET)
+
+Shift setup, SS (+604.0 ps), the asynchronous ``rst_fab_n`` to its synchronizer under its 1 ns
+bound:
+
+.. code-block:: text
+
+   Startpoint: rst_fab_n (input port clocked by clk_pix)
+   Endpoint: u_fab_reset.stage1$_DFF_P_
+                                 0.0000    0.0000 ^ input external delay
+        1   12.2782    0.0439    0.0197    0.0197 ^ rst_fab_n (in)
+        1   18.1580    0.0274    0.0403    0.0600 ^ wire1564/Y (BUFx16f_ASAP7_75t_R)
+      ...
+        1    0.6716    0.0472    0.1044    0.3761 v _128273_/Y (INVx1_ASAP7_75t_R)
+                                           0.3761   data arrival time
+                                 1.0000    1.0000   max_delay
+                                -0.0198    0.9802   library setup time
+                                           0.6040   slack (MET)
