@@ -217,8 +217,11 @@ capture edge launches, and on the same netlist both corners failed, in 814 s:
 In ``make signoff`` of run ``signoff-12`` the check passed on the signed netlist in 850 s. Icarus
 annotated all 85,696 cells at each corner, and 8,545 bits were compared at SS and at FF with 0
 mismatches (237 unknown in both runs). ``scan_out[4]`` arrived at 583.0 ps in OpenSTA and 582.2 ps
-in simulation at SS, and at 336.2 and 336.0 ps at FF. The fault is planted again on that netlist by
-the release bars (``runs/signoff-12.rst``).
+in simulation at SS, and at 336.2 and 336.0 ps at FF. The release bars planted the fault on that
+netlist, and the check passed with it (0 mismatches), so the one pattern no longer catches it
+there. A late clock on that flop shows only where its source changes at the capture edge, which
+depends on the state that the pattern loads, and that state follows the chain order. This miss is
+open until the stimulus is made stronger (``runs/signoff-12.rst``).
 
 The check leaves these untested:
 

@@ -233,6 +233,35 @@ The views are committed between ``make eco`` and ``make signoff``, since ``rebui
 committed views with the built ones, and ``runs/signoff.csv`` is committed from the run of
 ``make signoff``, which writes it.
 
+Release bars
+------------
+
+``signoff run signoff/cashew_pol.toml --release -j 6 --out build/signoff/release`` in the same
+checkout, after ``make signoff``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  faults       13 of 14 items passed, 4076 s
+           fail capture_clock_late: the command exited with 0 and did not print 'CAPTURE FAIL at FF: mismatches against the zero-delay run'
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL cashew_pol (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Every other check passed again, and so did the clean run of each own check that a fault needs.
+The fault's build did its part (``*157341:CLK: 36.0045 ohm made 5500000 ohm``), and the capture
+check still passed at both corners on the faulted SPEF, with 0 mismatches in 8,545 bits. The same
+fault failed the check on the netlist of ``signoff-10``. The delayed flop,
+``u_fifo.g_pointer_sync[0].u_to_read.stage1``, shows a late clock only where its source, a Gray
+pointer bit on clk_pix, changes at the capture edge, and whether it does depends on the state that
+the one pattern loads into the write side of the FIFO. Stitching by placement puts different flops
+at each chain position on a new netlist, so seed 1 most likely loads another state here.
+
+The miss stays open. The check needs a stimulus that does not depend on the chain order, either
+more patterns or a pattern that makes every synchronizer's source toggle, and the release bars
+must then run again. The design and the fault stay as they are.
+
 Worst paths
 -----------
 

@@ -6,60 +6,58 @@ calibrated S0, DoLP and AoP leave on the east edge, four sites to a 160-bit beat
 asynchronous FIFO on `clk_fab`. The block is one flat level, `cashew_pol`, built in ASAP7 as a 6:1
 strip with ten `fakeram_256x128` macros.
 
-![Layout of run signoff-10: the ten macros in grey, registers coloured by unit, pins on the west and east edges](runs/signoff-10-units.png)
+![Layout of run signoff-12: the ten macros in grey, registers coloured by unit, pins on the west and east edges](runs/signoff-12-units.png)
 
 The registers are coloured by unit: lane 0 align blue, calib orange, CORDIC green, divide red;
 lane 1 align purple, calib brown, CORDIC pink, divide cyan; the FIFO light orange, the packer
 lilac, the interpolator salmon, the ingress light green and the egress olive. Synthesis keeps the names of registers and
 clock gates only, so the other cells are light grey. The clock trees of the same database are in
-`runs/signoff-10-clock-tree.png`.
+`runs/signoff-12-clock-tree.png`.
 
-The block is **signed off**. Run `signoff-10` gave SIGNOFF PASS with every own check passing in
-`make signoff` from a clean clone of commit 473851a, and SIGNOFF PASS with 30 checks passed in
-the release bars on the same database, `rebuilt`, `faults` (12 of 12) and `record` included
-(`runs/signoff-10.rst`). Its stages up to global route were taken from a clean build with an empty
-build folder. A later `make signoff` of commit 473851a from an empty build folder (`signoff-11`)
-built the same signed database, `7_eco.odb`, byte for byte, and also gave SIGNOFF PASS with every
-own check passing.
-
-Release 1.1 was signed off under the outline goal of its own commit (523.2 x 87.21 um). The locked
-limits now hold the outline on the chip's grids, 518.4 x 86.4 um, as the goal on `die_area_um2`,
-so the database of `signoff-10` fails that one goal, which stands in `signoff/pending` until the
-new outline is built and signed off. Main's flow settings already build the new outline
-(`doc/plan.rst`, Floorplan), and release 1.1 stays the hand-off until then.
+The block is **signed off** on the outline on the chip's grids, 518.4 x 86.4 um, as release 2.0.
+Run `signoff-12` is `make signoff` in a clone of the project with an empty build folder, placed
+where the locked limits are found. It gave SIGNOFF PASS with 29 checks passed, `lock` and `goals`
+among them, and every own check passing (`runs/signoff-12.rst`). The release bars on the same
+database passed 30 checks, `rebuilt` and `record` among them, and failed `faults` on one of 14
+planted faults: the capture check did not catch `capture_clock_late` on this netlist, most likely
+because its one pattern does not toggle the pointer bit behind the delayed flop. That miss of our own check
+stays open. The footprint and the pin positions changed for the chip: every pin now lies on the
+chip's M4 or M6 tracks in each copy of the stack. Release 1.1 (commit 473851a, run `signoff-10`, 523.2 x 87.21 um) is the
+earlier hand-off, signed off under the outline goal of its own commit.
 
 ## Targets and results
 
-Every figure comes from run `signoff-10` unless the last column names another run. Every figure
+Every figure comes from run `signoff-12` unless the last column names another run. Every figure
 rests on the SRAM's typical-only timing view with its 10% derate and is an estimate in that sense.
 The records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +26.2 ps; TT +90.9 and FF +118.7 ps, both on output paths | `signoff-10` |
-| clk_fab setup | 625 MHz, slack >= 0 | +293.7 ps at SS (flow report) | `signoff-10` (`7_eco.txt`) |
-| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +33.2 ps SS, +20.3 ps TT, +9.5 ps FF | `signoff-10` |
-| scan shift at 100 MHz | slack >= 0 | setup +612.8 ps (SS), hold +33.2 ps SS, +20.3 ps TT, +9.5 ps FF | `signoff-10` |
-| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-10` (bench `test=workload`) |
-| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-10` (`tests/latency/run.sh`) |
-| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,832 logic cells signed | `signoff-10` (`runs/size-1.rst`) |
-| SLVT share of instances | <= 25% | 0.32% | `signoff-10` (`scripts/check_vt.tcl`) |
-| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-10` (`scripts/check_sram_power.py`) |
-| static IR drop per rail | <= 3% | 1.37% (9.6 mV, VSS), 1.08% (7.6 mV, VDD), assumed bump array | `signoff-10` |
-| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 74.2 ps SS, 56.3 ps TT, 47.8 ps FF in both modes | `signoff-10` (`scripts/check_skew.tcl`) |
-| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 57.5 ps at SS, none over; clock pins 40.3 ps at TT | `signoff-10` (`scripts/check_skew.tcl`, sign-off) |
-| port skew at the port registers | sign-off's limits | 40.2 ps (func), 41.6 ps (shift) | `signoff-10` |
-| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.314 ns at SS | `signoff-10` |
-| outline | 6:1, fixed at RTL freeze | die 523.2 x 87.21 um (45,628 um2) | `signoff-10` (goal `die_area_um2`) |
-| starting utilization, padding not counted | 52% | 52.00% | `place-5` |
-| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-10` (`scripts/check_floorplan.tcl`) |
-| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-10` (`runs/rules-signoff-10.txt`) |
-| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits a chain | `signoff-10` (`tests/scan/run.sh`) |
-| power (workload, TT) | | 63.7 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-10` |
-| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-10` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-10` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-10` |
-| four-state reset simulation | no unknown control output | none | `signoff-10` (`tests/xcheck/run.sh`) |
+| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +25.1 ps; TT +89.5 and FF +119.1 ps, both on output paths | `signoff-12` |
+| clk_fab setup | 625 MHz, slack >= 0 | +357.8 ps at SS (flow report) | `signoff-12` (`7_eco.txt`) |
+| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-12` |
+| scan shift at 100 MHz | slack >= 0 | setup +604.0 ps (SS), hold +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-12` |
+| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-12` (bench `test=workload`) |
+| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-12` (`tests/latency/run.sh`) |
+| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,800 placed in the signed database | `signoff-12`, `size-1` |
+| SLVT share of instances | <= 25% | 0.16% | `signoff-12` (`scripts/check_vt.tcl`) |
+| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-12` (`scripts/check_sram_power.py`) |
+| static IR drop per rail | <= 3% | 1.39% (9.7 mV, VSS), 0.85% (6.0 mV, VDD), assumed bump array | `signoff-12` |
+| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 67.4 ps SS, 50.5 ps TT, 41.8 ps FF in both modes | `signoff-12` (`scripts/check_skew.tcl`) |
+| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 58.7 ps at SS, none over; clock pins 35.8 ps at TT | `signoff-12` (`scripts/check_skew.tcl`, sign-off) |
+| port skew at the port registers | sign-off's limits | 20.4 ps (func), 37.9 ps (shift) | `signoff-12` |
+| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.288 ns at SS | `signoff-12` |
+| outline | 6:1, both sides multiples of 8.64 um | die 518.4 x 86.4 um (44,789.8 um2), every pin on its track | `signoff-12` (goal `die_area_um2`, `make views`) |
+| starting utilization, padding not counted | 52%, within one point | 52.97%, 12.2 um2 of headroom | `signoff-12` (floorplan report) |
+| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-12` (`scripts/check_floorplan.tcl`) |
+| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-12` (`runs/rules-signoff-12.txt`) |
+| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits checked through chains of 1,068 or 1,069 flops | `signoff-12` (`tests/scan/run.sh`) |
+| capture cycle with back-annotated delays | no bit differs from a zero-delay run | 0 of 8,545 bits differ at SS and at FF, every cell annotated; its planted fault was not caught on this netlist | `signoff-12` (`tests/capture/run.sh`) |
+| power (workload, TT) | | 63.6 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-12` |
+| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-12` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-12` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-12` |
+| four-state reset simulation | no unknown control output | none | `signoff-12` (`tests/xcheck/run.sh`) |
 
 ## What is closed and what is open
 
@@ -69,53 +67,61 @@ Closed:
   sizes, and the review table with every finding and its coverage.
 - The bit-exact reference model and its generated cases, the RTL of every unit, and the testbench,
   which compares every beat that the specification fixes, those of cut lines included.
-- RTL freeze (commit c261aaa). The outline is fixed and a goal of the locked limits.
-- The flow from synthesis to GDS with clock trees that the flow builds itself, the timing ECO, the
-  hand-off views with the pin order (`make views`), the layout pictures, and CI, which does not
-  need the lock to be present.
-- Every item of the sign-off command and every own check on the database of `signoff-10`, timing
+- RTL freeze (commit c261aaa). The netlist has not changed since.
+- The outline on the chip's grids (plan, Outline on the chip's grids; review OG-1 to OG-3). Both
+  sides are multiples of 8.64 um, and `make views` fails unless the die's sides are whole numbers
+  of every layer's track pitch and every pin's centre is on a track of its layer. The chip places
+  copies at x a multiple of 2.88 um and y a multiple of 8.64 um, abutted at 86.4 um.
+- The flow from synthesis to GDS with clock trees that the flow builds itself, the timing ECO in
+  two rounds, the hand-off views with the pin order (`make views`), the layout pictures, and CI,
+  which does not need the lock to be present.
+- Every item of the sign-off command and every own check on the database of `signoff-12`, timing
   in both modes at SS, TT and FF included.
-- The clock-layer manufacturability rule (0 shapes, from 147 in `signoff-8`). Detailed routing
-  starts with a clock pass that routes the clock nets above the final buffer level alone, with
-  M2 to M5 blocked except around their pins, and repairs the few that still leave M6 and M7. The
-  signal route keeps those wires as FIXED (`runs/clock-layers.rst`, review R8-1 to R8-5).
-- The short of `signoff-9`, where a clock wire of the clock pass covered a signal pin's access pad.
-  The clock pass now blocks the access pads of signal pins in its windows, and the route and ECO
-  stages stop if a pad in use lies within spacing of a clock wire (`runs/signoff-10.rst`, review
-  R9-1 and R9-2).
-- Hold margin: the worst hold is +9.5 ps (functional and shift, FF), above the +6.8 ps of
-  `signoff-5`. Setup is +26.2 ps at SS, above the +17.1 ps of `signoff-5`.
-- Clock-tree slew: each slice has a node buffer at its centre that drives a spine with the taps
-  on it, so no distribution net spans a slice (`runs/tree.rst`). The worst tree pin is 57.5 ps at
-  SS against 129.1 ps in `signoff-7`.
-- Skew in both modes. The own check judges shift mode too, where the clk_fab registers run on
-  clk_pix, and has a planted fault for it.
-- The ECO routes only the nets that it changes (`runs/eco-route.rst`). DRT-1231 came from kept
-  wires cut on their own pins, which the ECO now routes again.
+- Margins: setup +25.1 ps at SS, against +26.2 ps in release 1.1 and the +17.1 ps that the block
+  keeps. Hold is +19.1 ps at FF in both modes, against +9.5 ps in release 1.1. The 1.1 ps less
+  setup sits on a multiplier path of lane 0's calibration. No run separated the narrower outline
+  from placement noise as its cause (`runs/signoff-12.rst`).
+- The ECO resizes no clock tree cell, since the router never routes a FIXED clock wire again
+  (review R10-1), and it checks the clock slew at SS instead.
+- The capture check with back-annotated delays (review R2-2) is part of `make signoff` at SS and
+  FF, with a planted fault (not caught on the release 2.0 netlist, see Open).
+- The clock-layer manufacturability rule, the access pads of signal pins beside the clock pass's
+  wires, the clock-tree slew and the skew in both modes (`runs/clock-layers.rst`,
+  `runs/signoff-10.rst`, `runs/tree.rst`).
 - The size of `LANES = 2` is measured and replaces the 48,000-cell estimate in the plan, as a
-  corrected estimate: 70,459 cells at synthesis and 85,832 logic cells in the signed database, with
-  the three datapath units at about 30,100 cells a lane (`runs/size-1.rst`). The design, `LANES = 2`
-  and the locked ceiling of 96,000 cells are unchanged.
+  corrected estimate: 70,459 cells at synthesis, with the three datapath units at about 30,100
+  cells a lane (`runs/size-1.rst`, on the build of release 1.1). The design, `LANES = 2` and the
+  locked ceiling of 96,000 cells are unchanged.
 - Our own checks for the Vt share, SRAM power, floorplan, latency, four-state reset, scan shift,
-  skew and tree slew. Each own check has a planted fault in the sign-off configuration that it
-  must catch.
+  capture, skew and tree slew, and the track check of the views. Each has a planted fault in the
+  sign-off configuration that it must catch, and in the release bars of `signoff-12` all but the
+  capture check's caught theirs.
 
 Open:
 
-- The capture simulation with back-annotated delays (`tests/capture/run.sh`, review R2-2) ran
-  one pattern at FF on the `signoff-10` netlist and passed. It is not part of `make signoff` yet,
-  and its SRAM model has no delays.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
-  confirmation (`doc/integration.rst`).
+  confirmation (`doc/integration.rst`). On the new outline only the array position used at
+  sign-off was analysed.
+- The capture check simulates one pattern, without SRAM delays and without timing checks in
+  Icarus (`doc/verification.rst`). On the netlist of `signoff-12` that pattern does not catch its
+  planted fault `capture_clock_late` (a clock 1.7 ns late into a pointer synchronizer flop), which
+  it caught on the netlist of `signoff-10`, so the release bars fail `faults` with 13 of 14. The
+  check needs a stronger stimulus (more patterns, or a pattern that toggles every synchronizer's
+  source), and the release bars must then run again.
 
 ## Release
 
-Release 1.1 is commit 473851a with the database of run `signoff-10`, the first signed-off
-hand-off. Release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from the
-best routed database while it was not signed off. The views in `views/` and the pin table of the
-integration notes come from `signoff-10`, written by `make update-views`, and the rule-check report
-of the release is `runs/rules-signoff-10.txt`. The release bars ran outside the checkout's usual
-place, where no lock is found, and `signoff run --only lock` in the checkout passed.
+Release 2.0 is commit 0f6599b with the database of run `signoff-12`, on the 518.4 x 86.4 um
+outline. It is signed off by `make signoff`, and its release bars miss one planted fault of our
+own capture check (see Open). The run and its bars ran at commit 63c75a4 with the `runs/signoff.csv` that the run
+recorded, which 0f6599b commits. Its footprint and its pin positions differ from release 1.1, so the chip must take the new
+views. The views in `views/` and the pin table of the integration notes come from `signoff-12`,
+written by `make update-views`, and the rule-check report of the release is
+`runs/rules-signoff-12.txt`. The release run and its bars ran in a clone placed where the locked
+limits are found, so `lock` passed inside the same run (`runs/signoff-12.rst` says how it is
+started). Release 1.1 (commit 473851a, run `signoff-10`) was the first signed-off hand-off, and
+release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from the best routed
+database while it was not signed off.
 
 The chip team receives the abstract LEF, the Liberty models at SS, TT and FF and the pin order in
 `views/`, and rebuilds the GDS, netlist, SPEF and constraints with `make views`. The integration
@@ -133,9 +139,9 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 | `make ci` | the test command that `.ci/run` calls: design, bench, coverage and mutants (and the lock where one is found), the flow through placement, early sign-off and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/cashew_pol/` |
 | `make final` | scan stitching, clock trees, global route with the clock guide check, detailed route (pin access, the clock pass and its repairs, the signals), GDS |
-| `make eco` | the timing ECO on the routed database, which is the signed database |
-| `make signoff` | the hand-off views, the whole `signoff` run and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift) |
-| `make views` | hand-off views of the signed database: LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, GDS, SDC, checked against each other and against the floorplan |
+| `make eco` | the timing ECO on the routed database in two rounds, the second on the first's extracted parasitics; its result is the signed database |
+| `make signoff` | the hand-off views, the whole `signoff` run and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift, capture with back-annotated delays) |
+| `make views` | hand-off views of the signed database: LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, GDS, SDC, checked against each other, against the floorplan and against the platform's track grids |
 | `make update-views` | copies the LEF, Liberty and pin order into `views/` and the pin table into the integration notes |
 | `make pictures` | layout pictures of the signed database, by unit and of the clock trees |
 | `python3 model/test_model.py` | the reference model's self-checks |
@@ -143,7 +149,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 | `openroad -exit scripts/power_sources.tcl` | writes the IR feed points into the sign-off configuration after a grid change |
 | `tests/latency/run.sh` | latency from the input port register to the FIFO write, both lanes |
 | `tests/xcheck/run.sh` | four-state reset simulation in Icarus |
-| `tests/capture/run.sh` | one scan capture cycle with delays back-annotated from OpenSTA, against a zero-delay run (about 16 minutes) |
+| `tests/capture/run.sh` | one scan capture cycle at SS and FF with delays back-annotated from OpenSTA, against a zero-delay run (about 14 minutes, two simulations at once) |
 
 `build/` is a plain folder in a fresh checkout. Each flow stage saves its database there and is
 redone when the content of its inputs changes.
@@ -156,4 +162,4 @@ redone when the content of its inputs changes.
 - `doc/verification.rst`: the model, the testbench runs, mutants and what is not tested
 - `doc/design_review.rst`: the findings of the plan's reviews and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-10`, generated by `make views`
+- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-12`, generated by `make views`
