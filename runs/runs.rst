@@ -509,7 +509,7 @@ typical-only view and is an estimate.
      -
      - ``signoff-12.rst``
    * - ``signoff-12``
-     - ``make signoff`` from an empty build folder with the ECO in two rounds, release bars
+     - ``make signoff`` from an empty build folder with the ECO in two rounds (SIGNOFF PASS); release bars fail ``faults`` (13 of 14)
      - +25.1 ps func SS, +604.0 ps shift SS
      - +19.1 ps (func and shift, FF)
      - 0
