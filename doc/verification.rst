@@ -220,8 +220,9 @@ mismatches (237 unknown in both runs). ``scan_out[4]`` arrived at 583.0 ps in Op
 in simulation at SS, and at 336.2 and 336.0 ps at FF. The release bars planted the fault on that
 netlist, and the check passed with it (0 mismatches), so the one pattern no longer catches it
 there. A late clock on that flop shows only where its source changes at the capture edge, which
-depends on the state that the pattern loads, and that state follows the chain order. This miss is
-open until the stimulus is made stronger (``runs/signoff-12.rst``).
+depends on the state that the pattern loads, and that state follows the chain order. With seed 2
+the check failed at that flop on the same faulted netlist. This miss is open until the stimulus is
+made stronger (``runs/signoff-12.rst``).
 
 The check leaves these untested:
 

@@ -256,7 +256,14 @@ fault failed the check on the netlist of ``signoff-10``. The delayed flop,
 ``u_fifo.g_pointer_sync[0].u_to_read.stage1``, shows a late clock only where its source, a Gray
 pointer bit on clk_pix, changes at the capture edge, and whether it does depends on the state that
 the one pattern loads into the write side of the FIFO. Stitching by placement puts different flops
-at each chain position on a new netlist, so seed 1 most likely loads another state here.
+at each chain position on a new netlist, so seed 1 loads another state here. A probe ran the check
+by hand on the same faulted SPEF with ``SEED=2`` and failed at both corners, in 940 s, at that flop:
+
+.. code-block:: text
+
+   FF: mismatch: pattern 0 chain 1 position 1023 (u_fifo.g_pointer_sync[0].u_to_read.stage1$_DFF_P_): timed 1, zero-delay 0
+   CAPTURE FAIL at SS: mismatches against the zero-delay run
+   CAPTURE FAIL at FF: mismatches against the zero-delay run
 
 The miss stays open. The check needs a stimulus that does not depend on the chain order, either
 more patterns or a pattern that makes every synchronizer's source toggle, and the release bars

@@ -19,8 +19,8 @@ Run `signoff-12` is `make signoff` in a clone of the project with an empty build
 where the locked limits are found. It gave SIGNOFF PASS with 29 checks passed, `lock` and `goals`
 among them, and every own check passing (`runs/signoff-12.rst`). The release bars on the same
 database passed 30 checks, `rebuilt` and `record` among them, and failed `faults` on one of 14
-planted faults: the capture check did not catch `capture_clock_late` on this netlist, most likely
-because its one pattern does not toggle the pointer bit behind the delayed flop. That miss of our own check
+planted faults: the capture check did not catch `capture_clock_late` on this netlist, because its
+one pattern (seed 1) does not toggle the pointer bit behind the delayed flop; with seed 2 it did. That miss of our own check
 stays open. The footprint and the pin positions changed for the chip: every pin now lies on the
 chip's M4 or M6 tracks in each copy of the stack. Release 1.1 (commit 473851a, run `signoff-10`, 523.2 x 87.21 um) is the
 earlier hand-off, signed off under the outline goal of its own commit.
