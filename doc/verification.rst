@@ -149,11 +149,26 @@ Capture with back-annotated delays
 In capture (``test_mode`` = 1, ``scan_en`` = 0) ``clk_pix`` drives both clock trees, and the clk_fab
 tree gets the edge late. ``tests/capture/run.sh`` simulates that cycle on the signed netlist in
 Icarus with delays and compares it with a zero-delay run of the same netlist and stimulus. The
-bench loads a pseudo-random pattern into the eight chains at 100 MHz, gives one capture pulse with
-``scan_en`` low and unloads the result. Every bit read at ``scan_out`` must equal the same bit of
-the zero-delay run. That run takes the cells' Liberty functions, with 10 ps from clock to output in
-flops and latches so that its zero-delay clock tree cannot race the data. ``make signoff`` runs the
-check on the signed netlist and SPEF, at SS and FF in two Icarus processes at once.
+bench loads three patterns into the eight chains at 100 MHz, gives each one capture pulse with
+``scan_en`` low and unloads the result while the next pattern goes in. Every bit read at
+``scan_out`` must equal the same bit of the zero-delay run. That run takes the cells' Liberty
+functions, with 10 ps from clock to output in flops and latches so that its zero-delay clock tree
+cannot race the data. ``make signoff`` runs the check on the signed netlist and SPEF, with the
+zero-delay run and the SS and FF runs in three Icarus processes at once.
+
+A late clock at a flop shows only where the flop's D input changes at the capture edge, and a
+random load changes a given crossing's input in some patterns only. So pattern 0 is pseudo-random,
+and patterns 1 and 2 are pseudo-random except for the 25 flops listed in
+``tests/cases/capture/targets.txt``. In pattern 1 the write side runs, sees the read side's reset
+and leaves its own, so it jumps to the zero phase and clears a write pointer of all ones, and
+``rst_pix`` clears the status flags. Pattern 2 does the same on the read side with ``rst_fab``.
+Between them every synchronizer's source changes at a capture edge. The bench learns from the
+first load whether a chain inverts each targeted bit on its way in, and stops with an error if a
+target does not hold its value after a later load. It also reads the D input of every first stage
+(a flop named ``stage1``) at the falling edges before and after each capture pulse. The two reset
+synchronizers are left out, since their input is a reset port that stays inactive in capture. The
+check fails unless each of the other 19 first stages saw its D input change in at least one pattern
+of the zero-delay run.
 
 The delays come from OpenSTA. For each corner it reads the netlist, the SPEF, the shift-mode
 constraints with propagated clocks and that corner's cell Liberty, removes every derate of the
@@ -177,6 +192,8 @@ The check fails if any of these holds:
   annotated cells than the SDF holds
 - a simulated delay from a ``clk_pix`` edge to a ``scan_out`` change differs from OpenSTA's arrival
   (min at FF, max at SS) by more than 5 ps or 3%
+- a targeted flop is not in the scan order or does not hold its value after its load
+- a watched first stage saw no change of its D input at any capture edge of the zero-delay run
 - a bit differs from the zero-delay run
 
 The first runs of the check were on the netlist and SPEF of ``signoff-10``, one pattern with seed 1.

@@ -80,6 +80,23 @@ module capture_tb;
   logic [31:0] state [CHAINS];
   string       dump_file;
 
+  // Targeted flops and watched synchronizer inputs, generated from the scan order
+  `include "capture_targets.svh"
+
+  int    target_pattern [TARGETS];
+  int    target_chain [TARGETS];
+  int    target_position [TARGETS];
+  logic  target_value [TARGETS];
+  string target_name [TARGETS];
+  logic  target_shifted [TARGETS];
+  logic  target_inverted [TARGETS];
+  string watched_name [WATCHED];
+  int    watched_changes [WATCHED];
+  logic  [WATCHED-1:0] watched_before;
+  logic  [WATCHED-1:0] watched_after;
+
+  `include "capture_target_list.svh"
+
   // xorshift32, one generator for each chain
   function automatic logic next_bit(int k);
     state[k] = state[k] ^ (state[k] << 13);
@@ -95,6 +112,8 @@ module capture_tb;
 
   // One load cycle, with the bits of the previous pattern read on the way out. Inputs change and
   // scan_out is read at the falling edge, so both have half a period from the clock.
+  // A targeted flop takes the bit shifted in at cycle longest - 1 - position. Its value is known
+  // only after the first load shows whether the chain inverts it on the way in.
   task automatic shift_cycle(int pattern, int cycle);
     for (int k = 0; k < CHAINS; k++) begin
       if (pattern > 0 && cycle < length[k]) begin
@@ -104,8 +123,44 @@ module capture_tb;
         end
       end
       scan_in[k] = (pattern < patterns) ? next_bit(k) : 1'b0;
+      for (int t = 0; t < TARGETS; t++) begin
+        if (target_chain[t] == k && cycle == longest - 1 - target_position[t]) begin
+          if (pattern > 0 && target_pattern[t] == pattern) begin
+            scan_in[k] = target_value[t] ^ target_inverted[t];
+          end
+          target_shifted[t] = scan_in[k];
+        end
+      end
     end
     @(negedge clk_pix);
+  endtask
+
+  // After a load: learn the inversions from the first pattern, check the targets of the others
+  task automatic check_targets(int pattern);
+    for (int t = 0; t < TARGETS; t++) begin
+      if (target_state[t] !== 1'b0 && target_state[t] !== 1'b1) begin
+        $display("target %s is unknown after the load of pattern %0d", target_name[t], pattern);
+        finish_with("CAPTURE FAIL");
+      end
+      if (pattern == 0) begin
+        target_inverted[t] = target_state[t] ^ target_shifted[t];
+      end else if (target_pattern[t] == pattern && target_state[t] !== target_value[t]) begin
+        $display("target %s holds %b after the load of pattern %0d, not %b", target_name[t],
+                 target_state[t], pattern, target_value[t]);
+        finish_with("CAPTURE FAIL");
+      end
+    end
+  endtask
+
+  // A watched D input counts as changed where it is known on both sides of the capture edge.
+  task automatic count_changes();
+    for (int w = 0; w < WATCHED; w++) begin
+      if ((watched_before[w] === 1'b0 || watched_before[w] === 1'b1)
+          && (watched_after[w] === 1'b0 || watched_after[w] === 1'b1)
+          && watched_before[w] !== watched_after[w]) begin
+        watched_changes[w]++;
+      end
+    end
   endtask
 
   initial begin
@@ -122,6 +177,17 @@ module capture_tb;
     if (!$value$plusargs("patterns=%d", patterns) || patterns < 1) begin
       $display("no usable pattern count");
       finish_with("CAPTURE FAIL");
+    end
+    describe_targets();
+    for (int t = 0; t < TARGETS; t++) begin
+      if (target_pattern[t] < 1 || target_pattern[t] >= patterns || target_chain[t] < 0
+          || target_chain[t] >= CHAINS || target_position[t] < 0 || target_position[t] >= length[target_chain[t]]) begin
+        $display("target %s does not fit %0d patterns and the chain lengths", target_name[t], patterns);
+        finish_with("CAPTURE FAIL");
+      end
+    end
+    for (int w = 0; w < WATCHED; w++) begin
+      watched_changes[w] = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       $display("no seed given");
@@ -141,7 +207,8 @@ module capture_tb;
     end
 
     // Load pattern p while pattern p - 1 leaves, then one capture pulse with scan_en low.
-    // The last pass only unloads.
+    // The last pass only unloads. The D input of each watched flop is read at the falling edges
+    // around the capture pulse.
     unknown = 0;
     @(negedge clk_pix);
     for (int pattern = 0; pattern <= patterns; pattern++) begin
@@ -149,9 +216,13 @@ module capture_tb;
         shift_cycle(pattern, cycle);
       end
       if (pattern < patterns) begin
+        check_targets(pattern);
+        watched_before = watched_input;
         scan_en = 1'b0;
         @(negedge clk_pix);
+        watched_after = watched_input;
         scan_en = 1'b1;
+        count_changes();
       end
     end
     $fclose(dump);
@@ -162,6 +233,10 @@ module capture_tb;
     for (int k = 0; k < CHAINS; k++) begin
       $display("chain %0d scan_out delay %.1f to %.1f ps over %0d changes", k, fastest[k] * 1000.0,
                slowest[k] * 1000.0, changes[k]);
+    end
+    for (int w = 0; w < WATCHED; w++) begin
+      $display("watch %s changed at capture in %0d of %0d patterns", watched_name[w], watched_changes[w],
+               patterns);
     end
     $display("simulation done at %.1f ns", $realtime);
     $finish;
