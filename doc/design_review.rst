@@ -122,8 +122,11 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
        for bit with a zero-delay run. Its first runs on the netlist of ``signoff-10`` passed at SS
        and FF (8,545 bits each, 0 mismatches), and the planted fault ``capture_clock_late`` failed
        at both corners with one mismatch at the delayed flop. In ``make signoff`` of ``signoff-12``
-       it passed at SS and FF on the signed netlist, but its release bars found that the one pattern
-       no longer catches ``capture_clock_late`` on that netlist, which stays open
+       it passed at SS and FF on the signed netlist, but its release bars found that the one random
+       pattern no longer caught ``capture_clock_late`` on that netlist. Two of its three patterns
+       now aim at the clock-domain crossings, and the check fails unless every synchronizer first
+       stage sees its D input change at a capture edge. On the same netlist it passes and catches
+       the fault at both corners (``capture-1``)
    * - R2-3
      - A clk_pix reset that ends just after a packet header makes the parser take coefficient data
        as a header, or drops packets sent straight after reset.

@@ -138,8 +138,8 @@ Own scripts
      - shifts a pattern through all eight chains of a stitched netlist in Icarus and checks it at
        ``scan_out``, with the inversion that each chain's SDFH stages give
    * - ``tests/capture/run.sh``
-     - one scan capture cycle of the signed netlist with SS and FF delays from OpenSTA, against a
-       zero-delay run (below)
+     - three scan capture cycles of the signed netlist with SS and FF delays from OpenSTA, two of
+       them aimed at the clock-domain crossings, against a zero-delay run (below)
 
 Each was seen to fail once on a bad input, as recorded with the change that added it.
 
@@ -231,15 +231,24 @@ capture edge launches, and on the same netlist both corners failed, in 814 s:
    CAPTURE FAIL at SS: mismatches against the zero-delay run
    CAPTURE FAIL at FF: mismatches against the zero-delay run
 
-In ``make signoff`` of run ``signoff-12`` the check passed on the signed netlist in 850 s. Icarus
-annotated all 85,696 cells at each corner, and 8,545 bits were compared at SS and at FF with 0
-mismatches (237 unknown in both runs). ``scan_out[4]`` arrived at 583.0 ps in OpenSTA and 582.2 ps
-in simulation at SS, and at 336.2 and 336.0 ps at FF. The release bars planted the fault on that
-netlist, and the check passed with it (0 mismatches), so the one pattern no longer catches it
-there. A late clock on that flop shows only where its source changes at the capture edge, which
-depends on the state that the pattern loads, and that state follows the chain order. With seed 2
-the check failed at that flop on the same faulted netlist. This miss is open until the stimulus is
-made stronger (``runs/signoff-12.rst``).
+In ``make signoff`` of run ``signoff-12`` the check, then with one random pattern, passed on the
+signed netlist in 850 s. The release bars planted the fault on that netlist, and the check passed
+with it, since that pattern left the pointer bit behind the delayed flop unchanged at the capture
+edge (with seed 2 it failed there). The targeted patterns above came from that miss. Run
+``capture-1`` tried them on the same netlist (``runs/capture-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - signed netlist and SPEF of ``signoff-12``
+     - pass at SS and FF, 25,635 bits compared with 0 mismatches (825 unknown in both runs), each of
+       the 19 first stages changed at capture in 1 to 3 patterns
+   * - the same with ``capture_clock_late`` planted
+     - fail at SS and FF, one mismatch at the delayed flop in pattern 1
+   * - the targets without their two exclusions
+     - fail, no capture edge changed the D input of the two reset first stages
 
 The check leaves these untested:
 
@@ -252,10 +261,14 @@ The check leaves these untested:
 - The SDF keeps one value per conditional arc. Conditional arcs beside an unconditional one are
   dropped, and a cell with only conditional arcs (the XOR and XNOR) takes the fastest of them at FF
   and the slowest at SS.
-- One pattern of 8,545 bits is simulated. The bits that are unknown in both runs (354 on the
-  netlist of ``signoff-10``, 237 on that of ``signoff-12``) come from SRAM read data, which the
-  model leaves unknown outside the cycle after a read, so those flops are not really compared.
-  Each further pattern (``PATTERNS``) adds 1,069 shift cycles to every run.
+- Three patterns of 8,545 bits are simulated, and only the synchronizer crossings are aimed at.
+  Whether any other flop's D input changes at a capture edge rests on the random bits. Each further
+  pattern (``PATTERNS``) adds 1,069 shift cycles to every run.
+- The bits that are unknown in both runs (825 of 25,635 on the netlist of ``signoff-12``) come
+  from SRAM read data, which the model leaves unknown outside the cycle after a read, so those
+  flops are not really compared.
+- The first stages of the two reset synchronizers are not exercised, since their input is a reset
+  port, which stays inactive in capture.
 - TT is not simulated, and both corners use the one SPEF that the flow writes.
 
 Mutants and coverage

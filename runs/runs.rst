@@ -516,3 +516,11 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,593.5 um2
      - ``signoff-12.rst``
+   * - ``capture-1``
+     - capture check with targeted patterns on the netlist of ``signoff-12`` (pass; planted fault caught at SS and FF)
+     -
+     -
+     -
+     -
+     -
+     - ``capture-1.rst``
