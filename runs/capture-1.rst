@@ -52,6 +52,16 @@ commit ecb2235, three patterns and seed 1.
    * - ``targets.txt`` with its two ``exclude`` lines removed
      - CAPTURE FAIL after the zero-delay run, the timed runs stopped
      - about 20 minutes
+   * - ``targets.txt`` with a flop name that is not in the scan order
+     - CAPTURE FAIL before any simulation (``line 51: no flop u_fifo.no_such_flop in the scan order``)
+     - seconds
+   * - ``PATTERNS=2``, one fewer than the targets need
+     - CAPTURE FAIL before any simulation
+     - seconds
+   * - ``targets.txt`` with a second, opposite value for ``u_fifo.read_rst_seen`` in pattern 1
+     - CAPTURE FAIL, the zero-delay bench stops after the load of pattern 1
+       (``target u_fifo.read_rst_seen holds 0 after the load of pattern 1, not 1``)
+     - about 7 minutes
 
 From the zero-delay run of the signed netlist::
 
