@@ -126,7 +126,8 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
        pattern no longer caught ``capture_clock_late`` on that netlist. Two of its three patterns
        now aim at the clock-domain crossings, and the check fails unless every synchronizer first
        stage sees its D input change at a capture edge. On the same netlist it passes and catches
-       the fault at both corners (``capture-1``)
+       the fault at both corners (``capture-1``), and so it did in ``make signoff`` and the release
+       bars of ``signoff-13``
    * - R2-3
      - A clk_pix reset that ends just after a packet header makes the parser take coefficient data
        as a header, or drops packets sent straight after reset.

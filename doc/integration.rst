@@ -112,8 +112,8 @@ which includes the block's insertion delay. Every input is timed as if driven by
    * - ``scan_out`` and the other outputs, in scan shift
      - output delay 5.0 ns (50% of the period) to clk_pix
 
-The figures below are from the sign-off run ``signoff-12`` and change whenever the clock tree is
-rebuilt. The sign-off command gives the mean arrivals, the slew and the port skew, and our own
+The figures below are from the sign-off run ``signoff-12``, which ``signoff-13`` repeated on the
+same layout with the same figures, and change whenever the clock tree is rebuilt. The sign-off command gives the mean arrivals, the slew and the port skew, and our own
 skew check (``scripts/check_skew.tcl``) gives the sink range and the skew.
 
 .. list-table::

@@ -250,6 +250,9 @@ edge (with seed 2 it failed there). The targeted patterns above came from that m
    * - the targets without their two exclusions
      - fail, no capture edge changed the D input of the two reset first stages
 
+In ``make signoff`` of run ``signoff-13``, on a rebuild of the same layout, the check passed with
+the same figures in 1,073 s, and its release bars caught the planted fault at both corners.
+
 The check leaves these untested:
 
 - The SRAM model has no delays. Its read data changes at its clock edge, and the wires into its pins

@@ -524,3 +524,11 @@ typical-only view and is an estimate.
      -
      -
      - ``capture-1.rst``
+   * - ``signoff-13``
+     - ``make signoff`` from an empty build folder, the layout of ``signoff-12`` rebuilt with the targeted capture check (SIGNOFF PASS); release bars pass (SIGNOFF PASS, faults 14 of 14)
+     - +25.1 ps func SS, +604.0 ps shift SS
+     - +19.1 ps (func and shift, FF)
+     - 0
+     - 0 in the flow, 0 at sign-off
+     - 10,593.5 um2
+     - ``signoff-13.rst``

@@ -12,52 +12,54 @@ The registers are coloured by unit: lane 0 align blue, calib orange, CORDIC gree
 lane 1 align purple, calib brown, CORDIC pink, divide cyan; the FIFO light orange, the packer
 lilac, the interpolator salmon, the ingress light green and the egress olive. Synthesis keeps the names of registers and
 clock gates only, so the other cells are light grey. The clock trees of the same database are in
-`runs/signoff-12-clock-tree.png`.
+`runs/signoff-12-clock-tree.png`. Both pictures were drawn from the database of `signoff-12`,
+whose DEF is the same as that of `signoff-13`.
 
-The block is **signed off** on the outline on the chip's grids, 518.4 x 86.4 um, as release 2.0.
-Run `signoff-12` is `make signoff` in a clone of the project with an empty build folder, placed
+The block is **signed off** on the outline on the chip's grids, 518.4 x 86.4 um, as release 2.1.
+Run `signoff-13` is `make signoff` in a clone of the project with an empty build folder, placed
 where the locked limits are found. It gave SIGNOFF PASS with 29 checks passed, `lock` and `goals`
-among them, and every own check passing (`runs/signoff-12.rst`). The release bars on the same
-database passed 30 checks, `rebuilt` and `record` among them, and failed `faults` on one of 14
-planted faults: the capture check did not catch `capture_clock_late` on this netlist, because its
-one pattern (seed 1) does not toggle the pointer bit behind the delayed flop; with seed 2 it did. That miss of our own check
-stays open. The footprint and the pin positions changed for the chip: every pin now lies on the
-chip's M4 or M6 tracks in each copy of the stack. Release 1.1 (commit 473851a, run `signoff-10`, 523.2 x 87.21 um) is the
-earlier hand-off, signed off under the outline goal of its own commit.
+among them, and every own check passing, and its release bars passed with every planted fault
+caught (`runs/signoff-13.rst`). It rebuilt the layout of release 2.0 (run `signoff-12`) with the
+same netlist, DEF and figures. Release 2.1 differs from 2.0 in the capture check, whose stimulus
+now aims at the clock-domain crossings, since in the bars of 2.0 it missed its planted fault. The
+footprint and the pin positions are those of 2.0: every pin lies on the chip's M4 or M6 tracks in
+each copy of the stack. Release 1.1 (commit 473851a, run `signoff-10`, 523.2 x 87.21 um) is the
+earlier hand-off on the old outline.
 
 ## Targets and results
 
-Every figure comes from run `signoff-12` unless the last column names another run. Every figure
-rests on the SRAM's typical-only timing view with its 10% derate and is an estimate in that sense.
+Every figure comes from run `signoff-13` unless the last column names another run, and
+`signoff-12` gave the same figures on the same layout. Every figure rests on the SRAM's
+typical-only timing view with its 10% derate and is an estimate in that sense.
 The records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +25.1 ps; TT +89.5 and FF +119.1 ps, both on output paths | `signoff-12` |
-| clk_fab setup | 625 MHz, slack >= 0 | +357.8 ps at SS (flow report) | `signoff-12` (`7_eco.txt`) |
-| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-12` |
-| scan shift at 100 MHz | slack >= 0 | setup +604.0 ps (SS), hold +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-12` |
-| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-12` (bench `test=workload`) |
-| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-12` (`tests/latency/run.sh`) |
-| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,800 placed in the signed database | `signoff-12`, `size-1` |
-| SLVT share of instances | <= 25% | 0.16% | `signoff-12` (`scripts/check_vt.tcl`) |
-| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-12` (`scripts/check_sram_power.py`) |
-| static IR drop per rail | <= 3% | 1.39% (9.7 mV, VSS), 0.85% (6.0 mV, VDD), assumed bump array | `signoff-12` |
-| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 67.4 ps SS, 50.5 ps TT, 41.8 ps FF in both modes | `signoff-12` (`scripts/check_skew.tcl`) |
-| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 58.7 ps at SS, none over; clock pins 35.8 ps at TT | `signoff-12` (`scripts/check_skew.tcl`, sign-off) |
-| port skew at the port registers | sign-off's limits | 20.4 ps (func), 37.9 ps (shift) | `signoff-12` |
-| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.288 ns at SS | `signoff-12` |
-| outline | 6:1, both sides multiples of 8.64 um | die 518.4 x 86.4 um (44,789.8 um2), every pin on its track | `signoff-12` (goal `die_area_um2`, `make views`) |
-| starting utilization, padding not counted | 52%, within one point | 52.97%, 12.2 um2 of headroom | `signoff-12` (floorplan report) |
-| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-12` (`scripts/check_floorplan.tcl`) |
-| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-12` (`runs/rules-signoff-12.txt`) |
-| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits checked through chains of 1,068 or 1,069 flops | `signoff-12` (`tests/scan/run.sh`) |
-| capture cycle with back-annotated delays | no bit differs from a zero-delay run | 0 of 8,545 bits differ at SS and at FF, every cell annotated; its planted fault was not caught on this netlist | `signoff-12` (`tests/capture/run.sh`) |
-| power (workload, TT) | | 63.6 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-12` |
-| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-12` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-12` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-12` |
-| four-state reset simulation | no unknown control output | none | `signoff-12` (`tests/xcheck/run.sh`) |
+| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +25.1 ps; TT +89.5 and FF +119.1 ps, both on output paths | `signoff-13` |
+| clk_fab setup | 625 MHz, slack >= 0 | +357.8 ps at SS (flow report) | `signoff-13` (`7_eco.txt`) |
+| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-13` |
+| scan shift at 100 MHz | slack >= 0 | setup +604.0 ps (SS), hold +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-13` |
+| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-13` (bench `test=workload`) |
+| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-13` (`tests/latency/run.sh`) |
+| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,800 placed in the signed database | `signoff-13`, `size-1` |
+| SLVT share of instances | <= 25% | 0.16% | `signoff-13` (`scripts/check_vt.tcl`) |
+| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-13` (`scripts/check_sram_power.py`) |
+| static IR drop per rail | <= 3% | 1.39% (9.7 mV, VSS), 0.85% (6.0 mV, VDD), assumed bump array | `signoff-13` |
+| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 67.4 ps SS, 50.5 ps TT, 41.8 ps FF in both modes | `signoff-13` (`scripts/check_skew.tcl`) |
+| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 58.7 ps at SS, none over; clock pins 35.8 ps at TT | `signoff-13` (`scripts/check_skew.tcl`, sign-off) |
+| port skew at the port registers | sign-off's limits | 20.4 ps (func), 37.9 ps (shift) | `signoff-13` |
+| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.288 ns at SS | `signoff-13` |
+| outline | 6:1, both sides multiples of 8.64 um | die 518.4 x 86.4 um (44,789.8 um2), every pin on its track | `signoff-13` (goal `die_area_um2`, `make views`) |
+| starting utilization, padding not counted | 52%, within one point | 52.97%, 12.2 um2 of headroom | `signoff-13` (floorplan report) |
+| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-13` (`scripts/check_floorplan.tcl`) |
+| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-13` (`runs/rules-signoff-13.txt`) |
+| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits checked through chains of 1,068 or 1,069 flops | `signoff-13` (`tests/scan/run.sh`) |
+| capture cycles with back-annotated delays | no bit differs from a zero-delay run | 0 of 25,635 bits differ at SS and at FF in three patterns, every cell annotated, every synchronizer's first stage sees its input change; its planted fault caught at both corners | `signoff-13` (`tests/capture/run.sh`), `capture-1` |
+| power (workload, TT) | | 63.6 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-13` |
+| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-13` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-13` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-13` |
+| four-state reset simulation | no unknown control output | none | `signoff-13` (`tests/xcheck/run.sh`) |
 
 ## What is closed and what is open
 
@@ -75,8 +77,8 @@ Closed:
 - The flow from synthesis to GDS with clock trees that the flow builds itself, the timing ECO in
   two rounds, the hand-off views with the pin order (`make views`), the layout pictures, and CI,
   which does not need the lock to be present.
-- Every item of the sign-off command and every own check on the database of `signoff-12`, timing
-  in both modes at SS, TT and FF included.
+- Every item of the sign-off command and every own check on the database of `signoff-13`, timing
+  in both modes at SS, TT and FF included, and every release bar.
 - Margins: setup +25.1 ps at SS, against +26.2 ps in release 1.1 and the +17.1 ps that the block
   keeps. Hold is +19.1 ps at FF in both modes, against +9.5 ps in release 1.1. The 1.1 ps less
   setup sits on a multiplier path of lane 0's calibration. No run separated the narrower outline
@@ -84,7 +86,9 @@ Closed:
 - The ECO resizes no clock tree cell, since the router never routes a FIXED clock wire again
   (review R10-1), and it checks the clock slew at SS instead.
 - The capture check with back-annotated delays (review R2-2) is part of `make signoff` at SS and
-  FF, with a planted fault (not caught on the release 2.0 netlist, see Open).
+  FF. Two of its three patterns load the FIFO's clear handshake so that every synchronizer's
+  source changes at the capture edge, and the check fails unless each of the 19 first stages sees
+  its input change (`runs/capture-1.rst`). Its planted fault is caught at both corners.
 - The clock-layer manufacturability rule, the access pads of signal pins beside the clock pass's
   wires, the clock-tree slew and the skew in both modes (`runs/clock-layers.rst`,
   `runs/signoff-10.rst`, `runs/tree.rst`).
@@ -94,34 +98,34 @@ Closed:
   locked ceiling of 96,000 cells are unchanged.
 - Our own checks for the Vt share, SRAM power, floorplan, latency, four-state reset, scan shift,
   capture, skew and tree slew, and the track check of the views. Each has a planted fault in the
-  sign-off configuration that it must catch, and in the release bars of `signoff-12` all but the
-  capture check's caught theirs.
+  sign-off configuration that it must catch, and in the release bars of `signoff-13` every one
+  was caught.
 
 Open:
 
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (`doc/integration.rst`). On the new outline only the array position used at
   sign-off was analysed.
-- The capture check simulates one pattern, without SRAM delays and without timing checks in
-  Icarus (`doc/verification.rst`). On the netlist of `signoff-12` that pattern does not catch its
-  planted fault `capture_clock_late` (a clock 1.7 ns late into a pointer synchronizer flop), which
-  it caught on the netlist of `signoff-10`, so the release bars fail `faults` with 13 of 14. The
-  check needs a stronger stimulus (more patterns, or a pattern that toggles every synchronizer's
-  source), and the release bars must then run again.
+- The capture check runs without SRAM delays and without timing checks in Icarus, and outside the
+  crossings its coverage rests on random bits (`doc/verification.rst`). Its targets follow the
+  names that synthesis gives, so a new netlist may need a new target list, and the check fails
+  until it has one.
 
 ## Release
 
-Release 2.0 is commit 0f6599b with the database of run `signoff-12`, on the 518.4 x 86.4 um
-outline. It is signed off by `make signoff`, and its release bars miss one planted fault of our
-own capture check (see Open). The run and its bars ran at commit 63c75a4 with the `runs/signoff.csv` that the run
-recorded, which 0f6599b commits. Its footprint and its pin positions differ from release 1.1, so the chip must take the new
-views. The views in `views/` and the pin table of the integration notes come from `signoff-12`,
-written by `make update-views`, and the rule-check report of the release is
-`runs/rules-signoff-12.txt`. The release run and its bars ran in a clone placed where the locked
-limits are found, so `lock` passed inside the same run (`runs/signoff-12.rst` says how it is
-started). Release 1.1 (commit 473851a, run `signoff-10`) was the first signed-off hand-off, and
-release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from the best routed
-database while it was not signed off.
+Release 2.1 is commit 7e20563 with the database of run `signoff-13`, on the 518.4 x 86.4 um
+outline. It is signed off by `make signoff`, and its release bars pass. The run and its bars ran at
+that commit, `runs/signoff.csv` came out unchanged, and the records of the run follow in later
+commits. The layout, footprint and pin positions
+are those of release 2.0 (commit 0f6599b, run `signoff-12`), whose release bars missed the capture
+check's planted fault. The views in `views/` and the pin table of the integration notes come from
+`signoff-13`, written by `make update-views`. Against 2.0 only the database's sha256 in their first
+line changed. The rule-check report of the release is `runs/rules-signoff-13.txt`. The release run
+and its bars ran in a clone placed where the locked limits are found, so `lock` passed inside the
+same run (`runs/signoff-13.rst` says how it is started). Release 1.1 (commit 473851a, run
+`signoff-10`) was the first signed-off hand-off on the old outline, and release 1.0 (commit
+c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from the best routed database while it was
+not signed off.
 
 The chip team receives the abstract LEF, the Liberty models at SS, TT and FF and the pin order in
 `views/`, and rebuilds the GDS, netlist, SPEF and constraints with `make views`. The integration
@@ -145,11 +149,11 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 | `make update-views` | copies the LEF, Liberty and pin order into `views/` and the pin table into the integration notes |
 | `make pictures` | layout pictures of the signed database, by unit and of the clock trees |
 | `python3 model/test_model.py` | the reference model's self-checks |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
+| `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from the model (`tests/cases/capture/` is written by hand) |
 | `openroad -exit scripts/power_sources.tcl` | writes the IR feed points into the sign-off configuration after a grid change |
 | `tests/latency/run.sh` | latency from the input port register to the FIFO write, both lanes |
 | `tests/xcheck/run.sh` | four-state reset simulation in Icarus |
-| `tests/capture/run.sh` | one scan capture cycle at SS and FF with delays back-annotated from OpenSTA, against a zero-delay run (about 14 minutes, two simulations at once) |
+| `tests/capture/run.sh` | three scan capture cycles at SS and FF with delays back-annotated from OpenSTA, two of them aimed at the clock-domain crossings, against a zero-delay run (about 25 minutes, three simulations at once) |
 
 `build/` is a plain folder in a fresh checkout. Each flow stage saves its database there and is
 redone when the content of its inputs changes.
@@ -162,4 +166,4 @@ redone when the content of its inputs changes.
 - `doc/verification.rst`: the model, the testbench runs, mutants and what is not tested
 - `doc/design_review.rst`: the findings of the plan's reviews and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-12`, generated by `make views`
+- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-13`, generated by `make views`
