@@ -17,18 +17,20 @@ clone placed where the locked limits are found, with an empty build folder, at e
    make signoff
    signoff run signoff/cashew_pol.toml --release -j 6 --out build/signoff/release
 
-The release bars were started once the command of ``make signoff`` had written
-``runs/signoff.csv``, beside the own checks that follow it in ``make signoff``.
+A first start of ``make signoff`` was stopped while it wrote the views, since ``rebuilt`` compares
+the committed views with the built ones and their first line names the new database. The views
+were then committed, and ``make signoff`` started again. The release bars were started once its
+command had written ``runs/signoff.csv``, beside the own checks that follow it in ``make signoff``.
 
 The database
 ------------
 
 The clean build gave the same netlist and DEF as ``signoff-12`` byte for byte, and the same SPEF
 except for its date line. The ``.odb`` files differ in a few bytes from the clock tree stage on
-(27 bytes in ``4_cts.odb``), while the DEF written from each ``4_cts.odb`` is the same and every
-stage report and log line matches. So ``7_eco.odb`` has a new sha256 (5fddbab0...), and the views
-were written again, with only that sha256 in their first line changed. We have not found which
-field of the database is written in a different order.
+(27 bytes in ``4_cts.odb``), while the DEF written from each ``4_cts.odb`` is the same, and the clock-tree and
+detailed-route logs and the global-route reports match line for line, run times aside. So ``7_eco.odb`` has a new sha256 (5fddbab0...), and the views
+were written again, with only that sha256 in their first line changed. We have not found what
+differs inside the database.
 
 Results
 -------

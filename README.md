@@ -86,8 +86,8 @@ Closed:
 - The ECO resizes no clock tree cell, since the router never routes a FIXED clock wire again
   (review R10-1), and it checks the clock slew at SS instead.
 - The capture check with back-annotated delays (review R2-2) is part of `make signoff` at SS and
-  FF. Two of its three patterns load the FIFO's clear handshake so that every synchronizer's
-  source changes at the capture edge, and the check fails unless each of the 19 first stages sees
+  FF. Two of its three patterns put the FIFO's clear handshake in a state where every
+  synchronizer's source changes at the capture edge, and the check fails unless each of the 19 first stages sees
   its input change (`runs/capture-1.rst`). Its planted fault is caught at both corners.
 - The clock-layer manufacturability rule, the access pads of signal pins beside the clock pass's
   wires, the clock-tree slew and the skew in both modes (`runs/clock-layers.rst`,
@@ -110,14 +110,17 @@ Open:
   crossings its coverage rests on random bits (`doc/verification.rst`). Its targets follow the
   names that synthesis gives, so a new netlist may need a new target list, and the check fails
   until it has one.
+- Two clean builds of the same flow gave `.odb` files that differ in a few bytes from the clock
+  tree stage on, with the same DEF, netlist and parasitics, so a database's sha256 may not repeat
+  from build to build. The cause is not found (`runs/signoff-13.rst`).
 
 ## Release
 
 Release 2.1 is commit 7e20563 with the database of run `signoff-13`, on the 518.4 x 86.4 um
-outline. It is signed off by `make signoff`, and its release bars pass. The run and its bars ran at
-that commit, `runs/signoff.csv` came out unchanged, and the records of the run follow in later
-commits. The layout, footprint and pin positions
-are those of release 2.0 (commit 0f6599b, run `signoff-12`), whose release bars missed the capture
+outline. It is signed off by `make signoff`, and its release bars pass. `make signoff` and the bars
+ran at that commit, after `make eco` at 367e30b, whose flow is the same. `runs/signoff.csv` came
+out unchanged, and the records of the run follow in later commits. The layout, footprint and pin
+positions are those of release 2.0 (commit 0f6599b, run `signoff-12`), whose release bars missed the capture
 check's planted fault. The views in `views/` and the pin table of the integration notes come from
 `signoff-13`, written by `make update-views`. Against 2.0 only the database's sha256 in their first
 line changed. The rule-check report of the release is `runs/rules-signoff-13.txt`. The release run
