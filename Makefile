@@ -207,31 +207,34 @@ pictures: $(SIGNED).odb
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN).,v spef gds)
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN).,v def spef gds)
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).pins.csv $(VIEW_CORNERS:%=$(DESIGN)_%.lib)
 VIEW_FILES := $(COMMITTED_VIEWS:%=$(VIEWS)/%) $(VIEW_MODES:%=$(VIEWS)/$(DESIGN).%.sdc) $(VIEW_COPIES)
 PIN_TABLE := $(BUILD)/reports/pin_table.rst
-SIGNED_SHA256 = $$(sha256sum < $(SIGNED).odb | cut -d ' ' -f 1)
+# The views' first line names the DEF and the netlist written from the signed database, whose bytes
+# repeat from build to build (the .odb's do not, nor the GDS's, which carries its write date).
+SIGNED_SHA256 = DEF_SHA256=$$(sha256sum < $(SIGNED).def | cut -d ' ' -f 1) \
+  NETLIST_SHA256=$$(sha256sum < $(SIGNED).v | cut -d ' ' -f 1)
 
 .PHONY: views update-views
 
 $(STAMPS)/views.sha: $(SIGNED).odb $(BUILD)/2_floorplan.odb FORCE
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	$(call stamp,$(addprefix $(SIGNED).,odb v spef gds) $(BUILD)/2_floorplan.odb flow/views.tcl $(SETTINGS) \
+	$(call stamp,$(addprefix $(SIGNED).,odb v def spef gds) $(BUILD)/2_floorplan.odb flow/views.tcl $(SETTINGS) \
 	  $(FUNC_SDC) $(SHIFT_SDC))
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
-	$(TIME) env VIEW=abstract SIGNED_SHA256=$(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
+	$(TIME) env VIEW=abstract $(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
 	  > $(BUILD)/logs/views_abstract.log 2>&1 || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
 
 # Pin order, and the same table for the integration notes
 $(VIEWS)/$(DESIGN).pins.csv: $(STAMPS)/views.sha
-	$(TIME) env VIEW=pins SIGNED_SHA256=$(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
+	$(TIME) env VIEW=pins $(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
 	  > $(BUILD)/logs/views_pins.log 2>&1 || (tail -20 $(BUILD)/logs/views_pins.log; exit 1)
 
 # Timing models, a corner each
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
-	$(TIME) env VIEW=liberty CORNER=$* SIGNED_SHA256=$(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
+	$(TIME) env VIEW=liberty CORNER=$* $(SIGNED_SHA256) $(OPENROAD) flow/views.tcl \
 	  > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
 # Constraints as written after the clock tree, a mode each
