@@ -6,6 +6,10 @@ sends calibrated S0, degree of linear polarization (DoLP) and angle of polarizat
 column out of the east edge. This document gives what is seen at the ports and in the registers,
 fully enough to verify from. The block is built with ``LANES = 2``.
 
+Release 2.2 adds the ``DARK_LEVEL`` register and the dark-site mask (see Registers and Polar
+conversion). Release 2.1, which release 2.2 is built on, has neither, and address 2 is unused there.
+Everything else stated here holds for both releases.
+
 Ports
 -----
 
@@ -291,7 +295,7 @@ its three payload words. Bits 47:21 of ``w2`` are ignored.
        as a pixel word.
    * - A configuration word inside a line
      - See Framing errors. It is not parsed.
-   * - Register write to an unused address
+   * - Register write to an unused address (3 to 15, and 2 in release 2.1)
      - No effect.
 
 Registers
@@ -322,11 +326,21 @@ Registers are written by packets only and cannot be read back. All are reset by 
      - 2:0
      - 
      - a 1 clears the matching flag of ``stat_err``
+   * - 2
+     - ``DARK_LEVEL``
+     - 15:0
+     - 0
+     - dark threshold: a site whose S0 is below it is sent with DoLP and AoP 0 (release 2.2)
 
-Writes take effect in the cycle after the header has been registered, except that ``cal_enable``
-and ``line_delay`` are sampled at each start-of-line word and hold for that line. A ``CTRL`` write
-whose header comes at least 8 cycles before a start-of-line word applies to that line. For a header
-closer to the line the order is free, and the line uses either the old or the new value. A flag that is set
+Bits of the data field that no register holds are ignored, for example bits 31:16 of a
+``DARK_LEVEL`` write. Writes take effect in the cycle after the header has been registered, except
+that ``cal_enable`` and ``line_delay`` are sampled at each start-of-line word and ``DARK_LEVEL`` at
+each start-of-line word that begins an emitted line, and each holds for that line. A ``CTRL`` or
+``DARK_LEVEL`` write whose header comes at least 8 cycles before such a word applies to that line.
+For a header closer to the line the order is free, and the line uses either the old or the new
+value, one value for the whole line. A line that is not emitted leaves the sampled ``DARK_LEVEL``
+as it was, so the sites of a line always use the value of their own line, also when the next line
+starts after a short blanking or after a cut. A flag that is set
 in the same cycle as its clear stays set. A flag that is cleared within 2 ``clk_fab`` cycles of
 being set may not show at ``stat_err``.
 
@@ -421,6 +435,12 @@ The divider compares ``X`` with ``D = (S0 * 6745) >> 6``, which is S0 times 64 t
 - Else if ``X >= D``: DoLP = 4,095.
 - Else: DoLP = ``floor(4096 * X / D)``.
 
+In release 2.2 a dark site, one whose S0 is below the ``DARK_LEVEL`` sampled for its line, is sent as
+a black pixel's DoLP and AoP: DoLP = 0 and AoP = 0, whatever the CORDIC and the divider give, and
+its S0 unchanged. With ``DARK_LEVEL = 0`` no site is dark and every output equals release 2.1's. For
+example, with ``DARK_LEVEL = 200`` a site with S0 = 199 reads DoLP 0 and AoP 0, and one with S0 = 200
+is sent as computed.
+
 A black pixel (all intensities zero) so reads S0 = 0, DoLP = 0 and AoP = 0. With S1 = S2 = 0 and
 S0 above zero, AoP is whatever angle the CORDIC leaves, 1,136 for this algorithm, and DoLP is 0.
 
@@ -465,7 +485,7 @@ clocks must run during a reset. A reset must stay low for at least 32 ``clk_pix`
      - Effect
    * - ``rst_pix_n``
      - Clears the clk_pix logic: the register file (``cal_enable`` = 0, ``line_delay`` = one
-       line), the status flags, the packet parser, line framing and priming. Words at ``pix_data``
+       line, ``DARK_LEVEL`` = 0 and its sampled copy), the status flags, the packet parser, line framing and priming. Words at ``pix_data``
        are dropped. The FIFO is cleared through the handshake below. The calibration memory and the
        aligner memories keep their contents.
    * - ``rst_fab_n``
