@@ -29,7 +29,7 @@ SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 .DELETE_ON_ERROR:
 
 .PHONY: all synth scan floorplan pdn place stitch cts grt route final eco skew-cts check-floorplan early \
-	pin-access-trial signoff ci clean FORCE
+	pin-access-trial signoff signoff-base ci clean FORCE
 all: final
 
 # Content stamps
@@ -177,7 +177,7 @@ pin-access-trial: $(BUILD)/3_place.odb
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNED := $(BUILD)/7_eco
 SIGNED_SPEF := SPEF_SS=$(SIGNED).spef SPEF_FF=$(SIGNED).spef SPEF_TT=$(SIGNED).spef
-signoff: $(SIGNED).odb views
+signoff-base: $(SIGNED).odb views
 	@mkdir -p $(BUILD)/reports; failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" > $(BUILD)/reports/signoff_$$name.txt 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/reports/signoff_$$name.txt; \
@@ -194,6 +194,12 @@ signoff: $(SIGNED).odb views
 	run scan env NETLIST=$(SIGNED).v tests/scan/run.sh; \
 	run capture env NETLIST=$(SIGNED).v SPEF=$(SIGNED).spef tests/capture/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
+
+# Release 2.1 and then the dark-site ECO on top of it. Both run to the end, and the target fails if
+# either failed.
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory signoff-dark || status=1; exit $$status
 
 # Layout pictures of the signed database: registers by unit with macros and pins, and the clock trees
 .PHONY: pictures
@@ -263,12 +269,128 @@ update-views: views
 	sed -i -e '/^\.\. pin table start$$/,/^\.\. pin table end$$/{//!d}' \
 	  -e '/^\.\. pin table start$$/r $(PIN_TABLE)' doc/integration.rst
 
+# Dark-site ECO (release 2.2)
+# The frozen RTL, bench and cases of release 2.1 are copied to build/eco/src and patched there, so
+# that the project's own files still build release 2.1. The ECO's logic is mapped on its own and
+# added to the signed database of release 2.1 by flow/dark_eco.tcl.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_CONFIG := signoff/$(DESIGN)_dark.toml
+ECO_PATCHES := eco/dark_level_rtl.patch eco/dark_level_bench.patch
+ECO_COPIED := rtl tb tests sim design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+DARK := $(ECO)/8_dark
+DARK_SPEF := SPEF_SS=$(DARK).spef SPEF_FF=$(DARK).spef SPEF_TT=$(DARK).spef
+DARK_OUT := build/signoff/$(DESIGN)_dark
+
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS) $(ECO)/logs
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: eco-source eco-synth dark signoff-dark dark-views update-dark-views
+
+$(ECO_STAMPS)/source.sha: FORCE
+	$(call eco_stamp,$$(find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES))
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --quiet < $$patch || exit 1; done
+	touch $@
+eco-source: $(ECO_SRC)/design.json
+
+# The patched RTL, synthesized as release 2.1 was, for the equivalence check
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/design.json FORCE
+	$(call eco_stamp,$(ECO_RTL_FILES) flow/synth.tcl $(call STAGE_SETTINGS,synth),LANES=$(LANES) FLOW_HOME=$(FLOW_HOME))
+$(ECO)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	$(TIME) env BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(ECO)/logs/1_synth.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/1_synth.log; exit 1)
+eco-synth: $(ECO)/1_synth.v
+
+# The ECO's own logic in kit cells
+$(ECO_STAMPS)/cells.sha: FORCE
+	$(call eco_stamp,eco/dark_site_logic.sv flow/dark_eco_synth.tcl scripts/dark_eco_cells.py $(call STAGE_SETTINGS,synth))
+$(ECO)/dark_cells.tcl: $(ECO_STAMPS)/cells.sha
+	$(TIME) env ECO_DIR=$(ECO) BUILD_DIR=$(ECO) $(YOSYS) -c flow/dark_eco_synth.tcl > $(ECO)/logs/dark_cells.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/dark_cells.log; exit 1)
+	python3 scripts/dark_eco_cells.py $(ECO)/dark_cells.json $@
+
+# The ECO on the signed database of release 2.1
+$(ECO_STAMPS)/dark.sha: $(SIGNED).odb $(ECO)/dark_cells.tcl FORCE
+	$(call eco_stamp,$(SIGNED).def $(SIGNED).v $(SIGNED).spef $(BUILD)/reports/scan_order.txt $(ECO)/dark_cells.tcl \
+	  flow/dark_eco.tcl scripts/dark_eco_procs.tcl flow/reports.tcl flow/access_landings.tcl scripts/wire_shapes.tcl \
+	  $(call STAGE_SETTINGS,route eco dark_eco) $(FUNC_SDC))
+$(DARK).odb: $(ECO_STAMPS)/dark.sha
+	$(TIME) env ECO_DIR=$(ECO) DARK_START=$(SIGNED) $(OPENROAD) flow/dark_eco.tcl > $(ECO)/logs/8_dark.log 2>&1 \
+	  || (tail -40 $(ECO)/logs/8_dark.log; exit 1)
+	@grep '^dark_eco:' $(ECO)/logs/8_dark.log
+	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(DARK).def -rd gds=$(DARK).gds \
+	  -rd image=$(DARK).png > $(ECO)/logs/8_gds.log 2>&1 || (tail -20 $(ECO)/logs/8_gds.log; exit 1)
+	@cat $(ECO)/reports/8_dark.txt
+dark: $(DARK).odb
+
+# Views of release 2.2 from the ECO database
+DARK_VIEWS := $(ECO)/views
+DARK_VIEW_ENV = BUILD_DIR=$(ECO) SIGNED=$(DARK) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+  DEF_SHA256=$$(sha256sum < $(DARK).def | cut -d ' ' -f 1) NETLIST_SHA256=$$(sha256sum < $(DARK).v | cut -d ' ' -f 1)
+DARK_VIEW_COPIES := $(addprefix $(DARK_VIEWS)/$(DESIGN).,v def spef gds)
+DARK_VIEW_FILES := $(COMMITTED_VIEWS:%=$(DARK_VIEWS)/%) $(VIEW_MODES:%=$(DARK_VIEWS)/$(DESIGN).%.sdc) $(DARK_VIEW_COPIES)
+$(ECO_STAMPS)/views.sha: $(DARK).odb FORCE
+	$(call eco_stamp,$(DARK).def $(DARK).v $(BUILD)/2_floorplan.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+$(DARK_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/views.sha
+	env VIEW=abstract $(DARK_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_abstract.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/views_abstract.log; exit 1)
+$(DARK_VIEWS)/$(DESIGN).pins.csv: $(ECO_STAMPS)/views.sha
+	env VIEW=pins $(DARK_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_pins.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/views_pins.log; exit 1)
+$(DARK_VIEWS)/$(DESIGN)_%.lib: $(ECO_STAMPS)/views.sha
+	env VIEW=liberty CORNER=$* $(DARK_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/views_$*.log; exit 1)
+$(DARK_VIEWS)/$(DESIGN).%.sdc: $(ECO_STAMPS)/views.sha
+	env VIEW=sdc MODE=$* $(DARK_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(ECO)/logs/views_$*.log; exit 1)
+$(DARK_VIEW_COPIES): $(DARK_VIEWS)/$(DESIGN).%: $(ECO_STAMPS)/views.sha
+	cp $(DARK).$* $@
+dark-views: $(DARK_VIEW_FILES)
+	@env VIEW=check $(DARK_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO)/logs/views_check.log 2>&1; status=$$?; \
+	  grep '^check:' $(ECO)/logs/views_check.log | tee $(ECO)/reports/views_check.txt; \
+	  [ $$status -eq 0 ] || grep -E '^\[ERROR|^Error' $(ECO)/logs/views_check.log; exit $$status
+update-dark-views: dark-views
+	mkdir -p views/release-2.2
+	cp $(COMMITTED_VIEWS:%=$(DARK_VIEWS)/%) views/release-2.2/
+
+# Sign-off of the ECO: the command under its own configuration, then our own checks on the ECO
+# database, and latency and four-state reset on the patched RTL in its copy
+signoff-dark: $(DARK).odb $(ECO)/1_synth.v dark-views
+	@mkdir -p $(ECO)/reports; failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" > $(ECO)/reports/signoff_$$name.txt 2>&1; \
+	  status=$$?; tail -n 3 $(ECO)/reports/signoff_$$name.txt; \
+	  [ $$status -eq 0 ] || failed="$$failed $$name"; }; \
+	run command signoff run $(ECO_CONFIG) --out $(DARK_OUT) --record; \
+	run eco env ODB=$(DARK).odb BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_dark_eco.tcl; \
+	run rules env ODB=$(DARK).odb BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_rules.tcl; \
+	run skew env ODB=$(DARK).odb $(DARK_SPEF) BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_skew.tcl; \
+	run vt env ODB=$(DARK).odb BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_vt.tcl; \
+	cp $(DARK_OUT)/power/instances.tsv $(ECO)/reports/power_instances.tsv 2>/dev/null; \
+	run sram_power python3 scripts/check_sram_power.py $(ECO)/reports/power_instances.tsv $(ECO_CONFIG); \
+	run floorplan env CHECK_DB=$(DARK).odb BUILD_DIR=$(ECO) $(OPENROAD) scripts/check_floorplan.tcl; \
+	run latency $(ECO_SRC)/tests/latency/run.sh; \
+	run xcheck $(ECO_SRC)/tests/xcheck/run.sh; \
+	run scan env NETLIST=$(DARK).v CHAINS=$(ECO)/reports/scan_chains.txt BUILD=build/scan-dark tests/scan/run.sh; \
+	run capture env NETLIST=$(DARK).v SPEF=$(DARK).spef tests/capture/run.sh; \
+	if [ -n "$$failed" ]; then echo "signoff-dark: failed:$$failed"; exit 1; fi; echo "signoff-dark: all passed"
+
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci-dark
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)

@@ -15,7 +15,9 @@ was reviewed on the databases of run ``layers-17`` (R8-1 to R8-5), and the block
 signal pins in the clock pass on the databases of run ``signoff-9`` (R9-1 and R9-2). The move to an
 outline on the chip's grids was reviewed on the plan's outline section and the floorplan, power grid
 and clock tree scripts (OG-1 to OG-3), with no serious fault found. R10-1 came from a crash of the
-ECO in run ``signoff-12``. Bench runs are named
+ECO in run ``signoff-12``. The dark-site mask of release 2.2 and its ECO were reviewed on the plan's
+section on the change, the interface, the ingress, divider, packer and top RTL, the ECO stage and the
+sign-off configuration (DM-1 to DM-6). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -343,3 +345,33 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - The plan's reason and pin counts are corrected: 320 rows, 63 signal pins and ``clk_pix`` on the west edge, 175 and ``clk_fab`` on the east.
      - pin table of the new views, and the track check of ``make views``
+   * - DM-1
+     - Line L is emitted at ``DARK_LEVEL`` 0 and its last word is taken at edge t. A header at t+1 writes 4,000 and a start-of-line word follows at t+5 (short blanking, not emitted). A copy loaded at every start-of-line word holds 4,000 from t+6, while L's last sites reach a compare at edge 10 or later after that, so columns 2,038 to 2,047 lose DoLP and AoP wherever S0 is below 4,000. A cut by a low ``pix_valid`` fails the same way, and exactly 16 blanking cycles would have passed.
+     - serious
+     - The copy loads only at the start of an emitted line, one edge after the word, and the compare sits at the CORDIC's input (edge 11), before any such word can change the copy.
+     - ``test=darkline`` of the patched bench: a write in blanking, then a start-of-line word after short blanking, after a cut and after exactly 16 cycles, with the previous line's last beats checked
+   * - DM-2
+     - The divider's S0 = 0 term clears ``aop[0]`` at its first stage and ``s0_zero`` clears only the quotient. S0 = 100 from four intensities of 50 with S1 = S2 = 0 and ``DARK_LEVEL`` = 200 would leave with DoLP 0 and AoP 1,136 if the mask joined only the flag.
+     - serious
+     - The mask joins the S0 = 0 term at the divider's input. In the ECO the twelve ``aop[0]`` D inputs and the ``s0_zero[0]`` D input of each lane are gated.
+     - ``test=darkmask``: S0 = 100 with S1 = S2 = 0 and a dark site at AoP 3,999, in both lanes; equivalence at sign-off
+   * - DM-3
+     - The register and its copy placed near lane 0's compare would find leaves of the calibration's site gate, which is shut in blanking, so a write 40 cycles into blanking and the load at the start-of-line word would be lost, and under the interpolator or packer gates the reset would not load.
+     - serious
+     - Leaves are chosen by gate: ``dark_level`` and ``dark_line`` on ungated leaves with their own enables (the register file's gate has no room), each lane's flags on that lane's CORDIC gate. No tree cell is added, so no FIXED net changes.
+     - ``flop_gates`` of ``scripts/check_dark_eco.tcl`` and its planted fault ``dark_flop_wrong_gate``; equivalence of the ECO database with the resynthesized patched RTL; the writes in blanking of ``test=darkline``
+   * - DM-4
+     - The plan quoted the margins to keep as release 2.1's, which would have let the ECO lose 8.0 ps of setup and 12.3 ps of hold while saying that they were kept.
+     - minor
+     - The plan quotes +25.1 ps of setup at SS and +19.1 ps of hold at FF, and keeps +17.1 and +6.8 ps as floors. A loss is stated with its cause.
+     - the ECO's sign-off
+   * - DM-5
+     - The scan shift check reads the base's chain lengths (1,068 and 1,069), and with 48 new flops over eight chains they become 1,074 and 1,075, so the check would look for the pattern six cycles early.
+     - minor
+     - The ECO traces its chains in the netlist and writes its own chain report, which the scan and capture checks read.
+     - scan shift on the ECO database; ``chain_*`` items of ``scripts/check_dark_eco.tcl`` and the planted fault ``dark_chain_bypassed``
+   * - DM-6
+     - The latency and four-state checks take their files from the project root's design file, which lists release 2.1's RTL, so on the ECO they would pass without reading the patch.
+     - minor
+     - Both run in the patched copy, from its own design file.
+     - ``latency`` and ``xcheck`` of ``make signoff-dark``

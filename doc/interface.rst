@@ -337,8 +337,8 @@ Bits of the data field that no register holds are ignored, for example bits 31:1
 that ``cal_enable`` and ``line_delay`` are sampled at each start-of-line word and ``DARK_LEVEL`` at
 each start-of-line word that begins an emitted line, and each holds for that line. A ``CTRL`` or
 ``DARK_LEVEL`` write whose header comes at least 8 cycles before such a word applies to that line.
-For a header closer to the line the order is free, and the line uses either the old or the new
-value, one value for the whole line. A line that is not emitted leaves the sampled ``DARK_LEVEL``
+For a header closer to the line the order is free, and the line uses one of the values that the
+register held in the 8 cycles before the word, the same one for the whole line. A line that is not emitted leaves the sampled ``DARK_LEVEL``
 as it was, so the sites of a line always use the value of their own line, also when the next line
 starts after a short blanking or after a cut. A flag that is set
 in the same cycle as its clear stays set. A flag that is cleared within 2 ``clk_fab`` cycles of
@@ -442,7 +442,8 @@ example, with ``DARK_LEVEL = 200`` a site with S0 = 199 reads DoLP 0 and AoP 0, 
 is sent as computed.
 
 A black pixel (all intensities zero) so reads S0 = 0, DoLP = 0 and AoP = 0. With S1 = S2 = 0 and
-S0 above zero, AoP is whatever angle the CORDIC leaves, 1,136 for this algorithm, and DoLP is 0.
+S0 above zero (and not below ``DARK_LEVEL``), AoP is whatever angle the CORDIC leaves, 1,136 for this
+algorithm, and DoLP is 0.
 
 Latency and rate
 ----------------

@@ -597,3 +597,140 @@ Chains run from ``scan_in`` on the west edge to ``scan_out`` on the east edge, s
 A synchronizer's stages are chained in order and no chain ends on a first stage. Where a chain passes
 from the clk_pix tree to the clk_fab tree, a lockup latch holds the shifted bit. Clock gates take
 ``scan_en`` on their test enable.
+
+Dark-site mask (release 2.2)
+----------------------------
+
+Release 2.2 adds one function to release 2.1. At a dark site the AoP is the angle that the CORDIC
+leaves for a vector of noise and the DoLP is noise over a small S0, so the image pipeline after the
+stitcher wants both at zero there. A register ``DARK_LEVEL`` at address 2 holds a 16-bit threshold,
+and every emitted site whose S0 is below the level of its line is sent with DoLP and AoP 0, as a
+black pixel is. The interface document gives the register and its sampling rule. Ports, beat
+format, latency, line rate and FIFO do not change, and with ``DARK_LEVEL`` = 0 every output equals
+release 2.1's.
+
+Release 2.1 was signed off before the change, so the change is made as an ECO on its signed
+database. The RTL, bench and scripts of release 2.1 stay as they are, and ``make`` still builds and
+signs off release 2.1 from them. The RTL change, the bench change and the new cases are patches in
+``eco/`` that ``make eco-source`` applies to a copy in ``build/eco/src``.
+
+Design of the change
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Loads
+   * - ``u_ingress.dark_level``
+     - 16
+     - ungated clk_pix leaf, with a hold multiplexer
+     - a register write to address 2, and 0 in reset
+   * - ``u_ingress.dark_line``
+     - 16
+     - ungated clk_pix leaf, with a hold multiplexer
+     - ``dark_level`` one edge after the start-of-line word of an emitted line, and 0 in reset
+   * - ``g_lane[l].u_cordic.dark[0:7]``
+     - 8 a lane
+     - the lane's CORDIC gate
+     - ``in_s0 < dark_line`` at edge 11, then one stage a cycle beside ``s0``
+
+The divider's S0 = 0 term at its input becomes ``(in_s0 == 0) | in_dark``, which clears
+``aop[0]`` at edge 19 and sets ``s0_zero``, so the last stage clears the quotient. That adds 48
+flops, 16 of them on each of the two data paths and 8 in each lane.
+
+Three hazards set this shape.
+
+A line's level must follow its line. A site's S0 exists from edge 10 and its last site reaches the
+FIFO at edge 29, while the next start-of-line word can come 5 cycles after a line's last word (short
+blanking, a line that is not emitted) or 17 cycles after it (the 16-cycle minimum before an emitted
+line). The copy therefore loads only at the start of an emitted line, and the compare sits at the
+CORDIC's input. Line L's last word, taken at edge t, is compared at edge t+11, and the copy can
+change at edge t+19 at the earliest. The copy loads from ``site_first & site_emit``, the registered
+form of the ingress's emit decision, one edge after the start-of-line word. No register write can
+come in that cycle, since a header right after a start-of-line word cuts the line and is discarded,
+so the copy holds the value that the register had at the word.
+
+The mask must clear AoP as well as DoLP. A mask that joined only the divider's ``s0_zero`` flag
+would clear the quotient and leave ``aop``. For example four intensities of 50 under the nominal
+word give S0 = 100 and S1 = S2 = 0, and with ``DARK_LEVEL`` = 200 such a mask would send DoLP 0 and
+AoP 1,136. The flag therefore joins the S0 = 0 term at the divider's input.
+
+A new flop must sit under a gate that is open whenever it loads. The register file's gate is open
+for every register write and in reset, but it drives two leaves with 10 and 11 flops, against 12 at
+most on any leaf of the tree, so it has no room for 16 more. ``dark_level`` and ``dark_line``
+therefore sit on ungated leaves with their own enables, and each lane's flags sit on leaves of that
+lane's CORDIC gate, which is open in every cycle in which ``s0`` moves. A leaf chosen by distance
+alone could be one of the calibration's site gate, which is shut in blanking, and a write there
+would be lost.
+
+The ECO
+~~~~~~~
+
+The start is release 2.1's signed database, ``build/cashew_pol/7_eco.odb``, as ``make eco`` builds
+it. The added logic is written as its own small module, ``eco/dark_site_logic.sv``, whose inputs
+are nets of the frozen netlist (a register's QN pin or the net at its D pin, found by register name)
+and whose outputs drive the D pins of the divider's ``s0_zero[0]`` and the twelve ``aop[0]`` flops
+of each lane. ``flow/dark_eco_synth.tcl`` maps it to kit cells with the block's own synthesis
+settings, leaving buffering to the layout, and ``flow/dark_eco.tcl`` adds the cells to the routed
+database:
+
+1. The cells are created on their nets, flops as scan flops under the names that the patched RTL
+   gives them.
+2. Each new cell starts at the mean place of the pins that it connects to, with a frozen pin
+   weighing four times a new one, and is legalized into free sites with every frozen cell locked.
+   The stage stops if a frozen cell moved.
+3. Each flop takes the nearest leaf of its gate with fewer than 12 sinks.
+4. Each flop joins the chain where its detour is shortest, between two flops of the clk_pix part of
+   the chain and never after a synchronizer's first stage, six flops in every chain. The chains are
+   then traced in the netlist from ``scan_out`` to ``scan_in`` and written as the ECO's own chain
+   report, which the scan shift and capture checks read.
+5. Every frozen cell off the changed nets and every unchanged net is held, and the changed nets are
+   repaired as the timing ECO repairs them, with hold in shift and functional mode. A frozen cell
+   whose size the repair changed gets its size back, so no frozen cell moves.
+6. Only the changed nets lose their wires, and they are routed again. The clock tree keeps its
+   cells and its FIXED wires, and the stage stops if any FIXED net is without a wire.
+
+The mapped logic has 342 cells (48 flops), which with the scan flops' larger area adds about
+45 um2 to the 23,331.9 um2 of cells and macros that fixed the outline. That is more than the 12.2 um2
+of headroom in the floorplan stage's window, so the ECO database's utilization is reported against
+the frozen outline, which does not change. Release 2.1's figure stays the outline's derivation.
+
+Release 2.1 has +25.1 ps of setup at SS and +19.1 ps of hold at FF. The ECO repairs its paths to the
+timing ECO's margins (25 ps setup, 12 ps hold, 20 ps hold in shift mode), so that the margins are
+kept, and it must not fall below the +17.1 ps of setup at SS and +6.8 ps of hold at FF that the
+block keeps. A loss is stated with its cause in the run record.
+
+The ECO has its own sign-off configuration, ``signoff/cashew_pol_dark.toml``, with the same limits
+and settings as release 2.1, the patched RTL's design file and synthesis, and a ``[frozen]`` table
+that compares the ECO database with the start: ports, pins, pin order, outline and placement kept,
+and nothing changed on M8, V8 and M9. Its goals bound the frozen check's figures and were set from
+the mapped logic before the first routed ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 700
+     - the 342 mapped cells, and at most one repair buffer for each new net
+   * - ``cells_removed``, ``cells_moved``
+     - 0
+     - no frozen cell is removed or moved
+   * - ``cells_resized``
+     - 40
+     - Vt swaps among the frozen cells on the changed nets (about 60 registers and their drivers)
+   * - ``nets_rerouted``
+     - 1,200
+     - about 340 new nets and their repair buffers, 48 taps, 26 divider inputs, 20 clock leaves,
+       48 scan links and the scan-enable nets that the new flops join
+
+``make signoff`` signs off release 2.1 and then the ECO, whose own checks run on the ECO database
+(rules, skew and tree slew, Vt share, SRAM power, floorplan, scan shift and capture), on the patched
+copy (latency and four-state reset), and in ``scripts/check_dark_eco.tcl``, which checks that every
+FIXED net keeps its wire, that the chains traced in the netlist match the ECO's report and stay
+within one flop of each other, and that each new flop sits under the gate that it must.

@@ -110,6 +110,40 @@ the bench's own clk_pix reset in a stream run is checked as the first beats of i
 
 All ten runs together simulate in about 3 s of wall time in Verilator.
 
+Dark-site mask (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 2.2 and its two cases are kept as ``eco/dark_level_bench.patch``, applied to a
+copy of ``tb/`` and ``tests/cases/`` in ``build/eco/src/``, where the patched bench reads its cases.
+``model/gen_cases.py --out build/eco/src/tests/cases darkmask darkline`` writes them. Release 2.1's
+cases must give the same output on the release 2.2 model, so their runs show that ``DARK_LEVEL`` = 0
+changes nothing, and the config case's write to address 2 moves to address 5 in the patched bench.
+``test=darkmask`` covers levels of 200, 65,535 and 40,000, bits 31:16 ignored, S0 at and one below
+the level in both lanes, dark and lit sites in one beat, S0 = 100 with S1 = S2 = 0 (AoP 1,136
+unmasked), a dark site at AoP 3,999, and a clk_pix reset in mid-traffic after which the next line is
+unmasked. ``test=darkline`` writes the level just after a line and then starts a line after short
+blanking, after a cut and after exactly 16 cycles, and the generator checks that the last beats of
+the earlier line would differ under the new level. It then writes 8, 7 and 1 cycles before a line.
+Where the order is free the case gives the line under both values, and the bench accepts either but
+not a mix. We ran all twelve runs through ``signoff run --only design,bench`` with a configuration
+in ``build/`` that points at the copy (2.8 s of simulation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 2.1 RTL
+     - Release 2.2 RTL (``eco/dark_level_rtl.patch``)
+   * - the ten runs above
+     - pass
+     - pass
+   * - ``test=darkmask``
+     - fail at line 0 beat 32 (S0 100 sent with AoP 1,136)
+     - pass
+   * - ``test=darkline``
+     - fail at line 1 beat 0 (S0 3,799 sent with DoLP 1,097 at a level of 4,000)
+     - pass, both open lines took the later value
+
 Own scripts
 -----------
 

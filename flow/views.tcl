@@ -6,6 +6,9 @@ set_thread_count 2
 
 set view $::env(VIEW)
 set signed $build_dir/7_eco
+if {[info exists ::env(SIGNED)]} {
+  set signed $::env(SIGNED)
+}
 set views_dir $build_dir/views
 file mkdir $views_dir
 
@@ -382,7 +385,11 @@ if {$view eq "abstract"} {
   }
   set expected [dict create]
   set floorplan_db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $floorplan_db $build_dir/2_floorplan.odb} message]} {
+  set floorplan_file $build_dir/2_floorplan.odb
+  if {[info exists ::env(FLOORPLAN_DB)]} {
+    set floorplan_file $::env(FLOORPLAN_DB)
+  }
+  if {[catch {odb::read_db $floorplan_db $floorplan_file} message]} {
     puts "check: FAIL floorplan database does not read: $message"
     incr mismatches
   } else {

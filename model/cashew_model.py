@@ -18,6 +18,9 @@ OPCODE_LOAD = 2
 
 REGISTER_CTRL = 0
 REGISTER_STATUS_CLEAR = 1
+REGISTER_DARK_LEVEL = 2
+
+RELEASES = ("2.1", "2.2")
 
 FLAG_PARITY = 1
 FLAG_OVERFLOW = 2
@@ -32,6 +35,9 @@ NOMINAL_COEFFICIENTS = ((32, 32, 32, 32), (64, 0, -64, 0), (0, 64, 0, -64))
 # Guard distances for stimuli whose outcome the specification leaves to timing
 CTRL_GUARD = 8
 RESET_GUARD = 64
+
+# A DARK_LEVEL write at least this many cycles before the start of an emitted line applies to it
+DARK_GUARD = 8
 
 
 class AmbiguousStimulus(Exception):
@@ -133,8 +139,10 @@ def polar(s0, s1, s2):
     return (4096 * magnitude) // divisor, aop
 
 
-def site_result(word, intensities):
+def site_result(word, intensities, dark_level=0):
     s0, s1, s2 = calibrate(coefficients(word), intensities)
+    if s0 < dark_level:
+        return s0, 0, 0
     dolp, aop = polar(s0, s1, s2)
     return s0, dolp, aop
 
@@ -143,10 +151,10 @@ def site_field(s0, dolp, aop):
     return (aop << 28) | (dolp << 16) | s0
 
 
-def line_beats(line_a, line_b, table, count=BEATS_PER_LINE):
+def line_beats(line_a, line_b, table, count=BEATS_PER_LINE, dark_level=0):
     fields = []
     for c, intensities in enumerate(interpolate(line_a, line_b)):
-        fields.append(site_field(*site_result(table[c], intensities)))
+        fields.append(site_field(*site_result(table[c], intensities, dark_level)))
     beats = []
     for j in range(count):
         data = 0
@@ -184,8 +192,20 @@ def payload_words(word, junk=0):
 # Block
 
 class CashewModel:
-    def __init__(self, keep_rows=False):
+    """Release 2.1 has no DARK_LEVEL, and address 2 is unused there.
+
+    Where a DARK_LEVEL write comes too close to an emitted line for the order to be fixed,
+    dark_choice "old" or "new" picks the value for the line, and None refuses the stimulus.
+    """
+
+    def __init__(self, keep_rows=False, release="2.2", dark_choice=None):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        if dark_choice not in (None, "old", "new"):
+            raise ValueError(f"unknown dark_choice {dark_choice}")
         self.keep_rows = keep_rows
+        self.release = release
+        self.dark_choice = dark_choice
         self.cycle = -1
         self.calibration = [None] * COLUMNS
         self.complete_lines = []
@@ -202,6 +222,9 @@ class CashewModel:
         self.cal_enable = 0
         self.line_delay = 0
         self.delay_in_effect = 0
+        self.dark_level = 0
+        self.dark_writes = [(None, 0)]
+        self.dark_in_effect = 0
         self.flags = 0
         self.load = None
         self.line = None
@@ -291,6 +314,9 @@ class CashewModel:
                 self.last_ctrl_write = self.cycle
             elif address == REGISTER_STATUS_CLEAR:
                 return 0, value & 7
+            elif address == REGISTER_DARK_LEVEL and self.release != "2.1":
+                self.dark_level = value & 0xFFFF
+                self.dark_writes.append((self.cycle, self.dark_level))
             return 0, 0
         if opcode == OPCODE_LOAD:
             self.load = {"column": (data >> 16) & 0x7FF, "left": (data & 0xFF) + 1, "words": []}
@@ -328,21 +354,46 @@ class CashewModel:
             self.primed = 0
         lines_needed = self.delay_in_effect + 1
         emit = bool(self.cal_enable) and self.primed >= lines_needed
+        choices = [self.dark_in_effect]
+        if emit:
+            choices = self.dark_choices()
+            self.dark_in_effect = choices[0] if self.dark_choice != "new" else choices[-1]
         self.line = {
             "start": self.cycle,
             "words": [data],
             "delay": lines_needed,
             "emit": emit,
+            "dark_level": self.dark_in_effect,
+            "dark_choices": choices,
         }
         self.last_pixel_cycle = self.cycle
         return sets
+
+    def dark_choices(self):
+        """Values that DARK_LEVEL may take for a line that starts now, the settled one first."""
+        settled = 0
+        close = []
+        for cycle, value in self.dark_writes:
+            if cycle is not None and self.cycle - cycle < DARK_GUARD:
+                close.append((cycle, value))
+            else:
+                settled = value
+        self.dark_writes = [(None, settled)] + close
+        choices = [settled]
+        for _, value in close:
+            if value not in choices:
+                choices.append(value)
+        if len(choices) > 1 and self.dark_choice is None:
+            raise AmbiguousStimulus(f"cycle {self.cycle}: DARK_LEVEL written right before a start-of-line word")
+        return choices
 
     def finish_line(self, cut=None):
         line = self.line
         self.line = None
         words = line["words"]
         record = {"start": line["start"], "end": self.cycle, "words": len(words), "emit": line["emit"],
-                  "delay": line["delay"], "cut": cut, "beats": 0}
+                  "delay": line["delay"], "cut": cut, "beats": 0, "dark_level": line["dark_level"],
+                  "dark_choices": line["dark_choices"]}
         self.lines.append(record)
         if line["emit"] and any(w is None for w in self.calibration):
             raise AmbiguousStimulus(f"line at {line['start']}: calibration memory not loaded")
@@ -358,12 +409,15 @@ class CashewModel:
             if line["emit"]:
                 self.cut_lines.append(self.cut_line_beats(line, line_b, cut))
                 record["beats"] = self.cut_lines[-1]["most"]
+                if self.keep_rows:
+                    record["rows"] = (self.complete_lines[-line["delay"]], line_b)
+                    record["table"] = list(self.calibration)
             return
         if line["emit"]:
             delayed = self.complete_lines[-line["delay"]]
             if not all(parity_ok(w) for w in self.calibration):
                 self.flags |= FLAG_PARITY
-            beats = line_beats(delayed, line_b, self.calibration)
+            beats = line_beats(delayed, line_b, self.calibration, dark_level=line["dark_level"])
             self.beats.extend(beats)
             record["beats"] = len(beats)
             if self.keep_rows:
@@ -389,4 +443,5 @@ class CashewModel:
 
         delayed = self.complete_lines[-line["delay"]]
         return {"start": line["start"], "after": len(self.beats) // BEATS_PER_LINE, "cut": cut,
-                "beats": line_beats(delayed, line_b, self.calibration, fixed), "fewest": fewest, "most": complete}
+                "beats": line_beats(delayed, line_b, self.calibration, fixed, line["dark_level"]),
+                "fewest": fewest, "most": complete}

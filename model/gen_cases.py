@@ -1,5 +1,6 @@
 """Writes the testbench cases in tests/cases/ from the reference model."""
 
+import argparse
 import os
 import random
 import sys
@@ -16,6 +17,8 @@ CHECK_SETTLE = 80
 CHECKS_HEADER = "// line: stimulus line at which stat_err is sampled (8 hex digits), then the expected flags {framing, overflow, parity}"
 CUTS_HEADER = ("// line: start-of-line cycle (8 hex digits), whole lines before it, beats listed in cut_beats.hex,"
                " fewest and most beats sent (4 hex digits each)")
+ALTERNATES_HEADER = ("// line: a whole line (4 hex digits) whose DARK_LEVEL the specification leaves open;"
+                     " alternate_beats.hex holds it as the other value gives it")
 
 
 class Stimulus:
@@ -23,6 +26,7 @@ class Stimulus:
         self.rng = random.Random(seed)
         self.words = []
         self.checks = []
+        self.rivals = []
 
     # Raw cycles
 
@@ -39,6 +43,10 @@ class Stimulus:
     def check(self):
         self.checks.append(len(self.words))
 
+    def rival(self, start, dark_level, beats=None):
+        """The line at `start` must differ at `beats` (or somewhere) if it took this DARK_LEVEL."""
+        self.rivals.append((start, dark_level, beats))
+
     def reset(self, cycles, traffic=None):
         for _ in range(cycles):
             if traffic:
@@ -54,6 +62,9 @@ class Stimulus:
 
     def ctrl(self, cal_enable, line_delay, junk=0):
         self.register(cm.REGISTER_CTRL, (junk & ~3 & 0xFFFFFFFF) | (line_delay << 1) | cal_enable, junk)
+
+    def dark_level(self, value, junk=0):
+        self.register(cm.REGISTER_DARK_LEVEL, value, junk)
 
     def load_words(self, first, words, junk=False):
         header_junk = self.rng.getrandbits(48) if junk else 0
@@ -80,10 +91,12 @@ class Stimulus:
     # Lines
 
     def line(self, line_a, line_b):
+        start = len(self.words)
         words = line_words(line_a, line_b)
         self.put(cm.WORD_START, words[0])
         for data in words[1:]:
             self.put(cm.WORD_PIXEL, data)
+        return start
 
     def blank(self, cycles, packet=(), at_end=False, junk=False):
         packet = list(packet)
@@ -448,6 +461,160 @@ def case_pixreset():
     return s
 
 
+# Dark-site mask of release 2.2
+
+def dark_table(rng):
+    nominal = [list(row) for row in cm.NOMINAL_COEFFICIENTS]
+    table = []
+    for c in range(cm.COLUMNS):
+        segment = c // 128
+        if segment == 9:
+            matrix = [[255] * 4] + nominal[1:]
+        elif segment == 10:
+            matrix = [[-64] * 4] + nominal[1:]
+        elif segment >= 11:
+            matrix = [[v + rng.randint(-4, 4) for v in row] for row in nominal]
+        else:
+            matrix = nominal
+        table.append(cm.make_word(matrix))
+    return table
+
+
+# Constant intensities (I0, I45, I90, I135) for segments 1 to 4 of the dark case, as sampled by
+# lines A and B: S0 100 with S1 = S2 = 0, S0 108 at an AoP near 4,000, then S0 200 and 199.
+# Segment 0 stays random, so that no two lines share a first beat.
+DARK_SEGMENTS = {1: (50, 50, 50, 50), 2: (130, 20, 30, 35), 3: (150, 50, 100, 99), 4: (150, 50, 100, 98)}
+
+
+def dark_row(rng, line):
+    """One row (line "a" or "b") of the dark case, by segments of 128 columns."""
+    row = []
+    for c in range(cm.COLUMNS):
+        segment = c // 128
+        if segment in DARK_SEGMENTS:
+            i0, i45, i90, i135 = DARK_SEGMENTS[segment]
+            if line == "a":
+                value = i0 if c % 2 == 0 else i45
+            else:
+                value = i135 if c % 2 == 0 else i90
+        elif segment == 5:
+            value = 0
+        elif segment == 6:
+            value = rng.randint(0, 200)
+        elif segment == 8:
+            value = 4095
+        elif segment == 9:
+            value = 4095 if c % 128 < 32 else rng.randint(0, 4095)
+        else:
+            value = rng.randint(0, 4095)
+        row.append(value)
+    return row
+
+
+def case_darkmask():
+    s = Stimulus(808)
+    preamble(s, dark_table(s.rng))
+
+    def dark_line():
+        return s.line(dark_row(s.rng, "a"), dark_row(s.rng, "b"))
+
+    # L0 primes, then DARK_LEVEL 200, 65,535, 40,000 and 0, the last two with bits 31:16 set
+    dark_line()
+    levels = [(200, 0), (0xFFFF, 0), (0xA5A59C40, 0x3C << 32), (0xFFFF0000, 0)]
+    starts = []
+    for value, junk in levels:
+        s.idle(10)
+        s.dark_level(value, junk)
+        s.idle(BLANKING - 11)
+        starts.append(dark_line())
+    s.rival(starts[2], 0xA5A5)
+    s.rival(starts[3], 0xFFFF)
+
+    # L5 at DARK_LEVEL 2,000 is cut by a clk_pix reset with traffic running, then only CTRL is
+    # written, so L7 must be sent unmasked
+    s.idle(10)
+    s.dark_level(2000)
+    s.idle(BLANKING - 11)
+    words = line_words(dark_row(s.rng, "a"), dark_row(s.rng, "b"))
+    s.put(cm.WORD_START, words[0])
+    for k in range(1, 500):
+        s.put(cm.WORD_PIXEL, words[k])
+    s.reset(32, traffic=[(cm.WORD_PIXEL, words[k]) for k in range(500, 532)])
+    for k in range(532, cm.LINE_WORDS):
+        s.put(cm.WORD_PIXEL, words[k])
+    s.idle(20)
+    s.ctrl(1, 0)
+    s.idle(BLANKING - 21)
+    dark_line()
+    s.idle(BLANKING)
+    s.rival(dark_line(), 2000)
+    s.idle(200)
+    return s
+
+
+def tail_row(rng):
+    """Random samples, low where the last beats of a whole line and of a line cut at word 700 are."""
+    row = []
+    for c in range(cm.COLUMNS):
+        if 1360 <= c < 1408 or c >= 1984:
+            row.append(rng.randint(0, 1500))
+        else:
+            row.append(rng.randint(0, 4095))
+    return row
+
+
+def case_darkline():
+    s = Stimulus(909)
+    preamble(s, s.near_nominal_table())
+
+    def tail_line():
+        return s.line(tail_row(s.rng), tail_row(s.rng))
+
+    # L0 primes, L1 at DARK_LEVEL 0, a write one cycle after its last word and L2 after short
+    # blanking, so L2 is not emitted and L3 takes the new value
+    tail_line()
+    s.idle(BLANKING)
+    s.rival(tail_line(), 4000, [509, 510, 511])
+    s.dark_level(4000)
+    s.idle(3)
+    tail_line()
+    s.idle(BLANKING)
+    s.rival(tail_line(), 0)
+    s.idle(BLANKING)
+
+    # L4 cut by a low pix_valid after 700 words and a write right after, then L5 after short blanking
+    words = line_words(tail_row(s.rng), tail_row(s.rng))
+    start = len(s.words)
+    s.put(cm.WORD_START, words[0])
+    for k in range(1, 700):
+        s.put(cm.WORD_PIXEL, words[k])
+    s.rival(start, 0, [347, 348, 349])
+    s.idle(1)
+    s.dark_level(0)
+    s.idle(2)
+    tail_line()
+    s.idle(BLANKING)
+
+    # L6 at DARK_LEVEL 0, a write one cycle after its last word and L7 after exactly 16 cycles
+    s.rival(tail_line(), 4000, [509, 510, 511])
+    s.dark_level(4000)
+    s.idle(cm.MIN_BLANKING - 1)
+    s.rival(tail_line(), 0)
+
+    # writes 8, 7 and 1 cycles before the start of L8, L9 and L10
+    starts = []
+    for value, distance in ((1000, 8), (3000, 7), (2000, 1)):
+        s.idle(BLANKING - distance)
+        s.dark_level(value)
+        s.idle(distance - 1)
+        start = tail_line()
+        s.rival(start, 0)
+        starts.append(start)
+    s.rival(starts[0], 4000)
+    s.idle(200)
+    return s
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -456,6 +623,12 @@ CASES = {
     "arith": case_arith,
     "pixreset": case_pixreset,
     "stream": case_stream,
+}
+
+# Release 2.2 cases, written only when named, into the patched copy of the cases
+DARK_CASES = {
+    "darkmask": case_darkmask,
+    "darkline": case_darkline,
 }
 
 
@@ -498,11 +671,64 @@ def coverage_arith(model):
         raise AssertionError(f"arith misses {sorted(missing)}")
 
 
+def dark_results(record):
+    """Each site of a kept line as (S0, S1, S2, AoP, dark, shows), where shows means that the site
+    would be sent with a DoLP or AoP other than 0 if it were not dark."""
+    level = record["dark_level"]
+    results = []
+    for c, intensities in enumerate(cm.interpolate(*record["rows"])):
+        s0, s1, s2 = cm.calibrate(cm.coefficients(record["table"][c]), intensities)
+        dolp, aop = cm.polar(s0, s1, s2)
+        results.append((s0, s1, s2, aop, s0 < level, bool(dolp or aop)))
+    return results
+
+
+def coverage_dark(model):
+    seen = set()
+    for record in model.lines:
+        if record.get("rows") is None:
+            continue
+        level = record["dark_level"]
+        results = dark_results(record)
+        for c, (s0, s1, s2, aop, masked, shows) in enumerate(results):
+            lane = c % 2
+            if masked and shows and s1 == 0 and s2 == 0:
+                seen.add(f"lane {lane} dark with S1 = S2 = 0")
+            if masked and shows and aop >= 2048:
+                seen.add(f"lane {lane} dark with a large angle")
+            if level and s0 == level and shows:
+                seen.add(f"lane {lane} S0 at the level")
+            if masked and shows and s0 == level - 1:
+                seen.add(f"lane {lane} S0 one below the level")
+            if level == 0xFFFF and masked and shows and s0 > 65000:
+                seen.add("highest S0 dark")
+            if level and s0 == 0:
+                seen.add("S0 0 under a level")
+            if not masked and shows and s0 >= 0x8000 and (s0 & 0x7FFF) < level:
+                seen.add("lit S0 whose low 15 bits are under the level")
+            if masked and shows and level >= 0x8000 and s0 > (level & 0x7FFF):
+                seen.add("dark S0 over the low 15 bits of the level")
+        for j in range(len(results) // 4):
+            beat = results[4 * j:4 * j + 4]
+            if all(any(beat[m][4] and beat[m][5] for m in (lane, lane + 2))
+                   and any(not beat[m][4] and beat[m][5] for m in (lane, lane + 2)) for lane in (0, 1)):
+                seen.add("dark and lit sites in one beat in both lanes")
+    wanted = {f"lane {lane} {what}" for lane in (0, 1)
+              for what in ("dark with S1 = S2 = 0", "dark with a large angle", "S0 at the level", "S0 one below the level")}
+    wanted |= {"highest S0 dark", "S0 0 under a level", "dark and lit sites in one beat in both lanes",
+               "lit S0 whose low 15 bits are under the level", "dark S0 over the low 15 bits of the level"}
+    missing = wanted - seen
+    if missing:
+        raise AssertionError(f"darkmask misses {sorted(missing)}")
+
+
 def emitted_pattern(model):
     return "".join(("E" if r["emit"] else "-") + ("c" if r["cut"] else "") for r in model.lines)
 
 
 EXPECTED_LINES = {
+    "darkmask": "-EEEEEc-E",
+    "darkline": "-E-EEc-EEEEE",
     "workload": "-EEEEEEEEEEEE",
     "stream": "--" + "E" * 22,
     "config": "-EEEEc-E--EE",
@@ -514,6 +740,8 @@ EXPECTED_LINES = {
 
 # Emitted cut lines of each case: beats fixed, fewest and most beats sent
 EXPECTED_CUTS = {
+    "darkmask": [(249, 0, 250)],
+    "darkline": [(350, 350, 350)],
     "workload": [],
     "stream": [],
     "config": [(150, 150, 150)],
@@ -523,10 +751,21 @@ EXPECTED_CUTS = {
     "pixreset": [(249, 0, 250)],
 }
 
-EXPECTED_FLAGS = {"workload": 0, "stream": 0, "config": 0, "framing": 4, "delay": 1, "arith": 0, "pixreset": 4}
+EXPECTED_FLAGS = {"workload": 0, "stream": 0, "config": 0, "framing": 4, "delay": 1, "arith": 0, "pixreset": 4,
+                  "darkmask": 4, "darkline": 4}
 
 # Cases whose runs leave the flags to the stimulus alone; the stream case's runs add stalls and resets.
-CHECKED_CASES = ("workload", "config", "framing", "delay", "arith", "pixreset")
+CHECKED_CASES = ("workload", "config", "framing", "delay", "arith", "pixreset", "darkmask", "darkline")
+
+# DARK_LEVEL of each emitted line, or both values where the order is free
+EXPECTED_DARK = {
+    "darkmask": [[200], [0xFFFF], [40000], [0], [2000], [0]],
+    "darkline": [[0], [4000], [4000], [0], [4000], [1000], [1000, 3000], [3000, 2000]],
+}
+
+# Register writes to address 2 in release 2.1's cases, which the patched testbench moves to address 5
+MOVED_ADDRESS = 5
+MOVED_WRITES = {"config": 1}
 
 # The parity steps of the arith case must see these flags at their marked checkpoints.
 EXPECTED_MARKED = {"arith": [1, 0] + [1] * 18 + [0, 0]}
@@ -560,8 +799,96 @@ def checkpoints(name, stimulus, model, trace):
     return [(line, trace[line - 1]) for line in sorted(candidates) if settled(trace, unsure, line)]
 
 
-def write_case(name, stimulus, model, checks):
-    directory = os.path.join(CASES_DIR, name)
+def run_model(words, **options):
+    model = cm.CashewModel(**options)
+    trace = []
+    for word in words:
+        model.step(word)
+        trace.append(model.flags)
+    return model, trace
+
+
+def line_outline(model):
+    return [(r["start"], r["end"], r["emit"], r["cut"]) for r in model.lines]
+
+
+def moved_writes(words):
+    """The stimulus as the patched testbench gives it, with register writes to address 2 moved."""
+    moved = []
+    count = 0
+    for word in words:
+        taken_header = ((word >> 48) & 0xF) == (0xC | cm.WORD_HEADER)
+        if taken_header and (word >> 44) & 0xF == cm.OPCODE_REGISTER and (word >> 40) & 0xF == cm.REGISTER_DARK_LEVEL:
+            word = (word & ~(0xF << 40)) | (MOVED_ADDRESS << 40)
+            count += 1
+        moved.append(word)
+    return moved, count
+
+
+def same_on_release_22(name, stimulus, model, trace):
+    """Release 2.1's case must give the same output on release 2.2 with DARK_LEVEL left at 0."""
+    words, count = moved_writes(stimulus.words)
+    if count != MOVED_WRITES.get(name, 0):
+        return [f"{count} register writes to address 2, wanted {MOVED_WRITES.get(name, 0)}"]
+    later, later_trace = run_model(words, release="2.2")
+    if (later.beats, later.cut_lines, later_trace, line_outline(later)) != (model.beats, model.cut_lines, trace, line_outline(model)):
+        return ["release 2.2 gives another output"]
+    return []
+
+
+def rival_beats(model, record, dark_level):
+    delayed, line_b = record["rows"]
+    count = cm.BEATS_PER_LINE
+    if record["cut"] is not None:
+        [cut] = [c for c in model.cut_lines if c["start"] == record["start"]]
+        count = len(cut["beats"])
+    return cm.line_beats(delayed, line_b, record["table"], count, dark_level)
+
+
+def dark_checks(name, stimulus, model, trace):
+    """Alternate lines where the order is free, and the checks that make each dark test tell."""
+    problems = []
+    emitted = [r for r in model.lines if r["emit"]]
+    levels = [r["dark_choices"] for r in emitted]
+    if levels != EXPECTED_DARK[name]:
+        problems.append(f"DARK_LEVEL of the emitted lines {levels}, wanted {EXPECTED_DARK[name]}")
+
+    # the other value of each open line, with everything else unchanged
+    other, other_trace = run_model(stimulus.words, release="2.2", dark_choice="new")
+    if (other_trace, other.cut_lines, line_outline(other)) != (trace, model.cut_lines, line_outline(model)):
+        problems.append("the other DARK_LEVEL choice changes more than the open lines")
+    alternates = []
+    whole = [r for r in emitted if r["cut"] is None]
+    for k, record in enumerate(whole):
+        span = slice(k * cm.BEATS_PER_LINE, (k + 1) * cm.BEATS_PER_LINE)
+        if len(record["dark_choices"]) == 2:
+            if other.beats[span] == model.beats[span]:
+                problems.append(f"line {k}: both DARK_LEVEL values give the same beats")
+            alternates.append((k, other.beats[span]))
+        elif len(record["dark_choices"]) > 2 or other.beats[span] != model.beats[span]:
+            problems.append(f"line {k}: DARK_LEVEL open between {record['dark_choices']}")
+
+    # a wrong value must show at the named beats, or somewhere in the line, whichever value it took
+    for start, level, beats in stimulus.rivals:
+        [record] = [r for r in model.lines if r["start"] == start]
+        if not record["emit"]:
+            problems.append(f"line at {start} is not emitted")
+            continue
+        rival = rival_beats(model, record, level)
+        for choice in record["dark_choices"]:
+            own = rival_beats(model, record, choice)
+            if beats is None and own == rival:
+                problems.append(f"line at {start}: DARK_LEVEL {level} gives the same beats as {choice}")
+            for j in beats or []:
+                if own[j] == rival[j]:
+                    problems.append(f"line at {start}: DARK_LEVEL {level} gives the same beat {j} as {choice}")
+    if name == "darkmask":
+        coverage_dark(model)
+    return alternates, problems
+
+
+def write_case(name, stimulus, model, checks, cases_dir, alternates=None):
+    directory = os.path.join(cases_dir, name)
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "stimulus.hex"), "w") as f:
         f.write(HEADER + "\n")
@@ -596,17 +923,28 @@ def write_case(name, stimulus, model, checks):
         f.write(HEADER + "\n")
         f.write(CHECKS_HEADER + "\n")
         f.writelines(f"{line:08x}_{flags:x}\n" for line, flags in checks)
+    if alternates is None:
+        return
+    # alternate_lines.hex holds one whole line index a line (0007), and alternate_beats.hex its
+    # 512 beats under the other DARK_LEVEL, in the same order
+    with open(os.path.join(directory, "alternate_lines.hex"), "w") as f:
+        f.write(HEADER + "\n")
+        f.write(ALTERNATES_HEADER + "\n")
+        f.writelines(f"{k:04x}\n" for k, _ in alternates)
+    with open(os.path.join(directory, "alternate_beats.hex"), "w") as f:
+        f.write(HEADER + "\n")
+        f.writelines(f"{b:041x}\n" for _, beats in alternates for b in beats)
 
 
-def main(names):
+def main(names, cases_dir):
     failures = 0
     for name in names or CASES:
-        stimulus = CASES[name]()
-        model = cm.CashewModel(keep_rows=(name == "arith"))
-        trace = []
-        for word in stimulus.words:
-            model.step(word)
-            trace.append(model.flags)
+        dark = name in DARK_CASES
+        stimulus = (DARK_CASES if dark else CASES)[name]()
+        if dark:
+            model, trace = run_model(stimulus.words, keep_rows=True, release="2.2", dark_choice="old")
+        else:
+            model, trace = run_model(stimulus.words, keep_rows=(name == "arith"), release="2.1")
         if stimulus.words[-200:] != [cm.stimulus_word(1, 0, 0, 0)] * 200:
             raise AssertionError(f"{name}: stimulus must end with 200 idle cycles")
         pattern = emitted_pattern(model)
@@ -620,8 +958,14 @@ def main(names):
             problems.append(f"flags {model.flags}, wanted {EXPECTED_FLAGS[name]}")
         if name == "arith":
             coverage_arith(model)
+        alternates = None
+        if dark:
+            alternates, more = dark_checks(name, stimulus, model, trace)
+            problems.extend(more)
+        else:
+            problems.extend(same_on_release_22(name, stimulus, model, trace))
         checks = checkpoints(name, stimulus, model, trace) if name in CHECKED_CASES else None
-        write_case(name, stimulus, model, checks)
+        write_case(name, stimulus, model, checks, cases_dir, alternates)
         whole = len(model.beats) // cm.BEATS_PER_LINE
         print(f"{name:9s} stimulus {len(stimulus.words):6d}  beats {len(model.beats):6d} ({whole:2d} lines)"
               f"  flags {model.flags}  lines {pattern}  checkpoints {len(checks or [])}"
@@ -633,4 +977,12 @@ def main(names):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help=f"cases, default all of release 2.1 ({', '.join(CASES)});"
+                        f" release 2.2 adds {', '.join(DARK_CASES)}")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the cases, default tests/cases")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in CASES and name not in DARK_CASES]
+    if unknown:
+        parser.error(f"unknown cases {unknown}")
+    sys.exit(main(arguments.names, arguments.out))

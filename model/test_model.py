@@ -83,8 +83,8 @@ def test_interpolation_edges():
     assert sites[2047] == (2146, 2147, 7047, 7046)
 
 
-def packet_model(words):
-    model = cm.CashewModel()
+def packet_model(words, **options):
+    model = cm.CashewModel(**options)
     for _ in range(32):
         model.step(cm.stimulus_word(0, 0, 0, 0))
     for _ in range(cm.RESET_DROP):
@@ -210,6 +210,130 @@ def test_reset_right_after_line_is_refused():
     except cm.AmbiguousStimulus:
         return
     raise AssertionError("reset 10 cycles after an emitted line was accepted")
+
+
+def test_dark_site():
+    # four intensities of 50 under the nominal word give S0 100 with S1 = S2 = 0
+    assert cm.site_result(cm.NOMINAL_WORD, (50, 50, 50, 50)) == (100, 0, 1136)
+    assert cm.site_result(cm.NOMINAL_WORD, (50, 50, 50, 50), 100) == (100, 0, 1136)
+    assert cm.site_result(cm.NOMINAL_WORD, (50, 50, 50, 50), 101) == (100, 0, 0)
+    assert cm.site_result(cm.NOMINAL_WORD, (50, 50, 50, 50), 200) == (100, 0, 0)
+
+    # S0 at the level is sent as computed, one below is dark
+    lit = cm.site_result(cm.NOMINAL_WORD, (150, 50, 100, 99), 200)
+    assert lit == (200,) + cm.polar(200, 50, -49) and lit[1:] != (0, 0)
+    assert cm.site_result(cm.NOMINAL_WORD, (150, 50, 100, 98), 200) == (199, 0, 0)
+
+    # the highest S0 that calibration can give is below 65,535
+    high = cm.make_word([[255] * 4, [64, 0, -64, 0], [0, 64, 0, -64]])
+    assert cm.site_result(high, (4095,) * 4) == (65264, 0, 1136)
+    assert cm.site_result(high, (4095,) * 4, 0xFFFF) == (65264, 0, 0)
+    assert cm.site_result(cm.NOMINAL_WORD, (0, 0, 0, 0), 0xFFFF) == (0, 0, 0)
+
+
+def dark_rows(seed, count):
+    rng = random.Random(seed)
+    return [[rng.randint(0, 4095) for _ in range(cm.COLUMNS)] for _ in range(count)]
+
+
+def enabled_model(**options):
+    model = packet_model([(cm.WORD_HEADER, cm.register_header(cm.REGISTER_CTRL, 1))], **options)
+    model.calibration = [cm.NOMINAL_WORD] * cm.COLUMNS
+    for _ in range(40):
+        model.step(cm.stimulus_word(1, 0, 0, 0))
+    return model
+
+
+def write_dark_level(model, value, idle):
+    model.step(cm.stimulus_word(1, 1, cm.WORD_HEADER, cm.register_header(cm.REGISTER_DARK_LEVEL, value)))
+    for _ in range(idle):
+        model.step(cm.stimulus_word(1, 0, 0, 0))
+
+
+def test_dark_level_by_release():
+    rows = dark_rows(19, 4)
+    beats = {}
+    for release in cm.RELEASES:
+        model = enabled_model(release=release)
+        send_line(model, rows[0], rows[1])
+        write_dark_level(model, 0xABCD0000 | 4000, 79)
+        send_line(model, rows[2], rows[3])
+        beats[release] = model.beats
+    table = [cm.NOMINAL_WORD] * cm.COLUMNS
+    assert beats["2.1"] == cm.line_beats(rows[0], rows[3], table)
+    assert beats["2.2"] == cm.line_beats(rows[0], rows[3], table, dark_level=4000)
+    assert beats["2.1"] != beats["2.2"]
+
+
+def test_dark_level_written_close_to_a_line():
+    rows = dark_rows(23, 4)
+    for distance, choices in ((9, [4000]), (8, [4000]), (7, [0, 4000]), (1, [0, 4000])):
+        for dark_choice in (None, "old", "new"):
+            model = enabled_model(dark_choice=dark_choice)
+            send_line(model, rows[0], rows[1], blanking=80 - distance)
+            write_dark_level(model, 4000, distance - 1)
+            try:
+                send_line(model, rows[2], rows[3])
+            except cm.AmbiguousStimulus:
+                assert dark_choice is None and len(choices) == 2
+                continue
+            assert dark_choice is not None or len(choices) == 1
+            record = model.lines[-1]
+            assert record["dark_choices"] == choices
+            assert record["dark_level"] == (choices[-1] if dark_choice == "new" else choices[0])
+
+
+def test_dark_level_follows_its_line():
+    rows = dark_rows(29, 10)
+    table = [cm.NOMINAL_WORD] * cm.COLUMNS
+
+    # a write right after a line, then a start after short blanking, which is not emitted
+    model = enabled_model()
+    send_line(model, rows[0], rows[1])
+    send_line(model, rows[2], rows[3], blanking=0)
+    write_dark_level(model, 4000, 3)
+    send_line(model, rows[4], rows[5])
+    send_line(model, rows[6], rows[7])
+    assert [r["emit"] for r in model.lines] == [False, True, False, True]
+    assert model.beats == cm.line_beats(rows[0], rows[3], table) + cm.line_beats(rows[4], rows[7], table, dark_level=4000)
+    assert model.flags == cm.FLAG_FRAMING
+
+    # the same with exactly 16 blanking cycles, so the next line is emitted with the new value
+    model = enabled_model()
+    send_line(model, rows[0], rows[1])
+    send_line(model, rows[2], rows[3], blanking=0)
+    write_dark_level(model, 4000, cm.MIN_BLANKING - 1)
+    send_line(model, rows[4], rows[5])
+    assert [r["emit"] for r in model.lines] == [False, True, True]
+    assert model.beats == cm.line_beats(rows[0], rows[3], table) + cm.line_beats(rows[2], rows[5], table, dark_level=4000)
+    assert model.flags == 0
+
+    # a line cut by a low pix_valid keeps its own value
+    model = cut_line_model(rows, 700, cm.stimulus_word(1, 0, 0, 0))
+    write_dark_level(model, 4000, 2)
+    send_line(model, rows[4], rows[5])
+    [line] = model.cut_lines
+    assert line["beats"] == cut_line_model(rows, 700, cm.stimulus_word(1, 0, 0, 0)).cut_lines[0]["beats"]
+    assert [r["emit"] for r in model.lines] == [False, True, False]
+
+
+def test_dark_level_reset():
+    rows = dark_rows(31, 6)
+    model = enabled_model()
+    write_dark_level(model, 4000, 40)
+    send_line(model, rows[0], rows[1])
+    for _ in range(32):
+        model.step(cm.stimulus_word(0, 0, 0, 0))
+    for _ in range(cm.RESET_DROP + 20):
+        model.step(cm.stimulus_word(1, 0, 0, 0))
+    model.step(cm.stimulus_word(1, 1, cm.WORD_HEADER, cm.register_header(cm.REGISTER_CTRL, 1)))
+    for _ in range(40):
+        model.step(cm.stimulus_word(1, 0, 0, 0))
+    send_line(model, rows[2], rows[3])
+    send_line(model, rows[4], rows[5])
+    assert model.dark_level == 0
+    assert [r["emit"] for r in model.lines] == [False, False, True]
+    assert model.beats == cm.line_beats(rows[2], rows[5], [cm.NOMINAL_WORD] * cm.COLUMNS)
 
 
 def run_all():

@@ -5,7 +5,7 @@ set database $build_dir/2_pdn.odb
 if {[info exists ::env(SOURCES_DB)]} {
   set database $::env(SOURCES_DB)
 }
-set config signoff/cashew_pol.toml
+set config signoff/cashew_pol.common.toml
 if {[info exists ::env(SOURCES_CONFIG)]} {
   set config $::env(SOURCES_CONFIG)
 }
