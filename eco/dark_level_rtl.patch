@@ -52,7 +52,7 @@ index 0f80442..0de88e3 100644
          .out_first   (result_first[lane]),
          .out_last    (result_last[lane]),
 diff --git a/rtl/pol_cordic.sv b/rtl/pol_cordic.sv
-index 29d2302..e837b18 100644
+index 29d2302..9150d42 100644
 --- a/rtl/pol_cordic.sv
 +++ b/rtl/pol_cordic.sv
 @@ -1,7 +1,8 @@
@@ -87,7 +87,7 @@ index 29d2302..e837b18 100644
      // then gives x = 64 * (|S1| + |S2|) and y = 64 * (|S2| - |S1|) with the sign of the folded
      // y, so both come from the magnitudes in one adder each.
      logic [15:0] s0     [STAGES];
-+    logic        dark   [STAGES];
++    logic [STAGES-1:0] dark;
      vector_t     vector [STAGES];
      logic [16:0] s1_magnitude;
      logic [16:0] s2_magnitude;
