@@ -290,7 +290,7 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: eco-source eco-synth dark signoff-dark dark-views update-dark-views
+.PHONY: eco-source eco-synth dark dark-pictures signoff-dark dark-views update-dark-views
 
 $(ECO_STAMPS)/source.sha: FORCE
 	$(call eco_stamp,$$(find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES))
@@ -331,6 +331,14 @@ $(DARK).odb: $(ECO_STAMPS)/dark.sha
 	  -rd image=$(DARK).png > $(ECO)/logs/8_gds.log 2>&1 || (tail -20 $(ECO)/logs/8_gds.log; exit 1)
 	@cat $(ECO)/reports/8_dark.txt
 dark: $(DARK).odb
+
+# Pictures of the ECO database: new cells by kind over the frozen block, and the clock trees
+dark-pictures: $(DARK).odb
+	@mkdir -p $(ECO)/reports
+	env ODB=$(DARK).odb MARK_START=$(SIGNED).odb OUT=$(ECO)/reports/layout.txt $(OPENROAD) scripts/layout_dump.tcl \
+	  > $(ECO)/logs/pictures.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd dump=$(ECO)/reports/layout.txt \
+	  -rd units_image=$(ECO)/reports/new_cells.png -rd tree_image=$(ECO)/reports/clock_tree.png >> $(ECO)/logs/pictures.log 2>&1
 
 # Views of release 2.2 from the ECO database
 DARK_VIEWS := $(ECO)/views

@@ -174,8 +174,22 @@ Own scripts
    * - ``tests/capture/run.sh``
      - three scan capture cycles of the signed netlist with SS and FF delays from OpenSTA, two of
        them aimed at the clock-domain crossings, against a zero-delay run (below)
+   * - ``scripts/check_dark_eco.tcl``
+     - on the database of the dark-site ECO: every FIXED net keeps its wire, each chain traced in
+       the netlist matches the ECO's chain report and has one lockup latch, the chains stay within
+       one flop of each other, and each of the 48 new flops sits under the gate that it must
 
-Each was seen to fail once on a bad input, as recorded with the change that added it.
+Each was seen to fail once on a bad input, as recorded with the change that added it. For
+``scripts/check_dark_eco.tcl`` the three planted faults of the ECO's configuration were each run
+on a copy of the database of the development run ``dark-1`` and failed the item under test: a
+flag flop of lane 1 on a leaf of the register file's gate (``flop_gates``), the wire of
+``clk_fab`` destroyed (``fixed_wires``), and a ``dark_level`` flop taken out of chain 7
+(``chain_7``, 1,073 flops against 1,074 in the report, and ``chain_balance``, spread 2).
+
+In release 2.2 the latency and four-state checks run in the patched copy (``build/eco/src``),
+which reads its own design file, so that they see the patch. On the patched RTL the latency is 29
+cycles in both lanes and the four-state run sees no unknown control output at 777 ``clk_fab``
+edges.
 
 Capture with back-annotated delays
 ----------------------------------

@@ -96,6 +96,24 @@ foreach {port kind register} $dark_taps {
   dict set anchors $port [inst_center $inst]
 }
 
+# Tap buffers
+# Each tapped net gets one buffer by its register, which drives every new load, so that a frozen
+# net takes one small pin and no long wire. Without them the reset register's net took the reset
+# of 32 new flops and the first trial lost 12 ps of setup on the reset path into a memory gate.
+set tap_master [$db findMaster $dark_tap_buffer]
+set tap_buffers {}
+set tap_count 0
+dict for {port net} $tapped {
+  set buffer [odb::dbInst_create $block $tap_master dark_eco_tap_$tap_count]
+  incr tap_count
+  $buffer setSourceType NETLIST
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block dark_eco.tap.[string map {[ \[ ] \]} $port]]
+  [$buffer findITerm Y] connect $buffered
+  dict set tapped $port $buffered
+  dict set tap_buffers $buffer [dict get $anchors $port]
+}
+
 # Nets of the added logic
 set clock_ports [dict keys $dark_clock_gates]
 set net_of_bit [dict create]
@@ -176,64 +194,44 @@ foreach entry $dark_ports {
     $iterm connect [dict get $net_of_bit $bit]
   }
 }
-puts "dark_eco: [llength $new_insts] cells added, [llength $new_flops] of them flops"
+puts "dark_eco: [llength $new_insts] cells of the added logic, [llength $new_flops] of them flops,\
+  and [dict size $tap_buffers] tap buffers"
 
 # Placement
-# Each new cell starts at the mean position of the pins that it connects to, frozen registers at
-# their places and new cells where the last pass put them, and legalization then moves it into
-# the nearest free sites. No frozen cell moves. A frozen pin weighs more than a new one, so that
-# logic stays by the registers that it taps and the long wires fall on the new nets.
+# Each new cell goes to the mean position of the pins that it connects to, frozen registers and tap
+# buffers where they stand and new cells where the last pass put them. A frozen pin weighs more
+# than a new one, so that logic stays by the registers that it taps and the long wires fall on the
+# new nets. Each flop then takes a clock leaf near that position and moves to the leaf, the logic
+# is spread again around the flops, and legalization moves every new cell into the nearest free
+# sites. No frozen cell moves.
 set position [dict create]
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach inst $new_insts {
   dict set position $inst $middle
 }
-for {set pass 0} {$pass < $dark_placement_passes} {incr pass} {
-  foreach inst $new_insts {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        if {[dict exists $position $other_inst]} {
-          lassign [dict get $position $other_inst] x y
-          set weight 1
-        } else {
-          lassign [inst_center $other_inst] x y
-          set weight $dark_anchor_weight
-        }
-        set sum_x [expr {$sum_x + $weight * $x}]
-        set sum_y [expr {$sum_y + $weight * $y}]
-        incr count $weight
-      }
-    }
-    if {$count} {
-      dict set position $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-    }
-  }
+set anchored [dict create]
+dict for {buffer anchor} $tap_buffers {
+  dict set position $buffer $anchor
+  dict set anchored $buffer 1
 }
-foreach inst $new_insts {
-  lassign [dict get $position $inst] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-}
-legalize_new_cells $block $placed_before
+set position [spread_cells $new_insts $position $anchored $dark_placement_passes $dark_anchor_weight]
 
 # Clock leaves by gate
-# A flop takes the nearest leaf of its gate that has room, counted in sinks of that leaf.
+# A flop takes the nearest leaf of its gate that has room, counted in sinks of that leaf. The leaf
+# must also have drive to spare: a buffer of at least x4 whose sinks see no more than the slew
+# limit of the settings at SS. A light leaf on a small buffer went from 45 to 106 ps with two more
+# flops, and a flop 240 um from its leaf gave 219 ps, in the first trials of this stage.
 set leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [leaf_sinks $net] == 0} {
+    continue
+  }
+  set driver [[leaf_driver $net] getMaster]
+  if {![regexp {^BUFx([0-9]+)} [$driver getName] -> strength] || $strength < $dark_leaf_drive_min} {
+    continue
+  }
+  if {[leaf_slew_ps $net] > $dark_leaf_slew_max_ps} {
     continue
   }
   dict lappend leaves [clock_gate_of $net] $net
@@ -245,12 +243,12 @@ foreach inst $new_flops {
   if {![dict exists $leaves $gate]} {
     error "dark_eco: no clock leaf under gate $gate for $port"
   }
-  lassign [inst_center $inst] x y
+  lassign [dict get $position $inst] x y
   set best NULL
   set best_distance 0
   foreach net [dict get $leaves $gate] {
-    set sinks [expr {[leaf_sinks $net] + ([dict exists $added_sinks $net] ? [dict get $added_sinks $net] : 0)}]
-    if {$sinks >= $dark_leaf_sinks_max} {
+    set added [expr {[dict exists $added_sinks $net] ? [dict get $added_sinks $net] : 0}]
+    if {[leaf_sinks $net] + $added >= $dark_leaf_sinks_max || $added >= $dark_leaf_added_max} {
       continue
     }
     lassign [inst_center [leaf_driver $net]] leaf_x leaf_y
@@ -265,8 +263,38 @@ foreach inst $new_flops {
   }
   [$inst findITerm CLK] connect $best
   dict incr added_sinks $best
+  dict set position $inst [inst_center [leaf_driver $best]]
+  dict set anchored $inst 1
 }
 puts "dark_eco: [dict size $added_sinks] clock leaves take new flops"
+
+set logic {}
+foreach inst $new_insts {
+  if {![dict exists $anchored $inst]} {
+    lappend logic $inst
+  }
+}
+set position [spread_cells $logic $position $anchored $dark_placement_passes $dark_anchor_weight]
+foreach inst [concat $new_insts [dict keys $tap_buffers]] {
+  lassign [dict get $position $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+legalize_new_cells $block $placed_before
+
+# Every new flop must end up near its leaf, or its clock wire would spoil the leaf's slew.
+set farthest 0
+foreach inst $new_flops {
+  lassign [inst_center $inst] x y
+  lassign [inst_center [leaf_driver [[$inst findITerm CLK] getNet]]] leaf_x leaf_y
+  set farthest [expr {max($farthest, abs($leaf_x - $x) + abs($leaf_y - $y))}]
+}
+set farthest_um [expr {double($farthest) / [$block getDbUnitsPerMicron]}]
+puts [format "dark_eco: new flops lie at most %.1f um from their leaf buffers" $farthest_um]
+if {$farthest_um > $dark_leaf_distance_max_um} {
+  error "dark_eco: a new flop lies [format %.1f $farthest_um] um from its leaf buffer"
+}
 
 # Scan chains
 # Each new flop goes between two neighbours of one chain on its clk_pix part, where the detour is
@@ -459,8 +487,25 @@ dict for {name value} $changed_nets {
     incr rerouted
   }
 }
+set decoder [odb::dbWireDecoder]
+set cut_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getWireType] eq "FIXED"} {
+    continue
+  }
+  foreach cut [wire_cuts $decoder [$net getWire]] {
+    set pin [pin_at $net {*}$cut]
+    if {$pin ne ""} {
+      puts "dark_eco: [$net getName] is cut at $cut on $pin"
+      odb::dbWire_destroy [$net getWire]
+      incr cut_wires
+      incr rerouted
+      break
+    }
+  }
+}
 puts "dark_eco: [llength [new_cells $block $placed_before]] cells new after repair,\
-  [dict size $changed_nets] nets changed, $rerouted wires destroyed"
+  [dict size $changed_nets] nets changed, $rerouted wires destroyed ($cut_wires cut on a pin)"
 global_route -end_incremental
 check_fixed_wires $block
 
@@ -508,6 +553,13 @@ foreach corner {SS FF} {
   read_spef -corner $corner $eco_out.spef
 }
 stage_report $eco_name
+
+# Clock slew at SS on the extracted wires, as the timing ECO checks it before its repairs
+lassign [worst_clock_slew $block] slew net
+puts [format "dark_eco: worst clock slew %.1f ps at SS on %s (limit %.1f ps)" $slew $net $eco_clock_slew_limit_ps]
+if {$slew > $eco_clock_slew_limit_ps} {
+  error "dark_eco: clock slew over the limit on $net"
+}
 report_dark_paths [new_cells $block $placed_before] $report_dir/${eco_name}_routed.txt
 set file [open $report_dir/${eco_name}_corners.txt w]
 foreach corner {SS FF} {

@@ -56,6 +56,47 @@ proc register_name {label} {
   return [string map {[ \\[ ] \\]} $label]
 }
 
+# Positions of the movable cells, each moved in turn to the weighted mean of the cells that share
+# a signal net with it. Cells neither movable nor anchored stand where the database has them.
+proc spread_cells {movable position anchored passes anchor_weight} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $movable {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          if {[dict exists $anchored $other_inst]} {
+            lassign [dict get $position $other_inst] x y
+            set weight $anchor_weight
+          } elseif {[dict exists $position $other_inst]} {
+            lassign [dict get $position $other_inst] x y
+            set weight 1
+          } else {
+            lassign [inst_center $other_inst] x y
+            set weight $anchor_weight
+          }
+          set sum_x [expr {$sum_x + $weight * $x}]
+          set sum_y [expr {$sum_y + $weight * $y}]
+          incr count $weight
+        }
+      }
+      if {$count} {
+        dict set position $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      }
+    }
+  }
+  return $position
+}
+
 # Legalization of the new cells alone: every cell that kept its place is locked meanwhile
 proc legalize_new_cells {block placed_before} {
   set locked {}
@@ -105,6 +146,37 @@ proc leaf_driver {net} {
     error "dark_eco: clock net [$net getName] has no driver"
   }
   return [$driver getInst]
+}
+
+# Worst slew at the sinks of a clock net, as the loaded parasitics give it at the slow corner
+proc leaf_slew_ps {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# Worst slew at any input pin of a clock net, and where
+proc worst_clock_slew {block} {
+  set worst 0.0
+  set where ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [leaf_slew_ps $net]
+    if {$slew > $worst} {
+      set worst $slew
+      set where [$net getName]
+    }
+  }
+  return [list $worst $where]
 }
 
 # The gate that a clock net sits under, "none" for the ungated clk_pix tree. Copies that the tree
@@ -236,6 +308,84 @@ proc changed_nets {block pins_before} {
     }
   }
   return $changed
+}
+
+# Cut ends of kept wires
+# A worker of the router writes its part of a wire back cut at the edge of its route box, and
+# leaves a truncated end there. Where that cut lies on a pin of the same net, a later worker with
+# the same edge takes the cut end for a connection to that pin and stops with DRT-1231 when none of
+# the pin's access points lies in its box. Such a wire is routed again, as in the timing ECO.
+proc wire_cuts {decoder wire} {
+  $decoder begin $wire
+  set ends [dict create]
+  set vias [dict create]
+  set layer ""
+  set previous ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } else {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      if {$previous ne "" && $point ne $previous} {
+        set direction [expr {[lindex $point 0] == [lindex $previous 0] ? "V" : "H"}]
+        dict lappend ends [list $layer {*}$previous] $direction
+        dict lappend ends [list $layer {*}$point] $direction
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      dict set vias [list $bottom {*}$previous] 1
+      dict set vias [list $top {*}$previous] 1
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  set cuts {}
+  dict for {key directions} $ends {
+    if {[llength $directions] == 2 && [lindex $directions 0] eq [lindex $directions 1]
+        && ![dict exists $vias $key]} {
+      lappend cuts $key
+    }
+  }
+  return $cuts
+}
+proc pin_at {net layer x y} {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    lassign [$inst getOrigin] origin_x origin_y
+    switch [$inst getOrient] {
+      R0 {set u [expr {$x - $origin_x}]; set v [expr {$y - $origin_y}]}
+      MX {set u [expr {$x - $origin_x}]; set v [expr {$origin_y - $y}]}
+      MY {set u [expr {$origin_x - $x}]; set v [expr {$y - $origin_y}]}
+      R180 {set u [expr {$origin_x - $x}]; set v [expr {$origin_y - $y}]}
+      default {return $name}
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq $layer && $u >= [$shape xMin] && $u <= [$shape xMax]
+            && $v >= [$shape yMin] && $v <= [$shape yMax]} {
+          return $name
+        }
+      }
+    }
+  }
+  return ""
 }
 
 # FIXED wires of the clock pass

@@ -1,5 +1,6 @@
 # Placement summary for the layout pictures: die, macros, pins, cells by unit, clock tree edges
 # Usage: ODB=build/cashew_pol/7_eco.odb OUT=build/cashew_pol/reports/layout.txt openroad -no_init -exit scripts/layout_dump.tcl
+# (MARK_START=START.odb marks the cells that START lacks)
 
 foreach name {ODB OUT} {
   if {![info exists ::env($name)]} {
@@ -33,12 +34,38 @@ proc unit_of {name} {
   }
   return other
 }
+# With MARK_START, the cells that the start database lacks are marked by kind and the rest are grey.
+set start_names {}
+if {[info exists ::env(MARK_START)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(MARK_START)
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    dict set start_names [$inst getName] 1
+  }
+}
+proc kind_of {inst} {
+  set name [$inst getName]
+  if {[dict exists $::start_names $name]} {
+    return other
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return new_flop
+  }
+  if {[string match dark_eco_tap_* $name]} {
+    return new_tap_buffer
+  }
+  if {[string match dark_eco_* $name]} {
+    return new_logic
+  }
+  return new_repair_buffer
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $out "macro [box [$inst getBBox]] [string map {\\ {}} [$inst getName]]"
   } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
-    puts $out "cell [box [$inst getBBox]] [unit_of [$inst getName]]"
+    set unit [expr {[dict size $start_names] ? [kind_of $inst] : [unit_of [$inst getName]]}]
+    puts $out "cell [box [$inst getBBox]] $unit"
   }
 }
 foreach term [$block getBTerms] {

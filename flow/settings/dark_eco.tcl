@@ -3,6 +3,7 @@
 
 set dark_thread_count 4
 set dark_scan_flop SDFHx1_ASAP7_75t_$primary_tag
+set dark_tap_buffer BUFx2_ASAP7_75t_$primary_tag
 set dark_placement_passes 30
 set dark_anchor_weight 4
 set dark_flop_count 48
@@ -49,6 +50,10 @@ set dark_clock_gates [list \
   clk_cordic0 {g_lane\[0\].u_cordic.u_gate} \
   clk_cordic1 {g_lane\[1\].u_cordic.u_gate}]
 set dark_leaf_sinks_max 12
+set dark_leaf_added_max 3
+set dark_leaf_distance_max_um 15
+set dark_leaf_drive_min 4
+set dark_leaf_slew_max_ps 40
 
 # Names of the added registers, as the patched RTL has them
 set dark_register_names {

@@ -15,16 +15,21 @@ clock gates only, so the other cells are light grey. The clock trees of the same
 `runs/signoff-12-clock-tree.png`. Both pictures were drawn from the database of `signoff-12`,
 whose DEF is the same as that of `signoff-13`.
 
-The block is **signed off** on the outline on the chip's grids, 518.4 x 86.4 um, as release 2.1.
-Run `signoff-13` is `make signoff` in a clone of the project with an empty build folder, placed
-where the locked limits are found. It gave SIGNOFF PASS with 29 checks passed, `lock` and `goals`
-among them, and every own check passing, and its release bars passed with every planted fault
-caught (`runs/signoff-13.rst`). It rebuilt the layout of release 2.0 (run `signoff-12`) with the
-same netlist, DEF and figures. Release 2.1 differs from 2.0 in the capture check, whose stimulus
-now aims at the clock-domain crossings, since in the bars of 2.0 it missed its planted fault. The
-footprint and the pin positions are those of 2.0: every pin lies on the chip's M4 or M6 tracks in
-each copy of the stack. Release 1.1 (commit 473851a, run `signoff-10`, 523.2 x 87.21 um) is the
-earlier hand-off on the old outline.
+The block is **signed off** on the outline on the chip's grids, 518.4 x 86.4 um, as release 2.1.1.
+Run `signoff-14` is `make signoff` in a clone of the project with an empty build folder, placed
+where the locked limits are found. It gave SIGNOFF PASS with 29 checks passed, `lock`, `rebuilt`
+and `goals` among them, and every own check passing, and its release bars passed with every planted
+fault caught (`runs/signoff-14.rst`). It rebuilt the layout of releases 2.0 and 2.1 (runs
+`signoff-12` and `signoff-13`) with the same netlist, DEF and figures. Release 2.1.1 differs from
+2.1 only in the first line of the hand-off views, which now names the sha256 of the signed DEF and
+netlist instead of the database's, since the database's bytes can differ between two clean builds of
+the same layout. The footprint and the pin positions are those of 2.0: every pin lies on the chip's
+M4 or M6 tracks in each copy of the stack. Release 1.1 (commit 473851a, run `signoff-10`,
+523.2 x 87.21 um) is the earlier hand-off on the old outline.
+
+The dark-site mask of release 2.2 (a register `DARK_LEVEL` at address 2, no new pin) is specified,
+modelled, written as RTL and bench patches in `eco/` and built as an ECO on the signed database, but
+it is not signed off, and release 2.1.1 is the hand-off (see What is closed and what is open).
 
 ## Targets and results
 
