@@ -351,11 +351,23 @@ foreach insertion [lsort -integer -decreasing -index 1 $insertions] {
   lassign $insertion chain index inst cost
   set order [dict get $chains $chain]
   set next [lindex $order [expr {$index + 1}]]
+  # The link into the next flop often is the previous flop's functional output. It keeps its
+  # length and ends on a buffer by the next flop, which drives the new flop's scan input, so that
+  # no functional net takes the detour. Without it a calibration register's output took 60 um more
+  # wire and lost 23 ps of setup in the trial dark-4.
   set next_scan_in [$next findITerm SI]
   set link [$next_scan_in getNet]
+  set buffer [odb::dbInst_create $block $tap_master dark_eco_scan_${chain}_$index]
+  $buffer setSourceType NETLIST
+  lassign [inst_center $next] x y
+  $buffer setLocation [expr {$x - [$tap_master getWidth] / 2}] [expr {$y - [$tap_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
   $next_scan_in disconnect
   $next_scan_in connect [[$inst findITerm QN] getNet]
-  [$inst findITerm SI] connect $link
+  [$buffer findITerm A] connect $link
+  set buffered [odb::dbNet_create $block dark_eco.scan_${chain}_$index]
+  [$buffer findITerm Y] connect $buffered
+  [$inst findITerm SI] connect $buffered
   # The scan enable trees are dont_touch from the stitching stage on, and are opened only to
   # take the new load.
   set scan_enable [[$next findITerm SE] getNet]
@@ -366,6 +378,8 @@ foreach insertion [lsort -integer -decreasing -index 1 $insertions] {
   dict set chains $chain [linsert $order [expr {$index + 1}] $inst]
 }
 puts "dark_eco: new flops by chain: [lsort -integer -index 0 -stride 2 $chain_added]"
+
+legalize_new_cells $block $placed_before
 
 # The chains as the netlist now has them, traced from scan_out to scan_in, for the scan checks
 set lengths [write_scan_reports $block $scan_chains $report_dir]
@@ -506,7 +520,13 @@ foreach net [$block getNets] {
 }
 puts "dark_eco: [llength [new_cells $block $placed_before]] cells new after repair,\
   [dict size $changed_nets] nets changed, $rerouted wires destroyed ($cut_wires cut on a pin)"
+# The ECO's nets keep below the clock trunks and spines on M6 and M7. New wires beside them in
+# the trial dark-4 raised the slew on a level-1 clock net from 58.7 to 61.2 ps at SS.
+# Only the global route takes the lower range. The detailed router follows its guides and keeps
+# the block's range, so that it reads the kept wires above as it did before.
+set_routing_layers -signal $dark_signal_layers -clock $clock_layers
 global_route -end_incremental
+set_routing_layers -signal $signal_layers -clock $clock_layers
 check_fixed_wires $block
 
 set output [detailed_route_checked $block $report_dir/${eco_name}_drc.rpt]

@@ -68,6 +68,9 @@ set dark_register_names {
 # lengths stay within one flop of each other.
 set dark_chain_added_max 6
 
+# Layers of the nets that the ECO routes
+set dark_signal_layers M2-M5
+
 # Repair margins, as in the timing ECO of release 2.1
 set dark_setup_margin_ps 25
 set dark_hold_margin_ps 12

@@ -13,7 +13,7 @@ lane 1 align purple, calib brown, CORDIC pink, divide cyan; the FIFO light orang
 lilac, the interpolator salmon, the ingress light green and the egress olive. Synthesis keeps the names of registers and
 clock gates only, so the other cells are light grey. The clock trees of the same database are in
 `runs/signoff-12-clock-tree.png`. Both pictures were drawn from the database of `signoff-12`,
-whose DEF is the same as that of `signoff-13`.
+whose DEF is the same as that of `signoff-13` and `signoff-14`.
 
 The block is **signed off** on the outline on the chip's grids, 518.4 x 86.4 um, as release 2.1.1.
 Run `signoff-14` is `make signoff` in a clone of the project with an empty build folder, placed
@@ -33,38 +33,38 @@ it is not signed off, and release 2.1.1 is the hand-off (see What is closed and 
 
 ## Targets and results
 
-Every figure comes from run `signoff-13` unless the last column names another run, and
-`signoff-12` gave the same figures on the same layout. Every figure rests on the SRAM's
+Every figure comes from run `signoff-14` unless the last column names another run, and
+`signoff-12` and `signoff-13` gave the same figures on the same layout. Every figure rests on the SRAM's
 typical-only timing view with its 10% derate and is an estimate in that sense.
 The records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +25.1 ps; TT +89.5 and FF +119.1 ps, both on output paths | `signoff-13` |
-| clk_fab setup | 625 MHz, slack >= 0 | +357.8 ps at SS (flow report) | `signoff-13` (`7_eco.txt`) |
-| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-13` |
-| scan shift at 100 MHz | slack >= 0 | setup +604.0 ps (SS), hold +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-13` |
-| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-13` (bench `test=workload`) |
-| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-13` (`tests/latency/run.sh`) |
-| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,800 placed in the signed database | `signoff-13`, `size-1` |
-| SLVT share of instances | <= 25% | 0.16% | `signoff-13` (`scripts/check_vt.tcl`) |
-| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-13` (`scripts/check_sram_power.py`) |
-| static IR drop per rail | <= 3% | 1.39% (9.7 mV, VSS), 0.85% (6.0 mV, VDD), assumed bump array | `signoff-13` |
-| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 67.4 ps SS, 50.5 ps TT, 41.8 ps FF in both modes | `signoff-13` (`scripts/check_skew.tcl`) |
-| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 58.7 ps at SS, none over; clock pins 35.8 ps at TT | `signoff-13` (`scripts/check_skew.tcl`, sign-off) |
-| port skew at the port registers | sign-off's limits | 20.4 ps (func), 37.9 ps (shift) | `signoff-13` |
-| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.288 ns at SS | `signoff-13` |
-| outline | 6:1, both sides multiples of 8.64 um | die 518.4 x 86.4 um (44,789.8 um2), every pin on its track | `signoff-13` (goal `die_area_um2`, `make views`) |
-| starting utilization, padding not counted | 52%, within one point | 52.97%, 12.2 um2 of headroom | `signoff-13` (floorplan report) |
-| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-13` (`scripts/check_floorplan.tcl`) |
-| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-13` (`runs/rules-signoff-13.txt`) |
-| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits checked through chains of 1,068 or 1,069 flops | `signoff-13` (`tests/scan/run.sh`) |
-| capture cycles with back-annotated delays | no bit differs from a zero-delay run | 0 of 25,635 bits differ at SS and at FF in three patterns, every cell annotated, every synchronizer's first stage sees its input change; its planted fault caught at both corners | `signoff-13` (`tests/capture/run.sh`), `capture-1` |
-| power (workload, TT) | | 63.6 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-13` |
-| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-13` |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-13` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff-13` |
-| four-state reset simulation | no unknown control output | none | `signoff-13` (`tests/xcheck/run.sh`) |
+| clk_pix setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +25.1 ps; TT +89.5 and FF +119.1 ps, both on output paths | `signoff-14` |
+| clk_fab setup | 625 MHz, slack >= 0 | +357.8 ps at SS (flow report) | `signoff-14` (`7_eco.txt`) |
+| hold, functional mode, 8 ps uncertainty | slack >= 0 at SS, TT and FF | +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-14` |
+| scan shift at 100 MHz | slack >= 0 | setup +604.0 ps (SS), hold +41.0 ps SS, +28.2 ps TT, +19.1 ps FF | `signoff-14` |
+| line rate at the output | >= 905 kHz | 905.8 kHz | `signoff-14` (bench `test=workload`) |
+| latency, line B input register to FIFO write | <= 42 cycles | 29 cycles in both lanes | `signoff-14` (`tests/latency/run.sh`) |
+| cells | 96,000 locked ceiling (48,000 was an estimate, corrected in `doc/plan.rst`, Size) | 70,459 at synthesis, 85,800 placed in the signed database | `signoff-14`, `size-1` |
+| SLVT share of instances | <= 25% | 0.16% | `signoff-14` (`scripts/check_vt.tcl`) |
+| SRAM power in the IR analysis | >= 4 mW each | all ten at 4 mW or more | `signoff-14` (`scripts/check_sram_power.py`) |
+| static IR drop per rail | <= 3% | 1.39% (9.7 mV, VSS), 0.85% (6.0 mV, VDD), assumed bump array | `signoff-14` |
+| clk_pix skew over every sink, SRAM clock pins included | <= 80 ps at every corner, both modes | 67.4 ps SS, 50.5 ps TT, 41.8 ps FF in both modes | `signoff-14` (`scripts/check_skew.tcl`) |
+| clock slew at every pin of the trees | <= 60 ps at every corner and mode | 58.7 ps at SS, none over; clock pins 35.8 ps at TT | `signoff-14` (`scripts/check_skew.tcl`, sign-off) |
+| port skew at the port registers | sign-off's limits | 20.4 ps (func), 37.9 ps (shift) | `signoff-14` |
+| slew at every pin (Liberty 0.32 ns) | no pin over | none over, worst 0.288 ns at SS | `signoff-14` |
+| outline | 6:1, both sides multiples of 8.64 um | die 518.4 x 86.4 um (44,789.8 um2), every pin on its track | `signoff-14` (goal `die_area_um2`, `make views`) |
+| starting utilization, padding not counted | 52%, within one point | 52.97%, 12.2 um2 of headroom | `signoff-14` (floorplan report) |
+| floorplan rules (pins, macro orientation, reserved tracks, padding) | all items | all pass | `signoff-14` (`scripts/check_floorplan.tcl`) |
+| manufacturability rule check | 0 violations | clock layers 0, padding 0, reserved tracks 0 | `signoff-14` (`runs/rules-signoff-14.txt`) |
+| scan shift through eight chains | pattern at every `scan_out` | 0 errors, 256 or 257 bits checked through chains of 1,068 or 1,069 flops | `signoff-14` (`tests/scan/run.sh`) |
+| capture cycles with back-annotated delays | no bit differs from a zero-delay run | 0 of 25,635 bits differ at SS and at FF in three patterns, every cell annotated, every synchronizer's first stage sees its input change; its planted fault caught at both corners | `signoff-14` (`tests/capture/run.sh`), `capture-1` |
+| power (workload, TT) | | 63.6 mW, of which clock 3.5 mW, SRAMs 40.3 mW, leakage 1.3 mW | `signoff-14` |
+| routing, DRC, LVS | no violation | 0 router markers, 0 shorts, 0 opens, DRC passes | `signoff-14` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 90% | `signoff-14` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff-14` |
+| four-state reset simulation | no unknown control output | none | `signoff-14` (`tests/xcheck/run.sh`) |
 
 ## What is closed and what is open
 
@@ -82,7 +82,7 @@ Closed:
 - The flow from synthesis to GDS with clock trees that the flow builds itself, the timing ECO in
   two rounds, the hand-off views with the pin order (`make views`), the layout pictures, and CI,
   which does not need the lock to be present.
-- Every item of the sign-off command and every own check on the database of `signoff-13`, timing
+- Every item of the sign-off command and every own check on the database of `signoff-14`, timing
   in both modes at SS, TT and FF included, and every release bar.
 - Margins: setup +25.1 ps at SS, against +26.2 ps in release 1.1 and the +17.1 ps that the block
   keeps. Hold is +19.1 ps at FF in both modes, against +9.5 ps in release 1.1. The 1.1 ps less
@@ -103,8 +103,17 @@ Closed:
   locked ceiling of 96,000 cells are unchanged.
 - Our own checks for the Vt share, SRAM power, floorplan, latency, four-state reset, scan shift,
   capture, skew and tree slew, and the track check of the views. Each has a planted fault in the
-  sign-off configuration that it must catch, and in the release bars of `signoff-13` every one
+  sign-off configuration that it must catch, and in the release bars of `signoff-14` every one
   was caught.
+- Hand-off views whose first line repeats from build to build (release 2.1.1). It names the sha256
+  of the signed DEF and netlist, which `make views` copies beside the views, so a rebuild can be
+  checked against the committed views (`doc/integration.rst`, Views). Release 2.1's views named
+  the database's sha256, and its commit fails `rebuilt` on a clean build whose database bytes
+  differ.
+- The byte difference between clean builds' databases: from the tree stage on, two entries of the
+  database's table of instance headers swap places, because the tree stage's repair first uses two
+  SLVT masters in either order with eight threads. Every other field that OpenROAD reads back is
+  equal, and so are the DEF and the netlist (`runs/signoff-14.rst`).
 
 Open:
 
@@ -115,25 +124,22 @@ Open:
   crossings its coverage rests on random bits (`doc/verification.rst`). Its targets follow the
   names that synthesis gives, so a new netlist may need a new target list, and the check fails
   until it has one.
-- Two clean builds of the same flow gave `.odb` files that differ in a few bytes from the clock
-  tree stage on, with the same DEF, netlist and parasitics, so a database's sha256 may not repeat
-  from build to build. The cause is not found (`runs/signoff-13.rst`).
 
 ## Release
 
-Release 2.1 is commit 7e20563 with the database of run `signoff-13`, on the 518.4 x 86.4 um
-outline. It is signed off by `make signoff`, and its release bars pass. `make signoff` and the bars
-ran at that commit, after `make eco` at 367e30b, whose flow is the same. `runs/signoff.csv` came
-out unchanged, and the records of the run follow in later commits. The layout, footprint and pin
-positions are those of release 2.0 (commit 0f6599b, run `signoff-12`), whose release bars missed the capture
-check's planted fault. The views in `views/` and the pin table of the integration notes come from
-`signoff-13`, written by `make update-views`. Against 2.0 only the database's sha256 in their first
-line changed. The rule-check report of the release is `runs/rules-signoff-13.txt`. The release run
-and its bars ran in a clone placed where the locked limits are found, so `lock` passed inside the
-same run (`runs/signoff-13.rst` says how it is started). Release 1.1 (commit 473851a, run
-`signoff-10`) was the first signed-off hand-off on the old outline, and release 1.0 (commit
-c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from the best routed database while it was
-not signed off.
+Release 2.1.1 is commit 7f8ebba with the database of run `signoff-14`, on the 518.4 x 86.4 um
+outline. It is signed off by `make signoff`, and its release bars pass. Both ran at that commit, in
+a clone placed where the locked limits are found, with an empty build folder, and the records of
+the run follow in later commits. The views in `views/` and the
+pin table of the integration notes were written by `make update-views` on the database of
+`signoff-13`, and `rebuilt` found them equal to those that `signoff-14` built from its own
+database, whose bytes differ. The rule-check report of the release is `runs/rules-signoff-14.txt`.
+The layout, footprint and pin positions are those of releases 2.0 (commit 0f6599b, run
+`signoff-12`) and 2.1 (commit 7e20563, run `signoff-13`). Release 2.1's commit fails `rebuilt` on
+a clean build whose database bytes differ from those of `signoff-13`, so 2.1.1 is the hand-off.
+Release 1.1 (commit 473851a, run `signoff-10`) was the first signed-off hand-off on the old
+outline, and release 1.0 (commit c2b4bb4, run `signoff-7`, `runs/release-1.rst`) was made from
+the best routed database while it was not signed off.
 
 The chip team receives the abstract LEF, the Liberty models at SS, TT and FF and the pin order in
 `views/`, and rebuilds the GDS, netlist, SPEF and constraints with `make views`. The integration
@@ -174,4 +180,4 @@ redone when the content of its inputs changes.
 - `doc/verification.rst`: the model, the testbench runs, mutants and what is not tested
 - `doc/design_review.rst`: the findings of the plan's reviews and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
-- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of the database of `signoff-13`, generated by `make views`
+- `views/`: the abstract LEF, the Liberty models at SS, TT and FF and the pin order of release 2.1.1, generated by `make views`
