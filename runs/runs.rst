@@ -532,3 +532,11 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,593.5 um2
      - ``signoff-13.rst``
+   * - ``signoff-14``
+     - ``make signoff`` of release 2.1.1 from an empty build folder, views that name the DEF and netlist (SIGNOFF PASS, ``rebuilt`` included); release bars pass (SIGNOFF PASS, faults 14 of 14)
+     - +25.1 ps func SS, +604.0 ps shift SS
+     - +19.1 ps (func and shift, FF)
+     - 0
+     - 0 in the flow, 0 at sign-off
+     - 10,593.5 um2
+     - ``signoff-14.rst``
