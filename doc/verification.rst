@@ -144,6 +144,10 @@ in ``build/`` that points at the copy (2.8 s of simulation):
      - fail at line 1 beat 0 (S0 3,799 sent with DoLP 1,097 at a level of 4,000)
      - pass, both open lines took the later value
 
+Under the ECO's configuration, coverage and mutants of the patched RTL passed at the bars of
+release 2.1 (``signoff run signoff/cashew_pol_dark.toml --only coverage,mutants``, 14 s and 112 s).
+The two control mutants that survive are the two of release 2.1 in the table below.
+
 Own scripts
 -----------
 

@@ -353,8 +353,8 @@ foreach insertion [lsort -integer -decreasing -index 1 $insertions] {
   set next [lindex $order [expr {$index + 1}]]
   # The link into the next flop often is the previous flop's functional output. It keeps its
   # length and ends on a buffer by the next flop, which drives the new flop's scan input, so that
-  # no functional net takes the detour. Without it a calibration register's output took 60 um more
-  # wire and lost 23 ps of setup in the trial dark-4.
+  # no functional net takes the detour. Without it a calibration register's output took a scan
+  # input 73 um away, and its path lost 23 ps of setup in the trial dark-4.
   set next_scan_in [$next findITerm SI]
   set link [$next_scan_in getNet]
   set buffer [odb::dbInst_create $block $tap_master dark_eco_scan_${chain}_$index]
@@ -433,7 +433,10 @@ foreach corner {SS FF} {
 unsuppress_message STA 1651
 report_dark_paths $new_insts $report_dir/${eco_name}_estimate.txt
 
-repair_design
+# The new nets are repaired on placement estimates, which in run dark-5 left a hold multiplexer
+# 155 um from its flop at 320.6 ps of slew after routing, over the 320 ps of the Liberty. The
+# margins make up for wires that the route makes longer than the estimate.
+repair_design -slew_margin $dark_slew_margin_pct -cap_margin $dark_cap_margin_pct
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]

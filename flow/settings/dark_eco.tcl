@@ -71,6 +71,10 @@ set dark_chain_added_max 6
 # Layers of the nets that the ECO routes
 set dark_signal_layers M2-M5
 
+# Slew and capacitance margins of the design repair, in percent of the Liberty limits
+set dark_slew_margin_pct 20
+set dark_cap_margin_pct 20
+
 # Repair margins, as in the timing ECO of release 2.1
 set dark_setup_margin_ps 25
 set dark_hold_margin_ps 12
