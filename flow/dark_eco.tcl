@@ -133,7 +133,9 @@ foreach entry $dark_ports {
     if {![dict exists $driven $name]} {
       error "dark_eco: output $name of the added logic drives no register"
     }
-    set net [odb::dbNet_create $block dark_eco.$name]
+    # Brackets are escaped as the frozen netlist has them, so that a written netlist names each
+    # net as one identifier and not as a bit of a bus.
+    set net [odb::dbNet_create $block dark_eco.[string map {[ \\[ ] \\]} $name]]
     dict set net_of_bit $bit $net
   }
 }
