@@ -678,25 +678,39 @@ settings, leaving buffering to the layout, and ``flow/dark_eco.tcl`` adds the ce
 database:
 
 1. The cells are created on their nets, flops as scan flops under the names that the patched RTL
-   gives them.
-2. Each new cell starts at the mean place of the pins that it connects to, with a frozen pin
-   weighing four times a new one, and is legalized into free sites with every frozen cell locked.
-   The stage stops if a frozen cell moved.
-3. Each flop takes the nearest leaf of its gate with fewer than 12 sinks.
-4. Each flop joins the chain where its detour is shortest, between two flops of the clk_pix part of
-   the chain and never after a synchronizer's first stage, six flops in every chain. The chains are
-   then traced in the netlist from ``scan_out`` to ``scan_in`` and written as the ECO's own chain
-   report, which the scan shift and capture checks read.
-5. Every frozen cell off the changed nets and every unchanged net is held, and the changed nets are
-   repaired as the timing ECO repairs them, with hold in shift and functional mode. A frozen cell
-   whose size the repair changed gets its size back, so no frozen cell moves.
-6. Only the changed nets lose their wires, and they are routed again. The clock tree keeps its
-   cells and its FIXED wires, and the stage stops if any FIXED net is without a wire.
+   gives them. Each tapped frozen net gets one buffer by its register, which drives every new
+   load, so that a frozen net takes one small pin and no long wire (90 tap buffers).
+2. Each new cell goes to the mean place of the pins that it connects to, with a frozen pin or a
+   tap buffer weighing four times a new cell. Each flop then takes the nearest leaf of its gate
+   whose buffer is at least a ``BUFx4``, whose sinks see at most 40 ps at SS, and which has fewer
+   than 12 sinks and at most 3 new ones, and moves to that leaf's buffer. The logic is spread
+   again around the flops, and every new cell is legalized into free sites with every frozen cell
+   locked. The stage stops if a frozen cell moved or a flop lies more than 15 um from its leaf.
+3. Each flop joins the chain where its detour is shortest, between two flops of the clk_pix part
+   of the chain and never after a synchronizer's first stage, six flops in every chain. The link
+   into the next flop ends on a new buffer by that flop, which drives the new flop's scan input,
+   so that no functional net takes the detour. The chains are then traced in the netlist from
+   ``scan_out`` to ``scan_in`` and written as the ECO's own chain report, which the scan shift and
+   capture checks read.
+4. Every frozen cell off the changed nets and every unchanged net is held, and the changed nets are
+   repaired as the timing ECO repairs them, with hold in shift and functional mode, and with 20%
+   margins on slew and capacitance because the repair sees the new nets on placement estimates. A
+   frozen cell whose size the repair changed gets its size back, so no frozen cell moves.
+5. Only the changed nets lose their wires, with the kept wires that a router worker left cut on a
+   pin, and they are routed again, globally on M2 to M5, below the clock trunks and spines. The
+   clock tree keeps its cells and its FIXED wires, and the stage stops if any FIXED net is without
+   a wire or if a clock pin sees more than 60 ps at SS after extraction.
+
+The development runs that led to these steps are recorded in ``runs/dark-eco.rst``.
 
 The mapped logic has 342 cells (48 flops), which with the scan flops' larger area adds about
-45 um2 to the 23,331.9 um2 of cells and macros that fixed the outline. That is more than the 12.2 um2
+45 um2 to the 23,331.9 um2 of cells and macros that fixed the outline, and the tap, scan-link and
+repair buffers add about 20 um2 more (the cell area of run ``dark-6`` is 66.4 um2 above release
+2.1's). That is more than the 12.2 um2
 of headroom in the floorplan stage's window, so the ECO database's utilization is reported against
-the frozen outline, which does not change. Release 2.1's figure stays the outline's derivation.
+the frozen outline, which does not change. Release 2.1's figure stays the outline's derivation. In
+run ``dark-6`` sign-off measured 56.49% of the core on the ECO database, against 56.34% on release
+2.1's, both with the repaired netlist.
 
 Release 2.1 has +25.1 ps of setup at SS and +19.1 ps of hold at FF. The ECO repairs its paths to the
 timing ECO's margins (25 ps setup, 12 ps hold, 20 ps hold in shift mode), so that the margins are
@@ -717,7 +731,7 @@ the mapped logic before the first routed ECO:
      - Derivation
    * - ``cells_added``
      - 700
-     - the 342 mapped cells, and at most one repair buffer for each new net
+     - the 342 mapped cells, and at most one tap, scan-link or repair buffer for each new net
    * - ``cells_removed``, ``cells_moved``
      - 0
      - no frozen cell is removed or moved

@@ -110,18 +110,18 @@ typical-only view and is an estimate.
      - ``signoff.rst``
    * - ``synth-1``
      - synthesis
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 8,379 um2 (70,469 cells)
      - ``synth-1.rst``
    * - ``place-1``
      - placement
      - +52.1 ps / 0
      - -13.8 ps (not repaired)
-     - 
-     - 
+     -
+     -
      - 9,518 um2
      - ``place-1.rst``
    * - ``place-3``
@@ -129,23 +129,23 @@ typical-only view and is an estimate.
      - -0.3 ps / -0.3 ps
      - -12.1 ps (not repaired)
      - 0 (scratch global route)
-     - 
+     -
      - 9,593 um2
      - ``place-3.rst``
    * - ``pin-access-4``
      - detailed route of one facing pair
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
-     - 
+     -
      - ``pin_access_trial.rst``
    * - ``cts-4``
      - clock tree, upright
      - +11.5 ps / 0
      - +7.3 ps
-     - 
-     - 
+     -
+     -
      - 10,909 um2
      - ``upright-1.rst``
    * - ``grt-3``
@@ -153,7 +153,7 @@ typical-only view and is an estimate.
      - +3.2 ps / 0
      - +9.2 ps
      - 0
-     - 
+     -
      - 11,284 um2
      - ``upright-1.rst``
    * - ``route-3``
@@ -540,3 +540,51 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,593.5 um2
      - ``signoff-14.rst``
+   * - ``dark-1``
+     - dark-site ECO on the database of ``signoff-13``, leaves by distance, new cells on the frozen nets (routed; timing and frozen checks only)
+     - +12.8 ps func SS
+     - -15.8 ps (func SS, a scan input under an overloaded leaf)
+     -
+     - 0 in the flow
+     -
+     - ``dark-eco.rst``
+   * - ``dark-2``
+     - leaves with drive to spare, flops left far from them (stopped on clock slew after extraction, 218.7 ps)
+     - -14.2 ps (flow report)
+     - -18.1 ps (flow report)
+     -
+     - 0 in the flow
+     -
+     - ``dark-eco.rst``
+   * - ``dark-3``
+     - tap buffers, flops moved to their leaves (stopped in the detailed route, DRT-1231 on a kept wire)
+     -
+     -
+     -
+     -
+     -
+     - ``dark-eco.rst``
+   * - ``dark-4``
+     - kept wires cut on a pin routed again (stopped on clock slew after extraction, 61.2 ps)
+     - +2.0 ps (flow report)
+     - +18.1 ps (flow report)
+     -
+     - 0 in the flow
+     -
+     - ``dark-eco.rst``
+   * - ``dark-5``
+     - ``make signoff-dark``: scan links through buffers, ECO nets on M2 to M5 (SIGNOFF FAIL on one pin's slew and on the uncommitted views; capture check found no pin for 24 wire delays)
+     - +25.0 ps func SS, +602.2 ps shift SS
+     - +17.7 ps (func and shift, FF)
+     -
+     - 0 in the flow, 0 at sign-off
+     - 10,658.2 um2
+     - ``dark-eco.rst``
+   * - ``dark-6``
+     - ``make signoff-dark`` on the stage's result with repair margins and escaped net names (SIGNOFF PASS under the ECO's configuration, 30 passed)
+     - +25.0 ps func SS, +602.3 ps shift SS
+     - +17.7 ps (func and shift, FF)
+     -
+     - 0 in the flow, 0 at sign-off
+     - 10,659.9 um2
+     - ``dark-eco.rst``
