@@ -181,6 +181,19 @@ the worst clock slew at SS was 58.7 ps. The sign-off command under the ECO's con
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS cashew_pol-dark: 30 passed; not applicable: antenna, levels, faults, record
 
+Every own check of ``make signoff-dark`` passed on the ECO database and the patched copy:
+
+.. code-block:: text
+
+   DARK ECO PASS                       (FIXED wires, eight chains of 1,074 and 1,075 flops, 48 flops under their gates)
+   rule clock_layers 0, rule padding 0, rule reserved_tracks 0
+   skew 66.9 ps SS, 49.6 ps TT, 41.0 ps FF; worst clock-tree slew 58.7 ps at SS
+   slvt_share_pct 0.16, every SRAM at 4 mW or more, floorplan items all pass (56.49% of the core)
+   latency lane0 29 lane1 29; 777 clk_fab edges checked, 0 with an unknown control output
+   SCAN PASS
+   SS: 25779 bits compared (772 unknown in the zero-delay run), 0 mismatches at 0 flops
+   CAPTURE PASS at SS and FF   (19 first stages watched, 0 without a change at capture, 1215 s)
+
 ``equiv`` proved the ECO database equal to the resynthesized patched RTL (``build/eco/1_synth.v``),
 whose synthesis renamed 193 registers of lane 1 and named the line copy after a CORDIC port; the
 check paired them without a setting.

@@ -28,8 +28,9 @@ M4 or M6 tracks in each copy of the stack. Release 1.1 (commit 473851a, run `sig
 523.2 x 87.21 um) is the earlier hand-off on the old outline.
 
 The dark-site mask of release 2.2 (a register `DARK_LEVEL` at address 2, no new pin) is specified,
-modelled, written as RTL and bench patches in `eco/` and built as an ECO on the signed database, but
-it is not signed off, and release 2.1.1 is the hand-off (see What is closed and what is open).
+modelled, written as RTL and bench patches in `eco/` and built as an ECO on the signed database of
+release 2.1. Its sign-off passed in a development run, but not yet from a clean build, so release
+2.1.1 is the hand-off (see What is closed and what is open).
 
 ## Targets and results
 
@@ -117,6 +118,20 @@ Closed:
 
 Open:
 
+- Release 2.2, the dark-site mask (plan, Dark-site mask; review DM-1 to DM-6), is built but not
+  released. It is a register `DARK_LEVEL` at address 2 and no new pin: a site whose S0 is below the
+  level of its line leaves with DoLP and AoP 0. The specification, the model (which keeps release
+  2.1 reachable), the RTL and bench patches in `eco/`, the ECO stage on the signed database, its
+  sign-off configuration `signoff/cashew_pol_dark.toml`, its own check and the views in
+  `views/release-2.2/` are in place, and `make signoff` runs the ECO's sign-off after release
+  2.1.1's. In the development run `dark-6` (commit 3508a90), on the database of `signoff-13` in a
+  working build folder, the ECO gave SIGNOFF PASS with 30 checks passed, `frozen`, `equiv` and
+  `goals` among them: 555 cells added, none moved, removed or resized, setup +25.0 ps at SS and hold
+  +17.7 ps at FF (`runs/dark-eco.rst`). Every own check of `make signoff-dark` passed on it too, the
+  ECO's check, scan shift through the new chains and capture at SS and FF included. Not done: `make
+  signoff` of both configurations in a clean clone with an empty build folder, and the release bars
+  from it, so it is not yet shown that the ECO's DEF, which the first line of the views of 2.2
+  names, repeats on a clean build. Until then release 2.1.1 is the hand-off.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (`doc/integration.rst`). On the new outline only the array position used at
   sign-off was analysed.
@@ -154,11 +169,16 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: design, bench, coverage and mutants (and the lock where one is found), the flow through placement, early sign-off and the floorplan check |
+| `make ci` | the test command that `.ci/run` calls: design, bench, coverage and mutants (and the lock where one is found), the patched copy of release 2.2 with its design and bench, the flow through placement, early sign-off and the floorplan check |
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/cashew_pol/` |
 | `make final` | scan stitching, clock trees, global route with the clock guide check, detailed route (pin access, the clock pass and its repairs, the signals), GDS |
 | `make eco` | the timing ECO on the routed database in two rounds, the second on the first's extracted parasitics; its result is the signed database |
-| `make signoff` | the hand-off views, the whole `signoff` run and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift, capture with back-annotated delays) |
+| `make signoff` | `make signoff-base` and then `make signoff-dark` |
+| `make signoff-base` | release 2.1.1: the hand-off views, the whole `signoff` run and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift, capture with back-annotated delays) |
+| `make eco-source` | copies the RTL, bench, cases and tests to `build/eco/src` and applies the patches in `eco/` (release 2.2) |
+| `make dark` | the dark-site ECO on the signed database: its logic mapped, added, placed, stitched, repaired and routed into `build/eco/8_dark.odb` |
+| `make signoff-dark` | the ECO's views, the `signoff` run under `signoff/cashew_pol_dark.toml` and the own checks on the ECO database, with latency and four-state on the patched copy, and `scripts/check_dark_eco.tcl` |
+| `make dark-views`, `make update-dark-views`, `make dark-pictures` | the views of release 2.2, their copy into `views/release-2.2/`, and pictures with the new cells marked |
 | `make views` | hand-off views of the signed database: LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, GDS, SDC, checked against each other, against the floorplan and against the platform's track grids |
 | `make update-views` | copies the LEF, Liberty and pin order into `views/` and the pin table into the integration notes |
 | `make pictures` | layout pictures of the signed database, by unit and of the clock trees |
