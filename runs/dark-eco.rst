@@ -194,6 +194,22 @@ Every own check of ``make signoff-dark`` passed on the ECO database and the patc
    SS: 25779 bits compared (772 unknown in the zero-delay run), 0 mismatches at 0 flops
    CAPTURE PASS at SS and FF   (19 first stages watched, 0 without a change at capture, 1215 s)
 
+The release bars of the ECO's configuration then ran in the same folder
+(``signoff run signoff/cashew_pol_dark.toml --release -j 3``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 260 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cashew_pol-dark: 32 passed; not applicable: antenna, levels
+
+This is not the release of 2.2. The start was the database of ``signoff-13`` in a working build
+folder, the stage ran at commit 3508a90 in a second folder and its outputs were moved, and the
+release needs one clean ``make signoff`` of both configurations.
+
 ``equiv`` proved the ECO database equal to the resynthesized patched RTL (``build/eco/1_synth.v``),
 whose synthesis renamed 193 registers of lane 1 and named the line copy after a CORDIC port; the
 check paired them without a setting.

@@ -128,9 +128,10 @@ Open:
   working build folder, the ECO gave SIGNOFF PASS with 30 checks passed, `frozen`, `equiv` and
   `goals` among them: 555 cells added, none moved, removed or resized, setup +25.0 ps at SS and hold
   +17.7 ps at FF (`runs/dark-eco.rst`). Every own check of `make signoff-dark` passed on it too, the
-  ECO's check, scan shift through the new chains and capture at SS and FF included. Not done: `make
-  signoff` of both configurations in a clean clone with an empty build folder, and the release bars
-  from it, so it is not yet shown that the ECO's DEF, which the first line of the views of 2.2
+  ECO's check, scan shift through the new chains and capture at SS and FF included. Its release
+  bars, run in the same folder, passed with 32 checks and its three planted faults caught. Not done:
+  `make signoff` of both configurations in a clean clone with an empty build folder, and the release
+  bars from it, so it is not yet shown that the ECO's DEF, which the first line of the views of 2.2
   names, repeats on a clean build. Until then release 2.1.1 is the hand-off.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (`doc/integration.rst`). On the new outline only the array position used at
