@@ -364,7 +364,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - The plan quoted the margins to keep as release 2.1's, which would have let the ECO lose 8.0 ps of setup and 12.3 ps of hold while saying that they were kept.
      - minor
      - The plan quotes +25.1 ps of setup at SS and +19.1 ps of hold at FF, and keeps +17.1 and +6.8 ps as floors. A loss is stated with its cause.
-     - the ECO's sign-off in the development run ``dark-6``: +25.0 ps and +17.7 ps, the 1.4 ps of hold lost on a scan link whose capture leaf took three flag flops (``runs/dark-eco.rst``)
+     - the ECO's sign-off in the release run ``signoff-15`` (and before it the development run ``dark-6``): +25.0 ps and +17.7 ps, the 1.4 ps of hold lost on a scan link whose capture leaf took three flag flops (``runs/signoff-15.rst``, ``runs/dark-eco.rst``)
    * - DM-5
      - The scan shift check reads the base's chain lengths (1,068 and 1,069), and with 48 new flops over eight chains they become 1,074 and 1,075, so the check would look for the pattern six cycles early.
      - minor

@@ -5,7 +5,8 @@ Eight copies of ``cashew_pol`` stack north to south between the sensor receiver 
 stitcher. Each copy is a 6:1 strip, 518.4 x 86.4 um, with its inputs on the west edge and its
 outputs on the east edge. Its north and south edges abut the neighbouring copies, 86.4 um apart,
 and carry no signal pins. The ports and registers themselves are specified in the interface
-document.
+document. The hand-off is release 2.2, which is release 2.1.1 with the dark-site mask added as an
+ECO. The sections below describe release 2.1.1, and the section Release 2.2 says what 2.2 changes.
 
 Placement
 ---------
@@ -311,6 +312,46 @@ The sign-off configuration lists the copies in ``views/``, and sign-off fails un
 the ones in ``build/cashew_pol/views/``, the abstract and the pin order exactly and the timing
 models within 1% or 0.5 ps. It compares with whatever ``make views`` last wrote, so ``make views``
 must run on the signed database before sign-off.
+
+Release 2.2
+-----------
+
+Release 2.2 adds the dark-site mask: a register ``DARK_LEVEL`` at address 2 of the configuration
+packets, and DoLP and AoP sent as 0 for every site whose S0 is below the level sampled for its line
+(interface document, Registers and Polar conversion). It was made as an ECO on the signed database
+of release 2.1: new cells were added and routed, and no cell of release 2.1 was moved, removed or
+resized. For the chip:
+
+- No pin, port, clock, reset or port budget changes, nor the outline, the pin order or the power
+  straps. ``DARK_LEVEL`` resets to 0, and at 0 every output equals release 2.1's, so software that
+  never writes address 2 sees release 2.1.
+- Each scan chain is six flops longer, 1,074 or 1,075 flops, since the 48 new flops are scan flops
+  in the eight chains. Test patterns of release 2.1 do not apply.
+- The abstract has 99 more M7 obstruction shapes, where the ECO's routes reach M7, none on a
+  reserved track (rule check). The chip must route over the block with the abstract of 2.2.
+- The timing models have the same arcs. Their setup and hold at the input pins moved, by up to
+  12.8 ps at SS, 10.0 ps at TT and 7.6 ps at FF at ``pix_data[22]`` and by under 8 ps elsewhere.
+  At ``pix_data[22]`` setup fell and hold rose by the same amount, as a later clock at its
+  capturing register gives. The chip's timing must read the models of 2.2. The port budgets above still hold: the
+  ECO's sign-off times every port at SS, TT and FF in both modes. The clk_pix skew over every sink
+  is 66.9, 49.6 and 41.0 ps at SS, TT and FF, and the mean clk_pix arrival at the registers is
+  440.0 ps at SS, 2.1 ps later than in release 2.1.1.
+
+The figures of this section are from the release run ``signoff-15``, whose views of 2.2 equal those
+in ``views/release-2.2/``.
+
+The views of release 2.2 are in ``views/release-2.2/``, written by ``make dark-views`` from the ECO
+database ``build/eco/8_dark.odb``, whose first line names the sha256 of ``build/eco/8_dark.def`` and
+``build/eco/8_dark.v``. A rebuild is checked as for release 2.1.1:
+
+.. code-block:: sh
+
+   make dark-views
+   sha256sum build/eco/views/cashew_pol.def build/eco/views/cashew_pol.v
+
+and the two sums are compared with the first line of ``views/release-2.2/cashew_pol.lef``. The
+netlist, SPEF, GDS and constraints of 2.2 are in ``build/eco/views/`` after that command. The
+views in ``views/`` itself stay those of release 2.1.1.
 
 Pin table
 ---------

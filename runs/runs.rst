@@ -588,3 +588,11 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,659.9 um2
      - ``dark-eco.rst``
+   * - ``signoff-15``
+     - ``make signoff`` of release 2.2 from an empty build folder: release 2.1.1 rebuilt and signed off (SIGNOFF PASS, 29 passed), the dark-site ECO on it signed off under its own configuration (SIGNOFF PASS, 30 passed, ``frozen``, ``equiv`` and ``goals`` included); release bars of both pass (SIGNOFF PASS, 31 passed with faults 14 of 14, and 32 passed with faults 3 of 3)
+     - +25.0 ps func SS, +602.3 ps shift SS (base +25.1, +604.0 ps)
+     - +17.7 ps (func and shift, FF; base +19.1 ps)
+     - 0 (base's global route)
+     - 0 in the flow, 0 at sign-off
+     - 10,659.9 um2 (base 10,593.5 um2)
+     - ``signoff-15.rst``
