@@ -190,6 +190,17 @@ flag flop of lane 1 on a leaf of the register file's gate (``flop_gates``), the 
 ``clk_fab`` destroyed (``fixed_wires``), and a ``dark_level`` flop taken out of chain 7
 (``chain_7``, 1,073 flops against 1,074 in the report, and ``chain_balance``, spread 2).
 
+The ECO's configuration also plants the base's faults of the other own checks in the ECO's own
+files, so that each check is seen to fail on the ECO database and not only on release 2.1.1's.
+``tests/faults/on_dark.sh`` runs a base fault script with the paths of the base's signed database
+and reports turned into those of the ECO (``build/eco/8_dark.*`` and ``build/eco/reports/``), and
+fails if the script names no such path or still names one of the base afterwards.
+``tests/faults/on_dark_source.sh`` applies the base's RTL fault patches to the patched copy in
+``build/eco/src``, where the ECO's latency and four-state checks read their RTL. Each command is
+the check as ``make signoff-dark`` runs it. Both wrappers were seen to fail on a bad input: a fault
+script that does not exist, one that names no path of the base, and a patch applied twice. In
+the release bars of the ECO's configuration at commit d398dee on the build of ``signoff-15`` (``runs/signoff-15.rst``, Release bars) every one was caught (17 of 17).
+
 In release 2.2 the latency and four-state checks run in the patched copy (``build/eco/src``),
 which reads its own design file, so that they see the patch. On the patched RTL the latency is 29
 cycles in both lanes and the four-state run sees no unknown control output at 777 ``clk_fab``

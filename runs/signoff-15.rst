@@ -148,9 +148,27 @@ Release 2.2's configuration:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS cashew_pol-dark: 32 passed; not applicable: antenna, levels
 
-The ECO's release bars carry only the three planted faults of its own check. Its other own checks
-run the same scripts as the base, where each has a planted fault, but none is planted in the ECO
-database or the patched copy for them.
+These bars at a6c32f9 carry only the three planted faults of the ECO's own check. Commit d398dee
+adds to the ECO's configuration the base's faults of the other own checks, planted in the ECO
+database, its reports or the patched copy (``tests/faults/on_dark.sh``, ``on_dark_source.sh``),
+fourteen in all. Its release bars then ran again in the same checkout, brought to d398dee, on the
+build of this run (``signoff run signoff/cashew_pol_dark.toml --release -j 8``, 04:34 to 06:01):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 304 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       17 of 17 items passed, 4015 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cashew_pol-dark: 32 passed; not applicable: antenna, levels
+
+Each of the fourteen failed its check on the ECO's files with the text that the configuration
+names, for example ``RULE reserved_tracks FAIL: 1 violations``, ``clk_pix skew_ps 228.6 (limit 80)
+FAIL`` in shift mode, ``latency lane0 43 lane1 43``, ``777 clk_fab edges checked, 777 with an
+unknown control output``, ``chain 7: 1074 flops ... 142 errors`` and ``CAPTURE FAIL at SS`` and
+``at FF``, while the same commands passed on a clean copy (the capture check in 1,253 s).
 
 Before and after
 ----------------

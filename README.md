@@ -109,6 +109,11 @@ Closed:
   bar of both. The ECO's DEF and netlist, whose sha256 the first line of the views of 2.2 names,
   repeat those of the development run `dark-6`, which started from another build's database of
   the same layout (`runs/signoff-15.rst`).
+- Planted faults of every own check on the ECO's own files: the ECO's configuration plants its own
+  check's three faults and, through `tests/faults/on_dark.sh` and `tests/faults/on_dark_source.sh`,
+  the base's faults of the other own checks in the ECO database, its reports or the patched copy.
+  Its release bars at commit d398dee, on the build of `signoff-15`, gave SIGNOFF PASS with 32
+  passed and faults 17 of 17 (`runs/signoff-15.rst`).
 - Margins of release 2.2: setup +25.0 ps at SS and hold +17.7 ps at FF, against +25.1 and
   +19.1 ps in release 2.1.1 and the floors of +17.1 and +6.8 ps (review DM-4). The 1.4 ps of hold
   lost sits on a scan link of release 2.1 whose capturing flop's leaf took three of the ECO's flag
@@ -144,10 +149,6 @@ Closed:
 
 Open:
 
-- The ECO's release bars carry only the three planted faults of its own check
-  (`scripts/check_dark_eco.tcl`). The other own checks run on the ECO database and the patched
-  copy in `make signoff-dark` with the same scripts as on the base, where each has its planted
-  fault, but no fault is planted in the ECO database or the patched copy for them.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (`doc/integration.rst`). On the new outline only the array position used at
   sign-off was analysed.
