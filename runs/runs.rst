@@ -596,3 +596,134 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,659.9 um2 (base 10,593.5 um2)
      - ``signoff-15.rst``
+
+Release history
+---------------
+
+A release is a commit of the project with the database of one sign-off run.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit c2b4bb4 with the database of ``signoff-7``, which ``make signoff`` built
+from a clean checkout of commit e047cb0. It sits on the outline fixed at RTL freeze (commit
+c261aaa), 523.2 x 87.21 um, and the frozen netlist has not changed since that commit. The block was
+not signed off, so the release was made from the best routed database. Our own checks found 343
+clock shapes below M6 and a clock-tree slew of 129.1 ps at SS, and the release bars failed
+``faults`` (8 of 11).
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 473851a with the database of ``signoff-10``, on the same outline, and it was
+the first hand-off to be signed off. The clock pass keeps the clock nets above the leaves on M6 and
+M7, the signal access pads stay clear of its wires, and the rule check reports zero. ``signoff-11``
+ran ``make signoff`` of the same commit from an empty build folder and gave the same signed database
+byte for byte.
+
+Run ``size-1`` measured this build at 70,459 cells after synthesis, with the calibration, CORDIC
+and divider at about 30,100 cells a lane. That figure replaces the 48,000-cell estimate in the plan
+(Size) as a corrected estimate. The design, ``LANES = 2`` and the locked ceiling of 96,000 cells
+did not change.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is commit 0f6599b with the database of ``signoff-12``. The rule report of the run
+names 63c75a4 as the commit that signed it, and 0f6599b adds the figures that the run recorded and
+its layout pictures. The release moves the block to the outline on the chip's grids, 518.4 x 86.4
+um, with the frozen netlist (plan, Outline on the chip's grids, and review OG-1 to OG-3). For the
+chip the footprint and the pin positions change. Both sides are multiples of 8.64 um, every pin
+lies on the chip's M4 or M6 tracks in each copy of the stack, and ``make views`` fails unless the
+die's sides are whole numbers of every layer's track pitch and every pin's centre is on a track of
+its layer. The chip places copies at x a multiple of 2.88 um and y a multiple of 8.64 um, abutted at
+86.4 um.
+
+Setup at SS came out 1.1 ps below release 1.1 (+25.1 against +26.2 ps), on a multiplier path of
+lane 0's calibration. No run separated the narrower outline from placement noise as its cause. The
+run's first timing ECO crashed after its route, because upsized taps had lost their FIXED clock
+wires. The ECO now resizes no clock tree cell, since the router never routes a FIXED clock wire
+again (review R10-1), and it checks the clock slew at SS instead. The
+release bars of ``signoff-12`` caught 13 of the 14 planted faults, all but ``capture_clock_late``.
+
+The pictures ``signoff-12-units.png`` and ``signoff-12-clock-tree.png`` were drawn from this run's
+database, whose DEF is also that of the base of release 2.2 in ``signoff-13`` to ``signoff-15``.
+In the units picture the ten macros are grey and the registers are coloured by unit. Lane 0's
+aligner, calibration, CORDIC and divider are blue, orange, green and red, and lane 1's are purple,
+brown, pink and cyan. The FIFO is light orange, the packer lilac, the interpolator salmon, the
+ingress light green and the egress olive. Synthesis keeps the names of registers and clock gates
+only, so every other cell is light grey.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is commit 7e20563 with the database of ``signoff-13``. The run rebuilt the layout of
+``signoff-12`` from an empty build folder, with the same netlist, DEF and figures, and signed it
+off with every own check, the targeted capture check of ``capture-1`` included. That check (review
+R2-2) has been part of ``make signoff`` at SS and FF since then. Two of its three patterns put the
+FIFO's clear handshake in a state where every synchronizer's source changes at the capture edge,
+and the check fails unless each of the 19 first stages sees its input change. 0 of 25,635 bits
+differed at SS and at FF. The release bars passed with 31 checks and every planted fault caught,
+``capture_clock_late`` included, which failed the check at both corners.
+
+For the chip 2.1 is the layout of 2.0. The first line of its views names the sha256 of the
+database, whose bytes can differ between two clean builds of the same layout, so commit 7e20563
+fails ``rebuilt`` on a clean build whose database differs from that of ``signoff-13``.
+
+Release 2.1.1
+~~~~~~~~~~~~~
+
+Release 2.1.1 is commit 7f8ebba with the database of ``signoff-14``. It differs from 2.1 only in
+the first line of the hand-off views, which names the sha256 of the signed DEF and netlist instead
+of the database's. ``make views`` copies both files beside the views, so a rebuild can be checked
+against the committed views (integration notes, Views). The run also found the cause of the byte
+difference. From the tree stage on, two entries of the database's table of instance headers swap
+places, because the tree stage's repair first uses two SLVT masters in either order with eight
+threads. Every other field that OpenROAD reads back is equal, and so are the DEF and the netlist.
+
+Release 2.1.1 is the base of release 2.2, and the views in ``views/`` are its own. Its footprint
+and pin positions are those of 2.0. The project's RTL, bench and scripts of release 2.1 did not
+change for 2.2, so every later commit rebuilds 2.1.1 with the same netlist and DEF, and
+``signoff-15`` signed it off again with the figures of ``signoff-12`` to ``signoff-14``.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is commit a6c32f9 with the databases of ``signoff-15``, release 2.1.1's signed
+``build/cashew_pol/7_eco.odb`` as its base and the ECO database ``build/eco/8_dark.odb``. It adds
+the dark-site mask (plan, Dark-site mask, and review DM-1 to DM-6), a register ``DARK_LEVEL`` at
+address 2 and no pin. A site whose S0 is below the level sampled for its line leaves with DoLP and
+AoP 0, and at the reset value 0 every output equals release 2.1's. The change was made as an ECO.
+It consists of the specification, the model (which keeps release 2.1 reachable), the RTL and bench
+patches in ``eco/`` that make applies to a copy in ``build/eco/src``, the tests of the patched
+bench, mutants and coverage of the patched RTL, the ECO stage ``flow/dark_eco.tcl``, the sign-off
+configuration ``signoff/cashew_pol_dark.toml`` with ``[frozen]`` and goals, the ECO's own check
+with three planted faults, and the views in ``views/release-2.2/``.
+
+The development runs ``dark-1`` to ``dark-6`` built the ECO stage on the database of
+``signoff-13``. ``dark-6`` passed under the ECO's configuration, and ``make update-dark-views``
+wrote the views of 2.2 from it, but it was not the release. ``signoff-15`` is one ``make signoff``
+at a6c32f9 in a clone placed where the locked limits are found, with an empty build folder and an
+empty ``HOME``. It signed off release 2.1.1 (29 passed) and then the ECO (30 passed, ``frozen``,
+``equiv`` and ``goals`` included), with every own check passing on each. The release bars of both
+configurations passed in the same checkout (31 passed with faults 14 of 14, and 32 passed with
+faults 3 of 3). The records of the run followed in later commits.
+The ECO added 555 cells to the routed database of 2.1.1 (342 cells of mapped logic, 48 of them
+flops, with 90 tap buffers, 48 scan-link buffers and 75 repair buffers) and moved, removed and
+resized none. Its DEF and netlist, whose sha256 the first line of the views of 2.2 names, repeat
+those of ``dark-6``, which started from another build's database of the same layout. ``rebuilt``
+therefore found the committed views equal to those that ``signoff-15`` built, and the picture
+``signoff-15-new-cells.png`` is byte for byte that of ``dark-6``.
+
+Setup at SS is +25.0 ps and hold at FF +17.7 ps, against +25.1 and +19.1 ps in release 2.1.1 and
+the floors of +17.1 and +6.8 ps (review DM-4). The 1.4 ps of hold lost sits on a scan link of
+release 2.1 whose capturing flop's leaf took three of the ECO's flag flops, which delay its clock.
+
+At a6c32f9 the ECO's release bars carried only the three planted faults of its own check. Commit
+d398dee plants the base's faults of the other own checks in the ECO database, its reports or the
+patched copy, through ``tests/faults/on_dark.sh`` and ``tests/faults/on_dark_source.sh``. Its
+release bars on the build of ``signoff-15`` gave SIGNOFF PASS with 32 passed and faults 17 of 17.
+
+For the chip, release 2.2 adds one register and no pin, and keeps the outline, the pins and the
+port budgets. The scan chains are six flops longer, the abstract has 99 more M7 shapes, and the
+input constraints of the timing models moved by up to 12.8 ps (integration notes, Release 2.2).
