@@ -35,10 +35,11 @@ all: final
 # Content stamps
 # A stage reruns when the contents of its inputs change, not their dates: each stamp holds the
 # checksums of the stage's inputs and is rewritten only when they differ.
+# The checksums go to a file of the shell's own, since the sign-off branches of make signoff
+# evaluate the same stamps at the same time.
 define stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(STAMPS); new=$@.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
@@ -195,11 +196,21 @@ signoff-base: $(SIGNED).odb views
 	run capture env NETLIST=$(SIGNED).v SPEF=$(SIGNED).spef tests/capture/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
 
-# Release 2.1 and then the dark-site ECO on top of it. Both run to the end, and the target fails if
-# either failed.
+# Releases 2.1.1, 2.2 and 2.3 in turn. Each configuration's sign-off runs beside the next ECO stage,
+# so that no ECO waits for the sign-off before it. Every branch runs to the end, its output goes to
+# build/logs, and the target fails if any of them failed.
 signoff:
-	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory signoff-dark || status=1; exit $$status
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory $(SIGNED).odb views || exit 1; status=0; \
+	  $(MAKE) --no-print-directory signoff-base > build/logs/signoff-base.log 2>&1 & base=$$!; \
+	  if $(MAKE) --no-print-directory $(DARK).odb dark-views $(ECO)/1_synth.v; then \
+	    $(MAKE) --no-print-directory signoff-dark > build/logs/signoff-dark.log 2>&1 & dark=$$!; \
+	    $(MAKE) --no-print-directory signoff-spare > build/logs/signoff-spare.log 2>&1 || status=1; \
+	    wait $$dark || status=1; \
+	  else status=1; fi; \
+	  wait $$base || status=1; \
+	  for release in base dark spare; do echo "== signoff-$$release"; tail -n 30 build/logs/signoff-$$release.log; done; \
+	  exit $$status
 
 # Layout pictures of the signed database: registers by unit with macros and pins, and the clock trees
 .PHONY: pictures
@@ -285,9 +296,8 @@ DARK_SPEF := SPEF_SS=$(DARK).spef SPEF_FF=$(DARK).spef SPEF_TT=$(DARK).spef
 DARK_OUT := build/signoff/$(DESIGN)_dark
 
 define eco_stamp
-	@mkdir -p $(ECO_STAMPS) $(ECO)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(ECO_STAMPS) $(ECO)/logs; new=$@.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: eco-source eco-synth dark dark-pictures signoff-dark dark-views update-dark-views
@@ -388,8 +398,99 @@ signoff-dark: $(DARK).odb $(ECO)/1_synth.v dark-views
 	run latency $(ECO_SRC)/tests/latency/run.sh; \
 	run xcheck $(ECO_SRC)/tests/xcheck/run.sh; \
 	run scan env NETLIST=$(DARK).v CHAINS=$(ECO)/reports/scan_chains.txt BUILD=build/scan-dark tests/scan/run.sh; \
-	run capture env NETLIST=$(DARK).v SPEF=$(DARK).spef tests/capture/run.sh; \
+	run capture env NETLIST=$(DARK).v SPEF=$(DARK).spef BUILD=build/capture-dark tests/capture/run.sh; \
 	if [ -n "$$failed" ]; then echo "signoff-dark: failed:$$failed"; exit 1; fi; echo "signoff-dark: all passed"
+
+# Spare cells (release 2.3)
+# Clusters of spare cells in the free sites of release 2.2's signed database, by
+# flow/spare_eco.tcl, which plans them with scripts/spare_plan.py. The spares add no function, so
+# the design, bench and synthesis are release 2.2's.
+SPARE := build/spare
+SPARE_STAMPS := $(SPARE)/stamps
+SPARE_CONFIG := signoff/$(DESIGN)_spare.toml
+SPARED := $(SPARE)/9_spare
+SPARED_SPEF := SPEF_SS=$(SPARED).spef SPEF_FF=$(SPARED).spef SPEF_TT=$(SPARED).spef
+SPARE_OUT := build/signoff/$(DESIGN)_spare
+
+.PHONY: spare spare-pictures signoff-spare spare-views update-spare-views
+
+$(SPARE_STAMPS)/spare.sha: $(DARK).odb FORCE
+	@mkdir -p $(SPARE_STAMPS) $(SPARE)/logs
+	@new=$@.$$$$; { sha256sum $(DARK).def $(DARK).v $(DARK).spef $(ECO)/reports/scan_chains.txt \
+	  $(ECO)/reports/scan_order.txt flow/spare_eco.tcl scripts/spare_plan.py scripts/dark_eco_procs.tcl flow/reports.tcl \
+	  flow/access_landings.tcl scripts/wire_shapes.tcl $(call STAGE_SETTINGS,route eco dark_eco spare_eco) $(FUNC_SDC); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+$(SPARED).odb: $(SPARE_STAMPS)/spare.sha
+	$(TIME) env SPARE_DIR=$(SPARE) SPARE_START=$(DARK) $(OPENROAD) flow/spare_eco.tcl > $(SPARE)/logs/9_spare.log 2>&1 \
+	  || (tail -40 $(SPARE)/logs/9_spare.log; exit 1)
+	@grep -E '^spare_(eco|plan):' $(SPARE)/logs/9_spare.log | grep -v '^spare_plan: flop'
+	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(SPARED).def -rd gds=$(SPARED).gds \
+	  -rd image=$(SPARED).png > $(SPARE)/logs/9_gds.log 2>&1 || (tail -20 $(SPARE)/logs/9_gds.log; exit 1)
+	@cat $(SPARE)/reports/9_spare.txt
+spare: $(SPARED).odb
+
+# Pictures of the spare-cell database: the clusters over the frozen block, and the clock trees
+spare-pictures: $(SPARED).odb
+	@mkdir -p $(SPARE)/reports
+	env ODB=$(SPARED).odb MARK_START=$(DARK).odb OUT=$(SPARE)/reports/layout.txt $(OPENROAD) scripts/layout_dump.tcl \
+	  > $(SPARE)/logs/pictures.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd dump=$(SPARE)/reports/layout.txt \
+	  -rd units_image=$(SPARE)/reports/new_cells.png -rd tree_image=$(SPARE)/reports/clock_tree.png >> $(SPARE)/logs/pictures.log 2>&1
+
+# Views of release 2.3 from the spare-cell database
+SPARE_VIEWS := $(SPARE)/views
+SPARE_VIEW_ENV = BUILD_DIR=$(SPARE) SIGNED=$(SPARED) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+  DEF_SHA256=$$(sha256sum < $(SPARED).def | cut -d ' ' -f 1) NETLIST_SHA256=$$(sha256sum < $(SPARED).v | cut -d ' ' -f 1)
+SPARE_VIEW_COPIES := $(addprefix $(SPARE_VIEWS)/$(DESIGN).,v def spef gds)
+SPARE_VIEW_FILES := $(COMMITTED_VIEWS:%=$(SPARE_VIEWS)/%) $(VIEW_MODES:%=$(SPARE_VIEWS)/$(DESIGN).%.sdc) $(SPARE_VIEW_COPIES)
+$(SPARE_STAMPS)/views.sha: $(SPARED).odb FORCE
+	@mkdir -p $(SPARE_VIEWS)
+	@new=$@.$$$$; { sha256sum $(SPARED).def $(SPARED).v $(BUILD)/2_floorplan.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC) \
+	  $(SHIFT_SDC); } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+$(SPARE_VIEWS)/$(DESIGN).lef: $(SPARE_STAMPS)/views.sha
+	env VIEW=abstract $(SPARE_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(SPARE)/logs/views_abstract.log 2>&1 \
+	  || (tail -20 $(SPARE)/logs/views_abstract.log; exit 1)
+$(SPARE_VIEWS)/$(DESIGN).pins.csv: $(SPARE_STAMPS)/views.sha
+	env VIEW=pins $(SPARE_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(SPARE)/logs/views_pins.log 2>&1 \
+	  || (tail -20 $(SPARE)/logs/views_pins.log; exit 1)
+$(SPARE_VIEWS)/$(DESIGN)_%.lib: $(SPARE_STAMPS)/views.sha
+	env VIEW=liberty CORNER=$* $(SPARE_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(SPARE)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(SPARE)/logs/views_$*.log; exit 1)
+$(SPARE_VIEWS)/$(DESIGN).%.sdc: $(SPARE_STAMPS)/views.sha
+	env VIEW=sdc MODE=$* $(SPARE_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(SPARE)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(SPARE)/logs/views_$*.log; exit 1)
+$(SPARE_VIEW_COPIES): $(SPARE_VIEWS)/$(DESIGN).%: $(SPARE_STAMPS)/views.sha
+	cp $(SPARED).$* $@
+spare-views: $(SPARE_VIEW_FILES)
+	@env VIEW=check $(SPARE_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(SPARE)/logs/views_check.log 2>&1; status=$$?; \
+	  grep '^check:' $(SPARE)/logs/views_check.log | tee $(SPARE)/reports/views_check.txt; \
+	  [ $$status -eq 0 ] || grep -E '^\[ERROR|^Error' $(SPARE)/logs/views_check.log; exit $$status
+update-spare-views: spare-views
+	mkdir -p views/release-2.3
+	cp $(COMMITTED_VIEWS:%=$(SPARE_VIEWS)/%) views/release-2.3/
+
+# Sign-off of the spare cells: the command under its own configuration, the spare-cell report,
+# release 2.2's own checks on the new database, and latency and four-state reset on the patched
+# RTL of release 2.2, which the spares leave as it is
+signoff-spare: $(SPARED).odb $(ECO)/1_synth.v spare-views
+	@mkdir -p $(SPARE)/reports; failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" > $(SPARE)/reports/signoff_$$name.txt 2>&1; \
+	  status=$$?; tail -n 3 $(SPARE)/reports/signoff_$$name.txt; \
+	  [ $$status -eq 0 ] || failed="$$failed $$name"; }; \
+	run command signoff run $(SPARE_CONFIG) --out $(SPARE_OUT) --record; \
+	run spares env ODB=$(SPARED).odb SPEF=$(SPARED).spef BUILD_DIR=$(SPARE) $(OPENROAD) scripts/check_spares.tcl; \
+	run eco env ODB=$(SPARED).odb BUILD_DIR=$(SPARE) $(OPENROAD) scripts/check_dark_eco.tcl; \
+	run rules env ODB=$(SPARED).odb BUILD_DIR=$(SPARE) $(OPENROAD) scripts/check_rules.tcl; \
+	run skew env ODB=$(SPARED).odb $(SPARED_SPEF) BUILD_DIR=$(SPARE) $(OPENROAD) scripts/check_skew.tcl; \
+	run vt env ODB=$(SPARED).odb BUILD_DIR=$(SPARE) $(OPENROAD) scripts/check_vt.tcl; \
+	cp $(SPARE_OUT)/power/instances.tsv $(SPARE)/reports/power_instances.tsv 2>/dev/null; \
+	run sram_power python3 scripts/check_sram_power.py $(SPARE)/reports/power_instances.tsv $(SPARE_CONFIG); \
+	run floorplan env CHECK_DB=$(SPARED).odb BUILD_DIR=$(SPARE) $(OPENROAD) scripts/check_floorplan.tcl; \
+	run latency env BUILD=build/latency-spare $(ECO_SRC)/tests/latency/run.sh; \
+	run xcheck env BUILD=build/xcheck-spare $(ECO_SRC)/tests/xcheck/run.sh; \
+	run scan env NETLIST=$(SPARED).v CHAINS=$(SPARE)/reports/scan_chains.txt OUTSIDE='spare_*' BUILD=build/scan-spare tests/scan/run.sh; \
+	run capture env NETLIST=$(SPARED).v SPEF=$(SPARED).spef BUILD=build/capture-spare tests/capture/run.sh; \
+	if [ -n "$$failed" ]; then echo "signoff-spare: failed:$$failed"; exit 1; fi; echo "signoff-spare: all passed"
 
 # Continuous integration
 ci:

@@ -748,3 +748,279 @@ the mapped logic before the first routed ECO:
 copy (latency and four-state reset), and in ``scripts/check_dark_eco.tcl``, which checks that every
 FIXED net keeps its wire, that the chains traced in the netlist match the ECO's report and stay
 within one flop of each other, and that each new flop sits under the gate that it must.
+
+Spare cells (release 2.3)
+-------------------------
+
+Release 2.2 is the tapeout candidate. Once its base layers are made, a fix can change only metal
+and vias, so it needs cells that already stand in the base layers with nothing to do. Release 2.3
+adds them as a placement ECO on release 2.2's signed database and changes no function: every
+output, register, port and figure of the interface stays that of 2.2. The spare cells are the only
+cells in the block that serve no present function. Each is named ``spare_<cluster>_<kind>_<index>``,
+where the cluster is ``f<N>`` (full) or ``g<N>`` (gate), and the integration notes list them.
+
+What a cluster holds
+~~~~~~~~~~~~~~~~~~~~
+
+The mix follows what release 2.2's ECO mapped to and the buffers that it needed around its logic.
+Its 342 mapped cells were inverters, two-input NAND and NOR, AOI and OAI gates, XOR and XNOR for
+the compare, AO22 as hold multiplexers and 48 scan flops, and it needed 213 buffers more: a tap
+buffer on each frozen net that it read (90), a link buffer for each scan link (48, since
+``SDFHx1`` has only QN and a link into a new flop would otherwise load a functional net) and repair
+buffers (75). So a fix of about ten gates and two flops needs six to eight buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master (LVT)
+     - Full cluster
+     - Gate cluster
+     - Used for
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     -
+     - a new register, stitched into a chain by the fix
+   * - ``inv``
+     - ``INVx1``
+     - 4
+     - 2
+     - polarity, and the inverted scan output of a used flop
+   * - ``nand``, ``nor``
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - 2 each
+     - any small function
+   * - ``aoi``, ``oai``
+     - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     -
+     - two-level logic in one cell
+   * - ``xor``, ``xnor``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     -
+     - compares and parity
+   * - ``ao``
+     - ``AO22x1``
+     - 1
+     - 1
+     - a multiplexer, such as a flop's hold path
+   * - ``buf``
+     - ``BUFx2``
+     - 4
+     - 1
+     - taps of frozen nets, scan links and hold
+   * - ``bufx4``
+     - ``BUFx4``
+     - 2
+     -
+     - drive for a long new net
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - 1
+     - the low level on every input of the cluster
+
+A full cluster has 26 cells (3.03 um2) and a gate cluster 9 cells (0.69 um2). The
+AOI22, OAI22 and AO22 have five signal pins and the scan flop is a scan flop, so all of them take
+the padding rule's free site on each side.
+
+Distance and slack
+~~~~~~~~~~~~~~~~~~
+
+At SS a small driver pays about 1.2 ps for each micrometre of M2 that it drives: 25 um is about
+4.6 fF and 1.16 kOhm, and an LVT ``NAND2x1`` slows by 5.1 ps per fF and a scan flop's QN by 5.8 ps
+per fF, so 25 um costs 27 to 33 ps. A spare gate put into a path has a wire in and a wire out, so
+a fix needs about 2.4 ps of slack for every micrometre between the path and the spare cell, plus
+the gate's own delay: about 29 ps with a gate cluster at 12 um and 60 ps with a full cluster at
+25 um. Paths within 25 ps of the worst (+25.0 ps at SS) therefore take a fix by resizing or
+rebuffering on the spot, and only paths with about 60 ps or more can use a full cluster at its
+farthest. Every register of the block, the FIFO and egress included, is to have a gate cluster
+within 12 um and a full cluster within 25 um, Manhattan distance from the register's centre to the
+mean centre of the cluster's cells.
+
+Where the clusters go
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage finds the channels from the rows, which come in one segment for each channel between
+the macro columns: the 2.3 um strip west of the first macro and six channels 12 to 64 um wide.
+
+Gate clusters are placed from each channel's geometry first. Diamonds of Manhattan radius r tile
+the plane from a lattice of pitch r with every other point left out, so each channel gets such a
+lattice at r = 10.5 um, 1.5 um inside the 12 um reach for the spread of a cluster's cells, and a
+lattice point whose area the others cover is dropped. A 63 x 85 um calibration channel takes
+about 32 gate clusters this way. Then more by register density: a gate cluster that is the
+nearest of more than 64 registers gets a second one at the mean of the registers on its far side,
+which adds clusters mostly in the CORDIC, divider, FIFO and egress rows.
+
+A full cluster must stand where its two flops can join a clk_pix leaf (next section), so full
+clusters are placed at leaf buffers with room, chosen greedily to cover each channel's registers
+within 22 um, ungated leaves first, then leaves of the gate that covers most registers of the
+channel, then any gated leaf. A register that no leaf of its own channel reaches may be served from
+a leaf across a macro.
+
+Spare flops and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can neither move a flop nor resize a leaf, and it cannot route a new clock
+wire through the tree's FIXED wires without changing what was signed. So each spare flop's clock
+pin joins a clk_pix leaf in this ECO, and the flop stands within 3 um of that leaf's buffer
+(2.7 um in the plan, for the legal site's offset). The leaf must have room: a buffer of at least
+``BUFx4``, at most 10 sinks with the spare flops, and at most 40 ps of slew at SS (36 ps before
+the edit in the plan, for the spare flops' load). The second flop of a full cluster takes the same
+leaf where it has room for two, and otherwise the nearest other leaf with room within 8 um. Skew,
+tree slew and clock power are then signed off with the spare flops on the tree, and a later change
+needs no clock edit. An ungated leaf is preferred, so that a fix can give the flop any enable
+through the cluster's AO22 as a hold multiplexer (as release 2.2's ``DARK_LEVEL`` is built);
+otherwise the leaf belongs to the gate that covers most registers of its channel, and the report
+lists each flop's gate.
+
+The spare flop's D, SI and SE are tied low and its QN is left open, so it loads its leaf and does
+nothing else. Spare flops stay outside the eight chains, and the scan check names them as outside.
+A metal-only change that uses one stitches it into a chain at its nearest link through a spare
+``BUFx2`` beside the next flop, as release 2.2 did, and keeps the chains within one flop of each
+other.
+
+The tree as built leaves little room under that rule. The tree stage fills its leaves to 12 sinks,
+and on release 2.2's database 681 of the 785 clock leaves have 11 or 12. Only 46 clk_pix leaves
+have a buffer of ``BUFx4`` or more, 9 sinks or fewer and 36 ps or less, and 42 of them have room
+for two flops. Full clusters can therefore stand only at those leaves, and the full-cluster reach is
+not met (see The ECO below). The plan's stage ``spare-plan`` counted the registers left without a
+full cluster within 25 um under three forms of the room rule, on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Room rule
+     - Full clusters
+     - Spare cells
+     - Registers out of a full cluster's reach
+   * - at most 10 sinks with the spare flops, 36 ps before the edit (the rule above)
+     - 27
+     - 3,096
+     - 4,399 of 8,601
+   * - at most 12 sinks, the tree stage's own leaf size, which release 2.2's ECO allowed
+     - 44
+     - 3,538
+     - 1,170
+   * - at most 14 sinks and 40 ps before the edit, drive and slew alone
+     - 74
+     - 4,318
+     - 9
+
+Even the third form, which leaves the specified rule, misses 9 registers in the CORDIC and
+calibration channels. The reach needs leaves with room near every register, which only a new clock
+tree can give, and that is a new base, not a placement ECO. The stage is built with the rule as
+specified, and the miss stays listed with its figure.
+
+Ties and routing
+~~~~~~~~~~~~~~~~
+
+Every other spare input is tied to its cluster's tie net, ``spare_<cluster>_tie``, driven by the
+cluster's ``TIELOx1``. No input floats and none touches a functional net, and every output is left
+open. The cells of a cluster stand within 6 um of its point, so tie nets are short, and the stage
+routes them, with the changed leaves, globally on M2 and M3 only, which keeps them away from the
+reserved M7 tracks.
+
+A spare cell takes free sites only. Spare cells with M1 pins leave the M2 wires over them alone,
+but the scan flop has M2 pins, so any M2 wire over a spare flop's site is cut and that net is
+routed again. No spare cell takes a site under an M2 wire of a clock net or of a net on a path
+within 10 ps of the worst setup slack at SS or the worst hold slack at FF, and among the other free
+sites the stage prefers those with fewer M2 wires over them. No clock tree cell is resized and no
+FIXED clock wire is destroyed (review R10-1).
+
+The ECO
+~~~~~~~
+
+The start is release 2.2's signed database, ``build/eco/8_dark.odb``, as ``make dark`` builds it.
+``flow/spare_eco.tcl`` removes the fill, lists the near-critical nets, and writes the rows, cells,
+blockages, registers, clock leaves and M2 wires to a file from which ``scripts/spare_plan.py``
+plans every cluster and writes each cell's legal site, padding kept, with the nets that the spare
+flops cut. The stage creates the cells there, ties them and hangs the spare flops on their leaves,
+legalizes with every start cell locked (which must move no spare cell), reports the changed leaves'
+slew and the timing on placement estimates, routes the tie nets, the changed leaves and the cut
+nets, and puts the fill back, so that a later metal-only change keeps every cell and filler in
+place. It stops if a spare flop stands more than 3 um from its leaf buffer, if a FIXED net loses
+its wire, if a clock pin sees more than 60 ps at SS, or if the chains differ from release 2.2's.
+
+On release 2.2's database the plan (run ``spare-plan``) gives 27 full and 266 gate clusters, 3,096
+spare cells of 264.2 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Registers
+     - Full clusters
+     - Gate clusters (geometry + density)
+   * - west strip, 2.3 um
+     - 6
+     - 1
+     - 9 + 0
+   * - ingress and aligner
+     - 574
+     - 4
+     - 14 + 1
+   * - lane 0 calibration
+     - 787
+     - 5
+     - 32 + 2
+   * - lane 0 CORDIC and divider
+     - 1,406
+     - 9
+     - 32 + 13
+   * - lane 1 calibration
+     - 982
+     - 5
+     - 37 + 5
+   * - lane 1 CORDIC and divider
+     - 1,272
+     - 2
+     - 32 + 10
+   * - packer, FIFO and egress
+     - 3,574
+     - 1
+     - 32 + 47
+
+Every register has a gate cluster within 11.33 um. The cell count of release 2.2 (86,355 placed in
+``signoff-15``) grows to about 89,450, under the ceiling of 96,000, and 264.2 um2 on the frozen
+core of 44,045.6 um2 adds 0.60 points of utilization, to about 57.1%. The spare flops cut the M2
+wires of 32 nets, which are routed again.
+
+The configuration ``signoff/cashew_pol_spare.toml`` has the same limits, design and synthesis as
+release 2.2, since the spares add no function and ``equiv`` compares the same patched RTL. Its
+``[frozen]`` table keeps ports, pins, pin order, outline, placement and the clock tree, with
+``except = ["spare_*"]`` because every spare flop is a new sink of a leaf (review SP-1), and
+nothing may change on M8, V8 and M9. Its goals were fixed from the plan before the routed run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - exactly 3,096
+     - the planned spare and tie cells, and nothing else
+   * - ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - no start cell is removed, moved or resized, the clock tree's included
+   * - ``nets_rerouted``
+     - 500
+     - 293 tie nets, 28 clock leaves, 32 nets cut by spare flops, and up to 147 nets whose kept
+       wires the router left cut on a pin or that its repairs move
+
+Release 2.2's margins (+25.0 ps of setup at SS and +17.7 ps of hold at FF) are to be kept within
+about 1 ps, a loss is stated with its cause in the run record, and the floors stay +17.1 and
++6.8 ps.
+
+The spare-cell report, ``scripts/check_spares.tcl``, reads the routed database and prints each
+cluster with its cells, the tie of every spare input, the open outputs, each spare flop's leaf
+with its gate, sinks, slew at SS and distance, the distance from every register to its nearest
+full and gate cluster, and the count by kind. It fails on a floating input, a spare pin on a
+functional net, a spare flop in a chain or off its leaf, a leaf over its room, a register out of
+reach, a cell off the mix, or a tie wire above M3, and each of these is planted once in the
+configuration's release bars. Every own check of release 2.2 runs on the new database as well,
+and latency and four-state reset on the patched copy of release 2.2.

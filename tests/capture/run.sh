@@ -1,9 +1,9 @@
 #!/bin/bash
 # Scan capture of the signed netlist with SS and FF delays from OpenSTA, against a zero-delay run
-# Usage: tests/capture/run.sh   (from the project root; NETLIST, SPEF, PATTERNS and SEED may be set)
+# Usage: tests/capture/run.sh   (from the project root; NETLIST, SPEF, PATTERNS, SEED and BUILD may be set)
 set -o pipefail
 cd "$(dirname "$0")/../.."
-build=build/capture
+build=${BUILD:-build/capture}
 netlist=${NETLIST:-build/cashew_pol/7_eco.v}
 spef=${SPEF:-build/cashew_pol/7_eco.spef}
 reports=$(dirname "$netlist")/reports

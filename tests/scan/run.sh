@@ -1,6 +1,6 @@
 #!/bin/bash
 # Scan shift simulation of the final netlist in Icarus, every chain from scan_in to scan_out.
-# Usage: tests/scan/run.sh [--broken]   (from the project root; NETLIST, CHAINS and BUILD may be set)
+# Usage: tests/scan/run.sh [--broken]   (from the project root; NETLIST, CHAINS, OUTSIDE and BUILD may be set)
 set -o pipefail
 cd "$(dirname "$0")/../.."
 build=${BUILD:-build/scan}
@@ -58,6 +58,22 @@ yosys -q -p "$reads write_verilog -noattr $build/cells.v" > "$build/cells.log" 2
 count=$(grep -c '^chain ' "$chains")
 [ "$count" -eq 8 ] || fail "expected 8 chains in $chains, found $count"
 lengths=$(awk '$1 == "chain" {printf "+length%s=%s ", $2, $4}' "$chains")
+
+# Every scan flop of the netlist is in a chain, but those that OUTSIDE names (a pattern of
+# instance names, such as spare_*), which must stay out of them.
+in_chains=$(awk '$1 == "chain" {sum += $4} END {print sum + 0}' "$chains")
+flops=$(sed -n 's/^ *SDFH[^ ]* \\\{0,1\}\([^ ]*\) *(.*$/\1/p' "$netlist")
+total=$(printf '%s\n' "$flops" | grep -c .)
+outside=0
+if [ -n "${OUTSIDE:-}" ]; then
+    outside=$(printf '%s\n' "$flops" | while read -r name; do
+        case "$name" in $OUTSIDE) echo "$name" ;; esac
+    done | grep -c .)
+fi
+echo "scan flops: $total in the netlist, $in_chains in the chains, $outside named outside them (${OUTSIDE:-none})"
+[ "$total" -gt 0 ] || fail "no scan flop found in $netlist"
+[ $((in_chains + outside)) -eq "$total" ] \
+    || fail "$total scan flops in the netlist, but $in_chains in the chains and $outside named outside them"
 
 # The check's own test: one scan input in the middle of a chain is tied low.
 if [ "$1" = "--broken" ]; then
