@@ -417,7 +417,7 @@ SPARE_OUT := build/signoff/$(DESIGN)_spare
 $(SPARE_STAMPS)/spare.sha: $(DARK).odb FORCE
 	@mkdir -p $(SPARE_STAMPS) $(SPARE)/logs
 	@new=$@.$$$$; { sha256sum $(DARK).def $(DARK).v $(DARK).spef $(ECO)/reports/scan_chains.txt \
-	  $(ECO)/reports/scan_order.txt flow/spare_eco.tcl scripts/spare_plan.py scripts/dark_eco_procs.tcl flow/reports.tcl \
+	  $(ECO)/reports/scan_order.txt flow/spare_eco.tcl scripts/spare_plan.py scripts/spare_procs.tcl scripts/dark_eco_procs.tcl flow/reports.tcl \
 	  flow/access_landings.tcl scripts/wire_shapes.tcl $(call STAGE_SETTINGS,route eco dark_eco spare_eco) $(FUNC_SDC); } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(SPARED).odb: $(SPARE_STAMPS)/spare.sha
@@ -497,6 +497,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) --no-print-directory eco-source
 	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci-dark
+	signoff validate $(SPARE_CONFIG)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan

@@ -353,6 +353,101 @@ and the two sums are compared with the first line of ``views/release-2.2/cashew_
 netlist, SPEF, GDS and constraints of 2.2 are in ``build/eco/views/`` after that command. The
 views in ``views/`` itself stay those of release 2.1.1.
 
+Release 2.3
+-----------
+
+Release 2.3 adds spare cells for metal-only changes as a placement ECO on the signed database of
+release 2.2, and changes no function: every output, register and port behaves as in release 2.2.
+No start cell was moved, removed or resized, and the pins, outline, pin order and power straps are
+those of 2.2.
+
+The spare cells are named ``spare_<cluster>_<kind>_<index>``. A full cluster (``f<N>``) holds 26
+cells and a gate cluster (``g<N>``) 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master (LVT)
+     - In a full cluster
+     - In a gate cluster
+     - In the block
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     -
+     - 10
+   * - ``inv``
+     - ``INVx1``
+     - 4
+     - 2
+     - 552
+   * - ``nand``, ``nor``
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - 2 each
+     - 547 each
+   * - ``aoi``, ``oai``
+     - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     -
+     - 10 each
+   * - ``xor``, ``xnor``
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     -
+     - 5 each
+   * - ``ao``
+     - ``AO22x1``
+     - 1
+     - 1
+     - 271
+   * - ``buf``, ``bufx4``
+     - ``BUFx2``, ``BUFx4``
+     - 4 and 2
+     - 1 and 0
+     - 286 and 10
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - 1
+     - 271
+
+There are 5 full and 266 gate clusters, 2,524 cells in all. The spare-cell report,
+``build/spare/reports/signoff_spares.txt`` after ``make signoff-spare``, lists every cluster with
+its place and cells, and each spare flop with its leaf and clock gate.
+
+Every spare input is tied to the cluster's ``TIELOx1`` through the net ``spare_<cluster>_tie``,
+every output is open, and the tie nets run on M2 and M3 inside the cluster. Each spare flop
+(``SDFHx1``) has D, SI and SE on the tie net, QN open, and its clock pin on a clk_pix leaf whose
+buffer stands within 3 um, so that it is already on the clock tree and the skew and tree slew of
+release 2.3 are signed with it. The spare flops are outside the eight scan chains, whose lengths
+stay 1,074 and 1,075.
+
+A metal-only change uses the spares as follows:
+
+- A gate is taken from the nearest gate cluster (every register has one within 12 um) by cutting its
+  inputs from the tie net and wiring them and the output in metal. At SS a small driver pays about
+  1.2 ps a micrometre of M2, so a gate 12 um away costs about 29 ps of wire on the path besides its
+  own delay.
+- A spare flop is used as it stands on its leaf: its D is cut from the tie net and wired, and its
+  QN drives the new logic. An enable is built with the cluster's AO22 as a hold multiplexer, as
+  release 2.2 built ``DARK_LEVEL``. The report of the spare cells lists each flop's leaf and its
+  clock gate (ungated, or the gate named), and a flop under a gate loads only while that gate is
+  open.
+- A used spare flop joins a scan chain at its nearest link: the link into the next flop ends on a
+  spare ``BUFx2`` beside that flop, which drives the spare flop's SI, and the spare flop's QN drives
+  the next flop's SI, while its SE is cut from the tie net and joined to the next flop's scan
+  enable. Chains stay within one flop of each other when each chain takes at most one more flop
+  than the others, and test patterns must be regenerated.
+
+Every register has a gate cluster within 12 um, but the full clusters, and with them the spare
+flops and the AOI, OAI, XOR and ``BUFx4`` cells, stand only at the few clk_pix leaves with room for
+two more sinks (plan, Spare cells): four on ungated leaves in the west strip, the aligner channel and
+the two calibration channels, and one under lane 1's CORDIC gate. Most registers, the CORDIC,
+divider, packer, FIFO and egress among them, have no spare flop within 25 um, and a fix there that
+needs a register must bring it from farther or wait for a new base.
+
 Pin table
 ---------
 

@@ -832,14 +832,15 @@ Distance and slack
 
 At SS a small driver pays about 1.2 ps for each micrometre of M2 that it drives: 25 um is about
 4.6 fF and 1.16 kOhm, and an LVT ``NAND2x1`` slows by 5.1 ps per fF and a scan flop's QN by 5.8 ps
-per fF, so 25 um costs 27 to 33 ps. A spare gate put into a path has a wire in and a wire out, so
-a fix needs about 2.4 ps of slack for every micrometre between the path and the spare cell, plus
-the gate's own delay: about 29 ps with a gate cluster at 12 um and 60 ps with a full cluster at
-25 um. Paths within 25 ps of the worst (+25.0 ps at SS) therefore take a fix by resizing or
-rebuffering on the spot, and only paths with about 60 ps or more can use a full cluster at its
-farthest. Every register of the block, the FIFO and egress included, is to have a gate cluster
-within 12 um and a full cluster within 25 um, Manhattan distance from the register's centre to the
-mean centre of the cluster's cells.
+per fF, so 25 um costs 27 to 33 ps. A spare gate put into a path has a wire in and a wire out, and
+its own delay, 12 to 17 ps at SS for an LVT ``NAND2x1`` at its smallest load. So a fix needs about
+41 ps of slack with a gate cluster at 12 um and about 72 ps with a full cluster at 25 um. A
+metal-only change can neither resize nor move a cell, so a path with less slack than that has no
+fix that puts a spare gate in series. The worst paths of the block have +25.0 ps, so a gate put into one of them must stand
+within about 5 um. Every register of
+the block, the FIFO and egress included, is to have a gate cluster within 12 um and a full cluster
+within 25 um, Manhattan distance from the register's centre to the mean centre of the cluster's
+cells.
 
 Where the clusters go
 ~~~~~~~~~~~~~~~~~~~~~
@@ -868,8 +869,10 @@ A metal-only change can neither move a flop nor resize a leaf, and it cannot rou
 wire through the tree's FIXED wires without changing what was signed. So each spare flop's clock
 pin joins a clk_pix leaf in this ECO, and the flop stands within 3 um of that leaf's buffer
 (2.7 um in the plan, for the legal site's offset). The leaf must have room: a buffer of at least
-``BUFx4``, at most 10 sinks with the spare flops, and at most 40 ps of slew at SS (36 ps before
-the edit in the plan, for the spare flops' load). The second flop of a full cluster takes the same
+``BUFx4``, at most 10 sinks with the spare flops, and at most 40 ps of slew at SS (34 ps before
+the edit in the plan, for the spare flops' load). Leaves of the clk_fab tree are never taken, and
+neither are leaves of any other gate, since a spare flop under a gate that is shut when its logic
+moves would lose the load and no metal-only change can give it another gate. The second flop of a full cluster takes the same
 leaf where it has room for two, and otherwise the nearest other leaf with room within 8 um. Skew,
 tree slew and clock power are then signed off with the spare flops on the tree, and a later change
 needs no clock edit. An ungated leaf is preferred, so that a fix can give the flop any enable
@@ -884,11 +887,15 @@ A metal-only change that uses one stitches it into a chain at its nearest link t
 other.
 
 The tree as built leaves little room under that rule. The tree stage fills its leaves to 12 sinks,
-and on release 2.2's database 681 of the 785 clock leaves have 11 or 12. Only 46 clk_pix leaves
-have a buffer of ``BUFx4`` or more, 9 sinks or fewer and 36 ps or less, and 42 of them have room
-for two flops. Full clusters can therefore stand only at those leaves, and the full-cluster reach is
-not met (see The ECO below). The plan's stage ``spare-plan`` counted the registers left without a
-full cluster within 25 um under three forms of the room rule, on the same database:
+and on release 2.2's database 681 of the 785 clock leaves have 11 or 12. Only 45 clk_pix leaves
+have a buffer of ``BUFx4`` or more, 9 sinks or fewer and 34 ps or less before the edit (the plan's
+ceiling, which leaves about 5 ps for two flops' clock pins and wire), and only 5 of those are
+ungated. The others sit under a dozen different gates, mostly the calibration's memory and site
+gates, so few of them belong to the gate that covers most registers of their channel. Full
+clusters can therefore stand at only a handful of leaves, and the full-cluster reach is not met.
+The plan's stage counted the registers left without a full cluster within 25 um under three forms
+of the room rule on the same database (run ``spare-plan``), each with the gate rule above and
+clk_pix leaves only:
 
 .. list-table::
    :header-rows: 1
@@ -897,23 +904,24 @@ full cluster within 25 um under three forms of the room rule, on the same databa
      - Full clusters
      - Spare cells
      - Registers out of a full cluster's reach
-   * - at most 10 sinks with the spare flops, 36 ps before the edit (the rule above)
-     - 27
-     - 3,096
-     - 4,399 of 8,601
+   * - at most 10 sinks with the spare flops, 34 ps before the edit (the rule above)
+     - 5
+     - 2,524
+     - 7,507 of 8,601
    * - at most 12 sinks, the tree stage's own leaf size, which release 2.2's ECO allowed
-     - 44
-     - 3,538
-     - 1,170
+     - 7
+     - 2,576
+     - 6,559
    * - at most 14 sinks and 40 ps before the edit, drive and slew alone
-     - 74
-     - 4,318
-     - 9
+     - 48
+     - 3,642
+     - 2,764
 
-Even the third form, which leaves the specified rule, misses 9 registers in the CORDIC and
-calibration channels. The reach needs leaves with room near every register, which only a new clock
-tree can give, and that is a new base, not a placement ECO. The stage is built with the rule as
-specified, and the miss stays listed with its figure.
+None of them reaches every register. Room near every register needs leaves built for it by the
+tree stage, which is a new base and not a placement ECO. Placing the full clusters' gates by
+geometry and keeping spare flops only where leaves have room would serve the gates, but it changes
+what a full cluster is and leaves the flops' reach where it is, so it is left for a decision on the
+plan. The stage is built with the rule as specified, and the miss stays listed with its figure.
 
 Ties and routing
 ~~~~~~~~~~~~~~~~
@@ -945,8 +953,8 @@ nets, and puts the fill back, so that a later metal-only change keeps every cell
 place. It stops if a spare flop stands more than 3 um from its leaf buffer, if a FIXED net loses
 its wire, if a clock pin sees more than 60 ps at SS, or if the chains differ from release 2.2's.
 
-On release 2.2's database the plan (run ``spare-plan``) gives 27 full and 266 gate clusters, 3,096
-spare cells of 264.2 um2 in all:
+On release 2.2's database the plan (run ``spare-plan``) gives 5 full and 266 gate clusters, 2,524
+spare cells of 197.4 um2 in all:
 
 .. list-table::
    :header-rows: 1
@@ -961,33 +969,34 @@ spare cells of 264.2 um2 in all:
      - 9 + 0
    * - ingress and aligner
      - 574
-     - 4
+     - 1
      - 14 + 1
    * - lane 0 calibration
      - 787
-     - 5
+     - 1
      - 32 + 2
    * - lane 0 CORDIC and divider
      - 1,406
-     - 9
+     - 0
      - 32 + 13
    * - lane 1 calibration
      - 982
-     - 5
+     - 1
      - 37 + 5
    * - lane 1 CORDIC and divider
      - 1,272
-     - 2
+     - 1
      - 32 + 10
    * - packer, FIFO and egress
      - 3,574
-     - 1
+     - 0
      - 32 + 47
 
-Every register has a gate cluster within 11.33 um. The cell count of release 2.2 (86,355 placed in
-``signoff-15``) grows to about 89,450, under the ceiling of 96,000, and 264.2 um2 on the frozen
-core of 44,045.6 um2 adds 0.60 points of utilization, to about 57.1%. The spare flops cut the M2
-wires of 32 nets, which are routed again.
+Every register has a gate cluster within 11.33 um. Four full clusters stand on ungated leaves and
+one on the lane 1 CORDIC gate. The cell count of release 2.2 (86,355 placed in ``signoff-15``)
+grows to about 88,880, under the ceiling of 96,000, and 197.4 um2 on the frozen core of
+44,045.6 um2 adds 0.45 points of utilization. The spare flops cut the M2 wires of 5 nets, which are
+routed again.
 
 The configuration ``signoff/cashew_pol_spare.toml`` has the same limits, design and synthesis as
 release 2.2, since the spares add no function and ``equiv`` compares the same patched RTL. Its
@@ -1002,14 +1011,14 @@ nothing may change on M8, V8 and M9. Its goals were fixed from the plan before t
      - Bound
      - Derivation
    * - ``cells_added``
-     - exactly 3,096
+     - exactly 2,524
      - the planned spare and tie cells, and nothing else
    * - ``cells_removed``, ``cells_moved``, ``cells_resized``
      - 0
      - no start cell is removed, moved or resized, the clock tree's included
    * - ``nets_rerouted``
-     - 500
-     - 293 tie nets, 28 clock leaves, 32 nets cut by spare flops, and up to 147 nets whose kept
+     - 431
+     - 271 tie nets, 5 clock leaves, 5 nets cut by spare flops, and up to 150 nets whose kept
        wires the router left cut on a pin or that its repairs move
 
 Release 2.2's margins (+25.0 ps of setup at SS and +17.7 ps of hold at FF) are to be kept within

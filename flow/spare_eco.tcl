@@ -8,6 +8,7 @@ source flow/reports.tcl
 source flow/access_landings.tcl
 source scripts/wire_shapes.tcl
 source scripts/dark_eco_procs.tcl
+source scripts/spare_procs.tcl
 set_thread_count $spare_thread_count
 
 read_lef $tech_lef
@@ -139,8 +140,8 @@ foreach net [$block getNets] {
   set strength 0
   regexp {^BUFx([0-9]+)} $master -> strength
   lassign [inst_center $driver] x y
-  puts $dump [format "leaf %s %s %s %d %d %d %d %.2f %s" [$net getName] [$driver getName] $master $strength \
-    $x $y [leaf_sinks $net] [leaf_slew_ps $net] [clock_gate_of $net]]
+  puts $dump [format "leaf %s %s %s %d %d %d %d %.2f %s %s" [$net getName] [$driver getName] $master $strength \
+    $x $y [leaf_sinks $net] [leaf_slew_ps $net] [clock_gate_of $net] [join [clock_roots $net] +]]
   incr leaf_count
 }
 set shape_count 0
@@ -276,14 +277,10 @@ if {$farthest_um > $spare_flop_leaf_um} {
 }
 
 # Estimate before the route
-# Placement estimates for the changed leaves, extracted parasitics for the rest
+# Placement estimates on every net, since the extracted parasitics would give the changed leaves
+# their old wires
 estimate_parasitics -placement
-suppress_message STA 1651
-foreach corner {SS FF} {
-  read_spef -corner $corner $start.spef
-}
-unsuppress_message STA 1651
-set file [open $report_dir/${eco_name}_estimate.txt w]
+set file [open $report_dir/${eco_name}_leaves_estimate.txt w]
 set worst_leaf 0.0
 dict for {name count} $clock_leaves {
   set net [$block findNet $name]
@@ -301,7 +298,7 @@ if {[info exists ::env(SPARE_STOP)] && $::env(SPARE_STOP) eq "placed"} {
 
 # Route
 # The changed leaves lose their wires. The tie nets and leaves are routed globally on M2 and M3,
-# so that the ties stay inside their clusters and below the reserved M7 tracks.
+# so that the ties stay inside their clusters.
 set changed_nets [changed_nets $block $pins_before]
 set rerouted 0
 dict for {name value} $changed_nets {
@@ -314,6 +311,13 @@ dict for {name value} $changed_nets {
     incr rerouted
   }
 }
+puts "spare_eco: [dict size $changed_nets] nets changed, $rerouted wires destroyed"
+set_routing_layers -signal $spare_route_layers -clock $clock_layers
+global_route -end_incremental
+
+# Nets whose M2 wires run over a spare flop's M2 pins are routed again, with the kept wires that a
+# router worker left cut on a pin, on the ECO's signal layers of release 2.2.
+global_route -start_incremental
 set decoder [odb::dbWireDecoder]
 set cut_wires 0
 foreach net [$block getNets] {
@@ -326,12 +330,11 @@ foreach net [$block getNets] {
       puts "spare_eco: [$net getName] is cut at $cut on $pin"
       odb::dbWire_destroy [$net getWire]
       incr cut_wires
-      incr rerouted
       break
     }
   }
 }
-# Nets whose M2 wires run over a spare flop's M2 pins are routed again.
+set cut_count 0
 foreach name $cut_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWireType] eq "FIXED"} {
@@ -339,12 +342,11 @@ foreach name $cut_nets {
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr cut_count
   }
 }
-puts "spare_eco: [dict size $changed_nets] nets changed, [llength $cut_nets] cut by spare flops,\
-  $rerouted wires destroyed ($cut_wires cut on a pin)"
-set_routing_layers -signal $spare_route_layers -clock $clock_layers
+puts "spare_eco: [llength $cut_nets] nets cut by spare flops, $cut_count of their wires and $cut_wires wires cut on a pin destroyed"
+set_routing_layers -signal $spare_cut_layers -clock $clock_layers
 global_route -end_incremental
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_fixed_wires $block

@@ -48,7 +48,8 @@ with open(sys.argv[1]) as dump:
             elif kind == "leaf":
                 leaves.append({"net": fields[1], "driver": fields[2], "master": fields[3],
                                "strength": int(fields[4]), "x": int(fields[5]), "y": int(fields[6]),
-                               "sinks": int(fields[7]), "slew": float(fields[8]), "gate": fields[9]})
+                               "sinks": int(fields[7]), "slew": float(fields[8]), "gate": fields[9],
+                               "roots": fields[10]})
             elif kind == "register":
                 registers.append((fields[1], int(fields[2]), int(fields[3]), fields[4]))
             elif kind == "m2":
@@ -275,19 +276,20 @@ def unplace(site):
 # Full clusters
 # Each full cluster stands at a clk_pix leaf buffer that has room for a spare flop. Its second
 # flop takes the same leaf where that has room for two, and otherwise the nearest other leaf with
-# room within the partner distance. The channel's points are covered greedily from ungated
-# leaves first, then from leaves of the channel's main gate, then from any gated leaf.
+# room within the partner distance. The channel's registers are covered greedily from ungated
+# leaves first and then from leaves of the gate that covers most of the channel's registers.
+# Leaves of other gates, and the clk_fab tree's, are never taken.
 for leaf in leaves:
     leaf["room"] = leaf_sinks_max - leaf["sinks"]
 eligible = [leaf for leaf in leaves
             if leaf["strength"] >= leaf_drive_min and leaf["room"] >= 1
-            and leaf["slew"] <= leaf_slew_plan and not leaf["gate"].startswith("mux:")]
+            and leaf["slew"] <= leaf_slew_plan and leaf["roots"] == "clk_pix"]
 
 
 def tier_of(leaf, channel):
     if leaf["gate"] == "none":
         return 0
-    return 1 if leaf["gate"] == dominant_gate.get(channel) else 2
+    return 1 if leaf["gate"] == dominant_gate.get(channel) else None
 
 
 def distance(a, b):
@@ -298,7 +300,8 @@ def partner(anchor, channel):
     if anchor["room"] >= 2:
         return anchor
     choices = [leaf for leaf in eligible if leaf is not anchor and leaf["room"] >= 1
-               and channel_of(leaf["x"]) == channel and distance(leaf, anchor) <= leaf_partner]
+               and channel_of(leaf["x"]) == channel and distance(leaf, anchor) <= leaf_partner
+               and tier_of(leaf, channel) is not None]
     if not choices:
         return None
     return min(choices, key=lambda leaf: (tier_of(leaf, channel), distance(leaf, anchor)))
@@ -345,10 +348,11 @@ def cover(pool, tier_test, index):
 
 for index in range(len(channels)):
     pool = [leaf for leaf in eligible if channel_of(leaf["x"]) == index]
-    for tier in (0, 1, 2):
+    for tier in (0, 1):
         cover(pool, lambda leaf: tier_of(leaf, index) == tier, index)
-# Registers that no leaf of their own channel reaches may be served across a macro.
-cover(eligible, lambda leaf: True, None)
+# Registers that no leaf of their own channel reaches may be served across a macro by an ungated
+# leaf.
+cover(eligible, lambda leaf: leaf["gate"] == "none", None)
 # Registers that no leaf with room reaches are listed, and the spare-cell check fails on them.
 beyond_leaves = [registers[number] for number in np.flatnonzero(uncovered)]
 

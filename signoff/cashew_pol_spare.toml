@@ -24,8 +24,8 @@ reason = "placement ECO on the signed database of release 2.2: the spare cells a
 # on release 2.2's database before the routed run
 [[goal]]
 figure = "cells_added"
-min = 3096
-max = 3096
+min = 2524
+max = 2524
 
 [[goal]]
 figure = "cells_removed"
@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 431
 
 # Views of release 2.3, from the spare-cell database
 [[rebuilt]]
@@ -203,4 +203,62 @@ build = "bash tests/faults/scan_flop_outside_chains.sh"
 command = "env NETLIST=build/spare/9_spare.v CHAINS=build/spare/reports/scan_chains.txt OUTSIDE='spare_*' BUILD=build/scan-spare tests/scan/run.sh"
 says = "SCAN FAIL"
 needs = ["build/spare/9_spare.v", "build/spare/reports/scan_chains.txt"]
+release = true
+
+# Planted faults of the spare-cell report (--release), each judged on its own item, since the full
+# clusters' reach fails on the clean database (review SP-7)
+[[fault]]
+name = "spare_floating_input"
+build = "openroad -no_init -exit tests/faults/spare_floating_input.tcl"
+command = "env SPARE_ITEMS=floating_input ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL floating_input:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "spare_functional_net"
+build = "openroad -no_init -exit tests/faults/spare_functional_net.tcl"
+command = "env SPARE_ITEMS=functional_net ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL functional_net:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "spare_flop_in_chain"
+build = "openroad -no_init -exit tests/faults/spare_flop_in_chain.tcl"
+command = "env SPARE_ITEMS=chain ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL chain:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "spare_flop_off_leaf"
+build = "openroad -no_init -exit tests/faults/spare_flop_off_leaf.tcl"
+command = "env SPARE_ITEMS=leaf ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL leaf:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "spare_leaf_over_room"
+build = "openroad -no_init -exit tests/faults/spare_leaf_over_room.tcl"
+command = "env SPARE_ITEMS=leaf_room ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL leaf_room:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "spare_register_out_of_reach"
+build = "openroad -no_init -exit tests/faults/spare_register_out_of_reach.tcl"
+command = "env SPARE_ITEMS=reach_gate ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL reach_gate:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "spare_cell_off_mix"
+build = "openroad -no_init -exit tests/faults/spare_cell_off_mix.tcl"
+command = "env SPARE_ITEMS=mix ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL mix:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
 release = true

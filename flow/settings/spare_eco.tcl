@@ -36,8 +36,10 @@ set spare_gate_registers_max 64
 set spare_leaf_drive_min 4
 set spare_leaf_sinks_max 10
 set spare_leaf_slew_max_ps 40
-# A leaf is taken only if its slew before the edit leaves this much for the spare flops' load
-set spare_leaf_slew_plan_ps 36
+# A leaf is taken only if its slew before the edit leaves room for the spare flops' load: two
+# SDFHx1 clock pins (0.46 fF each) and about 2.5 um of wire each come to about 1.9 fF, which is
+# about 5 ps on a BUFx4 at SS, and one more picosecond is kept.
+set spare_leaf_slew_plan_ps 34
 set spare_flop_leaf_um 3
 set spare_leaf_partner_um 8
 
@@ -46,6 +48,8 @@ set spare_leaf_partner_um 8
 set spare_setup_keep_ps 10
 set spare_hold_keep_ps 10
 
-# Layers of the tie nets, and of the global route of every net that the stage changes
+# Layers of the tie nets, of the global route of the ties and changed leaves, and of the nets that
+# the spare flops cut, which release 2.2's ECO routed on the same layers
 set spare_tie_layers M1-M3
 set spare_route_layers M2-M3
+set spare_cut_layers M2-M5
