@@ -19,7 +19,7 @@ ECO in run ``signoff-12``. The dark-site mask of release 2.2 and its ECO were re
 section on the change, the interface, the ingress, divider, packer and top RTL, the ECO stage and the
 sign-off configuration (DM-1 to DM-6). The spare cells of release 2.3 were reviewed on the plan's
 section before the stage was written (SP-1 to SP-6). SP-7 came from the stage's plan on release
-2.2's database (run ``spare-plan``), and the changed plan with its stage and configuration was
+2.2's database (run ``spare-plan-1``), and the changed plan with its stage and configuration was
 reviewed on that plan's files (SR-1 to SR-7). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
@@ -382,7 +382,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - The frozen check's clock tree item compares the tree's cells, places and sinks, and every instance with a clock pin is a sink. With two spare flops in each full cluster, each a new sink of a leaf, release 2.3 would fail ``frozen`` however well it was built.
      - serious
      - The configuration keeps the clock tree with ``except = ["spare_*"]`` and its reason, and the spare-cell report shows where each spare flop's clock pin is.
-     - ``frozen`` of ``signoff/cashew_pol_spare.toml`` in run ``spare-1``
+     - ``frozen`` of ``signoff/cashew_pol_spare.toml`` in run ``spare-2``
    * - SP-2
      - 25 um of M2 is about 4.6 fF and 1.16 kOhm, so one such wire costs 27 to 33 ps at SS through an x1 gate or a scan flop's QN, and a spare gate with a wire in and a wire out 55 to 65 ps, against +25.0 ps on the worst path.
      - serious
@@ -392,7 +392,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - A spare flop placed by distance can be 37 to 50 um from a leaf that a metal-only change could use, and a ``BUFx2`` leaf with two more flops went from 45 to 106 ps in release 2.2's trials.
      - serious
      - Each spare flop joins a leaf with room in the ECO (``BUFx4`` or more, at most 10 sinks with the spare flops, at most 40 ps at SS) and stands within 3 um of its buffer, ungated where possible.
-     - ``leaf`` and ``leaf_room`` of the spare-cell report, and skew and tree slew at sign-off with the spare flops among the sinks, in run ``spare-1``
+     - ``leaf`` and ``leaf_room`` of the spare-cell report, and skew and tree slew at sign-off with the spare flops among the sinks, in run ``spare-2``
    * - SP-4
      - ``SDFHx1`` has only QN, so a used spare flop needs a link buffer, each tapped frozen net a tap buffer, and a link between leaves can need a hold buffer. Release 2.2 needed 213 buffers for 342 mapped cells, so four buffers in two clusters do not serve a ten-gate, two-flop fix.
      - serious
@@ -402,27 +402,27 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - Clusters spread by register count leave a channel's thinly populated corners uncovered: the 2.3 um west strip has 6 registers and would get no cluster, and the packer channel with 42% of the registers would get clusters its geometry does not need.
      - minor
      - Each channel gets its gate clusters from its geometry first (a lattice of the reach), then more where a cluster would serve over 64 registers.
-     - the plan's channel table (run ``spare-plan``) and ``reach`` of the spare-cell report
+     - the plan's channel table (run ``spare-plan-2``) and ``reach`` of the spare-cell report
    * - SP-6
      - A spare cell cuts the M2 wires over its site, and a 1 um detour on a net of the +25.0 ps paths costs 0.4 to 1 ps at SS. The tree's worst slew is 58.7 ps against 60 ps.
      - minor
      - No spare cell takes a site under an M2 wire of a clock net or of a net within 10 ps of the worst setup or hold slack, sites with fewer M2 wires are preferred, and the nets that spare flops cut are routed again. Margins are kept within about 1 ps and the floors stay.
-     - the ECO's sign-off and its before-and-after table in run ``spare-1``
+     - the ECO's sign-off and its before-and-after table in run ``spare-2``
    * - SP-7
      - The room rule of SP-3 meets a tree whose leaves the tree stage filled to 12 sinks. On release 2.2's database 681 of 785 leaves have 11 or 12 sinks, only 45 clk_pix leaves have room for a spare flop and 5 of them are ungated, so 7,507 of 8,601 registers have no full cluster within 25 um (6,559 at 12 sinks, the size that release 2.2's ECO allowed, and 2,764 at 14 sinks and 40 ps).
      - serious
      - None within a placement ECO: room near every register needs leaves built for it by the tree stage, which is a new base. The rule stands as specified, and the miss is listed with its figure.
-     - ``reach`` of the spare-cell report on the routed database of run ``spare-1``; listed in ``signoff/pending``
+     - ``reach`` of the spare-cell report on the routed database of run ``spare-2``; listed in ``signoff/pending``
    * - SR-1
      - The plan's room rule says 10 sinks with the spare and also that it is the rule of release 2.2's ECO, which allowed 12. Under either, the spare-cell report fails ``reach`` on every database that the stage can build, so release 2.3 cannot be signed off as planned.
      - serious
      - The number of the specification (10) is kept and the plan states the difference. The reach miss is SP-7. Full clusters' gates placed by geometry with spare flops only at leaves with room would change what a full cluster is and is left for a decision.
-     - the plan's table of three room rules (run ``spare-plan``); ``reach`` of the spare-cell report
+     - the plan's table of three room rules (run ``spare-plan-2``); ``reach`` of the spare-cell report
    * - SR-2
      - The planner's last tier took leaves of any gate: 44 of 54 spare flops of the first plan sat under neither an ungated leaf nor the channel's main gate, three of them in lane 0's calibration under the memory gate, which is shut in cycles where the site gate, the channel's main gate, is open.
      - serious
      - The tier is removed. A spare flop takes an ungated leaf, or a leaf of the gate that covers most registers of its channel, and a region without one stays without a spare flop.
-     - the leaf table of the spare-cell report (gate of each flop) in run ``spare-1``
+     - the leaf table of the spare-cell report (gate of each flop) in run ``spare-2``
    * - SR-3
      - Leaves of the clk_fab tree under the egress gates were eligible, since only the test mux's leaves were excluded, and a spare flop there would run on clk_fab.
      - serious
@@ -437,7 +437,7 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - Two spare flops and their wires add about 1.9 fF, about 5 ps on a ``BUFx4`` at SS, so a leaf at 35.4 ps before the edit can end over 40 ps. The stage's estimate read the changed leaves' old parasitics back, and its leaf report was overwritten by the stage report of the same name.
      - minor
      - The plan's ceiling before the edit is 34 ps. The estimate is on placement estimates for every net and goes to its own report.
-     - ``leaf_room`` of the spare-cell report on the routed database, and the stage's leaf estimate, in run ``spare-1``
+     - ``leaf_room`` of the spare-cell report on the routed database, and the stage's leaf estimate, in run ``spare-2``
    * - SR-6
      - The configuration planted no fault of the spare-cell report.
      - minor
@@ -447,4 +447,4 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - The stage routed the nets that spare flops cut on M2 and M3 only, where release 2.2's ECO used M2 to M5.
      - minor
      - Ties and changed leaves are routed on M2 and M3, and the cut nets, with the kept wires left cut on a pin, on M2 to M5 in a second round.
-     - run ``spare-1``
+     - run ``spare-2``

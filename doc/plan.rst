@@ -894,7 +894,7 @@ ungated. The others sit under a dozen different gates, mostly the calibration's 
 gates, so few of them belong to the gate that covers most registers of their channel. Full
 clusters can therefore stand at only a handful of leaves, and the full-cluster reach is not met.
 The plan's stage counted the registers left without a full cluster within 25 um under three forms
-of the room rule on the same database (run ``spare-plan``), each with the gate rule above and
+of the room rule on the same database (run ``spare-plan-2``), each with the gate rule above and
 clk_pix leaves only:
 
 .. list-table::
@@ -953,7 +953,7 @@ nets, and puts the fill back, so that a later metal-only change keeps every cell
 place. It stops if a spare flop stands more than 3 um from its leaf buffer, if a FIXED net loses
 its wire, if a clock pin sees more than 60 ps at SS, or if the chains differ from release 2.2's.
 
-On release 2.2's database the plan (run ``spare-plan``) gives 5 full and 266 gate clusters, 2,524
+On release 2.2's database the plan (run ``spare-plan-2``) gives 5 full and 266 gate clusters, 2,524
 spare cells of 197.4 um2 in all:
 
 .. list-table::

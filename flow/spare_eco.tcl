@@ -316,7 +316,9 @@ set_routing_layers -signal $spare_route_layers -clock $clock_layers
 global_route -end_incremental
 
 # Nets whose M2 wires run over a spare flop's M2 pins are routed again, with the kept wires that a
-# router worker left cut on a pin, on the ECO's signal layers of release 2.2.
+# router worker left cut on a pin, on the ECO's signal layers of release 2.2. The router starts
+# on the block's own range, which reaches every macro pin.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 set decoder [odb::dbWireDecoder]
 set cut_wires 0
