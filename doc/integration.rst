@@ -356,10 +356,10 @@ views in ``views/`` itself stay those of release 2.1.1.
 Release 2.3
 -----------
 
-Release 2.3 adds spare cells for metal-only changes as a placement ECO on the signed database of
-release 2.2, and changes no function: every output, register and port behaves as in release 2.2.
-No start cell was moved, removed or resized, and the pins, outline, pin order and power straps are
-those of 2.2.
+Release 2.3 is built but not signed off, and release 2.2 stays the hand-off. It adds spare cells
+for metal-only changes as a placement ECO on the signed database of release 2.2, and changes no
+function: every output, register and port behaves as in release 2.2. No start cell was moved,
+removed or resized, and the pins, outline, pin order and power straps are those of 2.2.
 
 The spare cells are named ``spare_<cluster>_<kind>_<index>``. A full cluster (``f<N>``) holds 26
 cells and a gate cluster (``g<N>``) 9:
@@ -418,7 +418,9 @@ There are 5 full and 266 gate clusters, 2,524 cells in all. The spare-cell repor
 its place and cells, and each spare flop with its leaf and clock gate.
 
 Every spare input is tied to the cluster's ``TIELOx1`` through the net ``spare_<cluster>_tie``,
-every output is open, and the tie nets run on M2 and M3 inside the cluster. Each spare flop
+every output is open, and the tie nets stay inside their clusters. In run ``spare-2`` 63 of the
+271 tie nets also have short wires on M4 or M5, against the plan's M1 to M3, none of them on M6 or
+above. Each spare flop
 (``SDFHx1``) has D, SI and SE on the tie net, QN open, and its clock pin on a clk_pix leaf whose
 buffer stands within 3 um, so that it is already on the clock tree and the skew and tree slew of
 release 2.3 are signed with it. The spare flops are outside the eight scan chains, whose lengths

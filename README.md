@@ -101,12 +101,12 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 | Command | Does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: design, bench, coverage and mutants (and the lock where one is found), the patched copy of release 2.2 with its design and bench, the flow through placement, early sign-off and the floorplan check |
-| `make signoff` | `make signoff-base`, then `make signoff-dark`. The first builds release 2.1.1 with its views and runs `signoff` and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift, capture with back-annotated delays). The second builds the ECO and its views and runs `signoff` under `signoff/cashew_pol_dark.toml`, `scripts/check_dark_eco.tcl` and the own checks on the ECO database, with latency and four-state on the patched copy |
-| `signoff run signoff/cashew_pol.toml --release -j 6 --out build/signoff/release`, `signoff run signoff/cashew_pol_dark.toml --release -j 3 --out build/signoff/release-dark` | the release bars of each configuration, run after `make signoff` in the same checkout |
+| `make signoff` | builds release 2.1.1 with its views, then signs it off (`signoff-base`) beside the dark-site ECO of release 2.2 and its views; then signs off 2.2 (`signoff-dark`) beside the spare-cell ECO of release 2.3 and its views, and signs off 2.3 (`signoff-spare`). Each sign-off runs `signoff` under its configuration and our own checks (rules, skew and tree slew, Vt share, SRAM power, floorplan, latency, four-state, scan shift, capture with back-annotated delays; on the ECOs also `scripts/check_dark_eco.tcl`, and on 2.3 the spare-cell report `scripts/check_spares.tcl`), with latency and four-state on the patched copy for the ECOs. Each branch's output is in `build/logs/` |
+| `signoff run signoff/cashew_pol.toml --release -j 6 --out build/signoff/release`, the same for `signoff/cashew_pol_dark.toml` and `signoff/cashew_pol_spare.toml` with `-j 3` and their own `--out` | the release bars of each configuration, run after `make signoff` in the same checkout |
 | `make place`, `make final`, `make eco` | synthesis, scan swap, floorplan, power grid and placement into `build/cashew_pol/`, then stitching, clock trees, global route with the clock guide check, detailed route (pin access, the clock pass and its repairs, the signals) and GDS, then the timing ECO in two rounds, the second on the first's extracted parasitics, whose result is the signed database |
-| `make eco-source`, `make dark` | the copy of RTL, bench, cases and tests in `build/eco/src` with the patches in `eco/` applied, then the dark-site ECO into `build/eco/8_dark.odb` |
-| `make views`, `make update-views`, `make dark-views`, `make update-dark-views` | views of the signed database (LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, GDS, SDC) checked against each other, the floorplan and the track grids, and their copy into `views/` with the pin table into the integration notes, and the same for release 2.2 and `views/release-2.2/` |
-| `make pictures`, `make dark-pictures` | layout pictures by unit and of the clock trees, and of release 2.2 with the ECO's new cells marked |
+| `make eco-source`, `make dark`, `make spare` | the copy of RTL, bench, cases and tests in `build/eco/src` with the patches in `eco/` applied, then the dark-site ECO into `build/eco/8_dark.odb`, then the spare cells on it into `build/spare/9_spare.odb` |
+| `make views`, `make update-views`, `make dark-views`, `make update-dark-views`, `make spare-views`, `make update-spare-views` | views of the signed database (LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, GDS, SDC) checked against each other, the floorplan and the track grids, and their copy into `views/` with the pin table into the integration notes, and the same for releases 2.2 and 2.3 in `views/release-2.2/` and `views/release-2.3/` |
+| `make pictures`, `make dark-pictures`, `make spare-pictures` | layout pictures by unit and of the clock trees, and of releases 2.2 and 2.3 with the ECO's new cells marked |
 | `tests/latency/run.sh`, `tests/xcheck/run.sh`, `tests/capture/run.sh` | latency in both lanes, the four-state reset simulation in Icarus, and three scan capture cycles at SS and FF with delays back-annotated from OpenSTA, two of them aimed at the clock-domain crossings, against a zero-delay run (about 25 minutes, three simulations at once) |
 | `python3 model/test_model.py`, `python3 model/gen_cases.py`, `python3 scripts/path_excerpt.py REPORT`, `openroad -exit scripts/power_sources.tcl` | the model's self-checks, the bench cases in `tests/cases/` from the model (`tests/cases/capture/` is written by hand), the worst path of a sign-off timing report for the run records, and the IR feed points written into the sign-off configuration after a grid change |
 
@@ -123,4 +123,4 @@ there.
 - `doc/verification.rst`: the model, the testbench runs, mutants and what is not tested
 - `doc/design_review.rst`: the findings of the plan's reviews and what covers each
 - `runs/runs.rst`: the table of runs and the release history, with a record beside it of each run that decided something
-- `views/`: the LEF, Liberty models and pin order of release 2.1.1 from `make views`, and those of release 2.2 in `views/release-2.2/` from `make dark-views`
+- `views/`: the LEF, Liberty models and pin order of release 2.1.1 from `make views`, and those of releases 2.2 and 2.3 in `views/release-2.2/` and `views/release-2.3/`
