@@ -201,6 +201,21 @@ the check as ``make signoff-dark`` runs it. Both wrappers were seen to fail on a
 script that does not exist, one that names no path of the base, and a patch applied twice. In
 the release bars of the ECO's configuration at commit d398dee on the build of ``signoff-15`` (``runs/signoff-15.rst``, Release bars) every one was caught (17 of 17).
 
+Release 2.3 adds the spare-cell report, ``scripts/check_spares.tcl``, with one planted fault for
+each of its items in ``signoff/cashew_pol_spare.toml``: a spare input left without a net, a spare
+input moved to a functional net, a spare flop linked into chain 0, a spare flop moved to a far
+leaf, a spare flop's leaf driven by a ``BUFx2``, the gate clusters near one register removed, and a
+spare inverter swapped to ``INVx2``. Since the full clusters' reach fails on the clean database
+(review SP-7), each fault's command judges only its own item (``SPARE_ITEMS``), as the rule check's
+faults judge one rule. @BARS@ ``tie_layers`` has no planted fault, since it fails on the clean
+database too. The configuration carries release 2.2's planted faults over to the spare-cell
+database through ``tests/faults/on_spare.sh``, which, like ``on_dark.sh``, calls
+``tests/faults/on_eco.sh`` with the ECO's database stem and report folder. The scan check counts
+the scan flops of the netlist and fails unless each is in a chain or named by ``OUTSIDE``
+(``spare_*`` for release 2.3), which the planted fault ``spare_scan_flop_outside_chains`` shows by
+renaming one spare flop. On the netlists of releases 2.1.1 and 2.2 the count equals the chains'
+8,545 and 8,593 flops.
+
 In release 2.2 the latency and four-state checks run in the patched copy (``build/eco/src``),
 which reads its own design file, so that they see the patch. On the patched RTL the latency is 29
 cycles in both lanes and the four-state run sees no unknown control output at 777 ``clk_fab``

@@ -596,6 +596,30 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,659.9 um2 (base 10,593.5 um2)
      - ``signoff-15.rst``
+   * - ``spare-0``
+     - spare-cell stage trial on release 2.1.1's routed database before its timing ECO (first planner): 3,260 cells, 163 moved by legalization until the padding fix, route converged to 0 violations
+     -
+     -
+     -
+     - 0
+     -
+     - ``spare-2.rst``
+   * - ``spare-1``
+     - ``make spare`` on release 2.2's database with the first planner (27 full, 266 gate clusters, 3,096 cells); report fails ``leaf_room`` (40.8 ps), full reach (4,399 registers) and ties on M4; ``design``, ``frozen`` and ``equiv`` pass
+     - +24.8 ps (stage report)
+     - +16.2 ps (stage report)
+     -
+     - 0
+     -
+     - ``spare-2.rst``
+   * - ``spare-2``
+     - ``make spare`` and ``make signoff-spare`` after the review (5 full, 266 gate clusters, 2,524 cells): SIGNOFF PASS under the spare configuration (30 passed); report fails full reach (7,507 registers) and 63 ties on M4 or M5; every other own check passes
+     - +24.7 ps func SS, +602.3 ps shift SS
+     - +17.7 ps (func and shift, FF)
+     -
+     - 0 in the flow, 0 at sign-off
+     - 10,857.3 um2
+     - ``spare-2.rst``
 
 Release history
 ---------------
@@ -727,3 +751,13 @@ release bars on the build of ``signoff-15`` gave SIGNOFF PASS with 32 passed and
 For the chip, release 2.2 adds one register and no pin, and keeps the outline, the pins and the
 port budgets. The scan chains are six flops longer, the abstract has 99 more M7 shapes, and the
 input constraints of the timing models moved by up to 12.8 ps (integration notes, Release 2.2).
+
+Release 2.3 adds spare cells for metal-only changes as a placement ECO on release 2.2's signed
+database (plan, Spare cells). The stage, its planner, the spare-cell report and the configuration
+``signoff/cashew_pol_spare.toml`` were built in runs ``spare-0`` to ``spare-2`` on a rebuild of
+release 2.2 whose DEF and netlist equal those that the views of 2.2 name. ``spare-2`` passed the
+sign-off command under its configuration, and every own check of release 2.2 passed on its
+database, but the spare-cell report fails the full clusters' reach (review SP-7) and the tie
+nets' layers, so release 2.3 is not signed off and 2.2 stays the hand-off. Its views are in
+``views/release-2.3/``. ``make signoff`` of the three releases from a clean checkout has not been
+run.

@@ -118,4 +118,94 @@ The stage's own report on the extracted database, against release 2.2's (``build
      - 58.7 ps
      - 58.7 ps
 
-@SIGNOFF@
+Sign-off
+--------
+
+``make signoff-spare`` on the database of ``spare-2`` in the development checkout, beside the
+release bars of the same configuration:
+
+::
+
+    SIGNOFF PASS cashew_pol-spare: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` passed its ten items (ports, pins, pin order, outline, placement, clock tree with
+``except = ["spare_*"]``, and nothing on M8, V8 and M9), and ``equiv`` passed against the
+resynthesized patched RTL of release 2.2. The goals fixed from ``spare-plan-2`` held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ``spare-2``
+   * - ``cells_added``
+     - exactly 2,524
+     - 2,524
+   * - ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - 0, 0, 0
+   * - ``nets_rerouted``
+     - at most 431
+     - 285
+
+Against release 2.2 in ``signoff-15``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-15`` (release 2.2)
+     - ``spare-2`` (release 2.3)
+   * - clk_pix setup at SS, TT, FF (func)
+     - +25.0 ps
+     - +24.7, +89.5, +119.1 ps
+   * - hold at SS, TT, FF
+     - +40.9, +26.1, +17.7 ps
+     - +41.0, +26.1, +17.7 ps
+   * - shift setup at SS
+     - +602.3 ps
+     - +602.3 ps
+   * - clk_pix skew at SS, TT, FF (own check)
+     - 66.9, 49.6, 41.0 ps
+     - 66.9, 49.6, 41.0 ps
+   * - tree slew at SS (own check)
+     - 58.7 ps
+     - 58.7 ps
+   * - port skew, shift
+     - 37.9 ps
+     - 37.9 ps
+   * - placed cells
+     - 86,355
+     - 88,879
+   * - utilization
+     - 56.49%
+     - 56.94%
+   * - static IR drop, VSS
+     - 1.39%
+     - 1.39%
+   * - power (workload, TT)
+     - 63.9 mW
+     - 63.9 mW
+   * - wire length
+     - 492,409 um
+     - 494,117 um
+
+Setup at SS lost 0.3 ps, within the 1 ps that the plan allows, and hold at FF is unchanged. The
+worst setup path is release 2.2's and has no spare cell on it, and the 0.3 ps is the sum of the
+stage's small changes around it (5 cut nets, 23 kept wires routed again and the spare flops' load
+on 5 leaves); the path itself was not decoded. The floors (+17.1 and +6.8 ps) are kept.
+
+Every own check of release 2.2 passed on the new database: the ECO check of release 2.2 (FIXED
+wires, chains, flag flops' gates), the rule check (0, 0, 0), skew and tree slew with the spare
+flops among the sinks, Vt share (0.15%), SRAM power, floorplan, latency and four-state reset on the
+patched copy, scan shift (8,603 scan flops in the netlist, 8,593 in the chains and the 10 spare
+flops named outside them, 0 errors) and capture @CAPTURE@. The spare-cell report failed
+``reach_full`` and ``tie_layers``, as above.
+
+Release bars
+------------
+
+@BARS@
+
+What was not run: ``make signoff`` from a clean checkout for the three releases, and a tie-net
+route held to M3.

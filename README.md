@@ -67,6 +67,14 @@ Closed:
 
 Open:
 
+- Release 2.3, the spare cells for metal-only changes, is built (run `spare-2`) but not signed
+  off, so release 2.2 stays the hand-off. The spare-cell report fails two items. The full
+  clusters, which need a clk_pix leaf with room for their spare flops (at most 10 sinks with them),
+  reach only 1,094 of 8,601 registers within 25 um, because the tree stage filled its leaves to
+  12 sinks (review SP-7; the plan, Spare cells, gives three forms of the room rule, none of which
+  reaches every register). And 63 of the 271 tie nets have wires on M4 or M5, against M1 to M3.
+  Every register has a gate cluster within 12 um. Release 2.3 has not yet been through one clean
+  `make signoff` with the other two releases.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (integration notes, Power and IR drop). On the new outline only the array position
   used at sign-off was analysed.
@@ -85,6 +93,7 @@ Open:
 | 2.1 | 7e20563 | `signoff-13` | The layout of 2.0, signed off with the targeted capture check. The views' first line names the database's sha256. |
 | 2.1.1 | 7f8ebba | `signoff-14` | The layout of 2.0. The views' first line names the sha256 of the signed DEF and netlist. |
 | 2.2 | a6c32f9 | `signoff-15` | Register `DARK_LEVEL` at address 2 and no pin, with the same outline, pins and port budgets. Scan chains are six flops longer, the abstract has 99 more M7 shapes, and the models' input constraints moved by up to 12.8 ps. |
+| 2.3 (not signed off) | fd0a57d | `spare-2` (development checkout) | 2,524 spare cells (5 full and 266 gate clusters, 10 spare flops on clk_pix leaves) as a placement ECO on 2.2, with no change of function, pins, outline or chains. The spare-cell report fails the full clusters' reach and 63 tie nets' layers, so 2.2 stays the hand-off. Views in `views/release-2.3/`. |
 
 Release 2.2 is handed off as the ECO database `build/eco/8_dark.odb` on release 2.1.1's signed
 `build/cashew_pol/7_eco.odb`. The chip team receives the LEF, the Liberty models at SS, TT and FF
