@@ -207,7 +207,11 @@ input moved to a functional net, a spare flop linked into chain 0, a spare flop 
 leaf, a spare flop's leaf driven by a ``BUFx2``, the gate clusters near one register removed, and a
 spare inverter swapped to ``INVx2``. Since the full clusters' reach fails on the clean database
 (review SP-7), each fault's command judges only its own item (``SPARE_ITEMS``), as the rule check's
-faults judge one rule. @BARS@ ``tie_layers`` has no planted fault, since it fails on the clean
+faults judge one rule. The fault scripts were each run on a copy of the database of run ``spare-1`` against
+the whole report, before ``reach`` was split into ``reach_full`` and ``reach_gate``, and each
+produced the FAIL line of its item, the reach fault then by removing full clusters. The release
+bars of the configuration on run ``spare-2`` had not finished when this was written
+(``runs/spare-2.rst``). ``tie_layers`` has no planted fault, since it fails on the clean
 database too. The configuration carries release 2.2's planted faults over to the spare-cell
 database through ``tests/faults/on_spare.sh``, which, like ``on_dark.sh``, calls
 ``tests/faults/on_eco.sh`` with the ECO's database stem and report folder. The scan check counts

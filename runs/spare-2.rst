@@ -199,13 +199,31 @@ Every own check of release 2.2 passed on the new database: the ECO check of rele
 wires, chains, flag flops' gates), the rule check (0, 0, 0), skew and tree slew with the spare
 flops among the sinks, Vt share (0.15%), SRAM power, floorplan, latency and four-state reset on the
 patched copy, scan shift (8,603 scan flops in the netlist, 8,593 in the chains and the 10 spare
-flops named outside them, 0 errors) and capture @CAPTURE@. The spare-cell report failed
+flops named outside them, 0 errors) and capture (0 of 25,779 bits differ at SS and at FF). The
+capture check first failed on the spare cells:
+
+::
+
+    FF: SDF ERROR: build/capture-spare/cells_FF/85211.sdf:1867726: Unable to match ModPath B -> Y in capture_tb.dut.spare_g9_nor_1
+    CAPTURE FAIL at SS: SDF not applied cleanly (see build/capture-spare/timed_SS.log)
+
+Icarus finds no path to an output that has no net, and every output of a spare cell is open. The
+check now gives no delays to a cell whose outputs are all open (2,253 here, the 271 tie cells have
+no arcs) and folds the wire delays into its inputs away with it, since such a cell drives nothing;
+it then passed. This change of the check was not run again on the databases of releases 2.1.1 and
+2.2, which have no such cell. The spare-cell report failed
 ``reach_full`` and ``tie_layers``, as above.
 
 Release bars
 ------------
 
-@BARS@
+``signoff run signoff/cashew_pol_spare.toml --release -j 3 --out build/signoff/release-spare``
+started at 18:42 beside ``make signoff-spare``, in the development checkout beside the locked
+limits. By the end of the session it had passed 30 checks, ``lock`` and ``rebuilt`` (the committed
+views of 2.3 against those just built) among them, and was running the planted faults. Its
+verdict was not recorded, so no planted fault of this configuration has been seen caught in the
+release bars yet. The bars started before the capture check's change below, so their copy of the
+project may still carry the check that failed on the spare cells.
 
 What was not run: ``make signoff`` from a clean checkout for the three releases, and a tie-net
 route held to M3.

@@ -426,10 +426,25 @@ for cell_type, instance, plain in cells:
             print('no model path for %s %s -> %s (%s)' % (instance, arc[0], arc[1], cell_type))
             problems['arcs without a model path'] += 1
 
+# Pins that the netlist connects, by instance. A cell whose outputs are all open (a spare cell)
+# drives nothing and gets no delays, since Icarus finds no path to an output that has no net.
+connected = collections.defaultdict(set)
+for match in re.finditer(r'^ *\w+ +(\\\S+ |\w+) *\((.*?)\);$', open(netlist_in).read(), re.S | re.M):
+    name = unescape(match.group(1).strip().lstrip('\\')) if match.group(1).startswith('\\') else match.group(1)
+    connected[name.strip()].update(re.findall(r'\.(\w+)\(', match.group(2)))
+
+wire_pins = collections.defaultdict(list)
+for key in wires:
+    wire_pins[key[0]].append(key)
+
 # Cell delays, one SDF and one $sdf_annotate call for each cell
 folded = set()
 calls = []
 for number, (cell_type, instance, plain) in enumerate(cells):
+    if plain and not any(sink in connected[instance] for _, sink in plain):
+        counts['cells with every output open, not annotated'] += 1
+        folded.update(wire_pins[instance])
+        continue
     is_sequential = sequential.match(cell_type) is not None
     text = header + ' (CELL\n  (CELLTYPE "%s")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n' % cell_type
     for (source, sink), values in plain.items():
@@ -449,7 +464,7 @@ for number, (cell_type, instance, plain) in enumerate(cells):
     open(path, 'w').write(text)
     escaped = instance if re.match(r'^[A-Za-z_][A-Za-z0-9_$]*$', instance) else '\\' + instance + ' '
     calls.append('    $sdf_annotate("%s", %s);\n' % (path, escaped))
-counts['cells annotated'] = len(cells)
+counts['cells annotated'] = len(calls)
 for key in wires:
     if key in folded:
         counts['wires added to cell arcs'] += 1

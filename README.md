@@ -17,7 +17,11 @@ The block is signed off as release 2.2, an ECO on the signed database of release
 passed, `frozen`, `equiv` and `goals` included), with every own check and both release bars
 passing. Every figure below is from `signoff-15` at a6c32f9 unless the last column names another
 run, and release 2.1.1 gave the same figures in `signoff-12` to `signoff-14`. All rest on the
-SRAM's typical-only view with a 10% derate, so they are estimates in that sense.
+SRAM's typical-only view with a 10% derate, so they are estimates in that sense. Release 2.3,
+spare cells for metal-only changes, is built and not signed off (see Open), and its figures are in
+`runs/spare-2.rst`. The repository's head is later than a6c32f9, and the release 2.3 work since then
+leaves the build of releases 2.1.1 and 2.2 as it was: their DEF and netlist rebuilt at d5204c2 equal
+those of `signoff-15`.
 
 | Target | Limit | Release 2.2 (ECO) | Release 2.1.1 (base) | Run |
 |---|---|---|---|---|
@@ -73,8 +77,10 @@ Open:
   reach only 1,094 of 8,601 registers within 25 um, because the tree stage filled its leaves to
   12 sinks (review SP-7; the plan, Spare cells, gives three forms of the room rule, none of which
   reaches every register). And 63 of the 271 tie nets have wires on M4 or M5, against M1 to M3.
-  Every register has a gate cluster within 12 um. Release 2.3 has not yet been through one clean
-  `make signoff` with the other two releases.
+  Both misses stand in `signoff/pending`. Every register has a gate cluster within 12 um, and the
+  sign-off command passed under the configuration of 2.3 with every other own check. Release 2.3
+  has not yet been through one clean `make signoff` with the other two releases, and its release
+  bars had not finished at commit c89d69a's successors (`runs/spare-2.rst`).
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (integration notes, Power and IR drop). On the new outline only the array position
   used at sign-off was analysed.
