@@ -80,7 +80,7 @@ Open:
   Both misses stand in `signoff/pending`. Every register has a gate cluster within 12 um, and the
   sign-off command passed under the configuration of 2.3 with every other own check. Release 2.3
   has not yet been through one clean `make signoff` with the other two releases, and its release
-  bars had not finished at commit c89d69a's successors (`runs/spare-2.rst`).
+  bars were still running when this README was written (`runs/spare-2.rst`).
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (integration notes, Power and IR drop). On the new outline only the array position
   used at sign-off was analysed.
