@@ -403,7 +403,8 @@ signoff-dark: $(DARK).odb $(ECO)/1_synth.v dark-views
 
 # Spare cells (release 2.3)
 # Clusters of spare cells in the free sites of release 2.2's signed database, by
-# flow/spare_eco.tcl, which plans them with scripts/spare_plan.py. The spares add no function, so
+# flow/spare_eco.tcl, which plans them with scripts/spare_plan.py, and flow/spare_finish.tcl, which
+# holds the tie nets to M1-M3 and fills. The spares add no function, so
 # the design, bench and synthesis are release 2.2's.
 SPARE := build/spare
 SPARE_STAMPS := $(SPARE)/stamps
@@ -420,10 +421,20 @@ $(SPARE_STAMPS)/spare.sha: $(DARK).odb FORCE
 	  $(ECO)/reports/scan_order.txt flow/spare_eco.tcl scripts/spare_plan.py scripts/spare_procs.tcl scripts/dark_eco_procs.tcl flow/reports.tcl \
 	  flow/access_landings.tcl scripts/wire_shapes.tcl $(call STAGE_SETTINGS,route eco dark_eco spare_eco) $(FUNC_SDC); } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
-$(SPARED).odb: $(SPARE_STAMPS)/spare.sha
+$(SPARED)_routed.odb: $(SPARE_STAMPS)/spare.sha
 	$(TIME) env SPARE_DIR=$(SPARE) SPARE_START=$(DARK) $(OPENROAD) flow/spare_eco.tcl > $(SPARE)/logs/9_spare.log 2>&1 \
 	  || (tail -40 $(SPARE)/logs/9_spare.log; exit 1)
 	@grep -E '^spare_(eco|plan):' $(SPARE)/logs/9_spare.log | grep -v '^spare_plan: flop'
+# The tie nets held to their layers, fill and outputs, in a process of their own
+$(SPARE_STAMPS)/spare_finish.sha: $(SPARED)_routed.odb FORCE
+	@new=$@.$$$$; { sha256sum $(SPARED)_routed.odb $(DARK).spef $(ECO)/reports/scan_chains.txt \
+	  $(ECO)/reports/scan_order.txt flow/spare_finish.tcl scripts/spare_procs.tcl scripts/dark_eco_procs.tcl flow/reports.tcl \
+	  flow/access_landings.tcl scripts/wire_shapes.tcl $(call STAGE_SETTINGS,route eco dark_eco spare_eco) $(FUNC_SDC); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+$(SPARED).odb: $(SPARE_STAMPS)/spare_finish.sha
+	$(TIME) env SPARE_DIR=$(SPARE) SPARE_START=$(DARK) $(OPENROAD) flow/spare_finish.tcl > $(SPARE)/logs/9_spare_finish.log 2>&1 \
+	  || (tail -40 $(SPARE)/logs/9_spare_finish.log; exit 1)
+	@grep -E '^spare_eco:' $(SPARE)/logs/9_spare_finish.log
 	$(TIME) klayout -zz -r flow/gds.py -rd def_file=$(SPARED).def -rd gds=$(SPARED).gds \
 	  -rd image=$(SPARED).png > $(SPARE)/logs/9_gds.log 2>&1 || (tail -20 $(SPARE)/logs/9_gds.log; exit 1)
 	@cat $(SPARE)/reports/9_spare.txt

@@ -918,7 +918,11 @@ clk_pix leaves only:
      - 2,764
 
 None of them reaches every register. Room near every register needs leaves built for it by the
-tree stage, which is a new base and not a placement ECO. Placing the full clusters' gates by
+tree stage, which is a new base and not a placement ECO. A new spare leaf buffer beside each full
+cluster would need a tap on the net above the leaves, and on release 2.2's database every such
+net is a FIXED wire of the clock pass (297 nets that drive only buffers and 18 that drive buffers
+and sinks, against the 785 leaves, which the signal route wired), so the tap would change a FIXED
+clock wire, which review R10-1 rules out. Placing the full clusters' gates by
 geometry and keeping spare flops only where leaves have room would serve the gates, but it changes
 what a full cluster is and leaves the flops' reach where it is, so it is left for a decision on the
 plan. The stage is built with the rule as specified, and the miss stays listed with its figure.
@@ -930,7 +934,18 @@ Every other spare input is tied to its cluster's tie net, ``spare_<cluster>_tie`
 cluster's ``TIELOx1``. No input floats and none touches a functional net, and every output is left
 open. The cells of a cluster stand within 6 um of its point, so tie nets are short, and the stage
 routes them, with the changed leaves, globally on M2 and M3 only, which keeps them away from the
-reserved M7 tracks.
+reserved M7 tracks. The detailed router still takes M4 or M5 for a short way where M2 and M3 are
+crowded at a pin or a turn (63 of the 271 tie nets in run ``spare-2``), and it takes no layer range
+for one net: a top layer of M3 for the whole route stops on the ports above M3 (DRT-0415). So each
+tie net that went above M3 is routed again alone, globally on M2 and M3, and in detail with every
+free stretch of an M4 and M5 track over its cluster covered by a routing obstruction of the
+layer's width, kept 0.1 um along the track from every shape within the layer's spacing of it
+(a power via counts on its own two metal layers only). The routed nets with M4 or M5 wires there
+are held FIXED for that route, so that the router cannot move one off a track and leave the
+track to a tie net, and get their ROUTED type back after it, shape for shape. The covers are
+removed after the route, and the stage stops if a tie net is still above M3. On the database of
+``spare-2`` a second detailed route of the same ties without covers left all 63 on M4 or M5, and
+covers that also took each power rail's via row for an M4 shape left 48; the form above left none.
 
 A spare cell takes free sites only. Spare cells with M1 pins leave the M2 wires over them alone,
 but the scan flop has M2 pins, so any M2 wire over a spare flop's site is cut and that net is
@@ -948,9 +963,11 @@ blockages, registers, clock leaves and M2 wires to a file from which ``scripts/s
 plans every cluster and writes each cell's legal site, padding kept, with the nets that the spare
 flops cut. The stage creates the cells there, ties them and hangs the spare flops on their leaves,
 legalizes with every start cell locked (which must move no spare cell), reports the changed leaves'
-slew and the timing on placement estimates, routes the tie nets, the changed leaves and the cut
-nets, and puts the fill back, so that a later metal-only change keeps every cell and filler in
-place. It stops if a spare flop stands more than 3 um from its leaf buffer, if a FIXED net loses
+slew and the timing on placement estimates, and routes the tie nets, the changed leaves and the cut
+nets. A second process, ``flow/spare_finish.tcl``, routes again the tie nets that went above M3
+(Ties and routing), since a second detailed route in the first process left all 63 tie nets above M3
+with the same covers with which a new process left none, and puts the fill back, so that a later metal-only change keeps
+every cell and filler in place. The stage stops if a spare flop stands more than 3 um from its leaf buffer, if a FIXED net loses
 its wire, if a clock pin sees more than 60 ps at SS, or if the chains differ from release 2.2's.
 
 On release 2.2's database the plan (run ``spare-plan-2``) gives 5 full and 266 gate clusters, 2,524

@@ -53,3 +53,9 @@ set spare_hold_keep_ps 10
 set spare_tie_layers M1-M3
 set spare_route_layers M2-M3
 set spare_cut_layers M2-M5
+# Tie nets that the router took above M3 are routed again with the free tracks of these layers
+# covered over their clusters (the box of their cells grown by the margin), each cover keeping the
+# clearance from the shapes on its track
+set spare_cover_layers {M4 M5}
+set spare_cover_margin_um 1.0
+set spare_cover_clearance_um 0.1
