@@ -29,7 +29,12 @@ set report_dir $spare_dir/reports
 file mkdir $report_dir
 read_db ${eco_out}_routed.odb
 
+# The constraints take the input and output ports' latency from the tree as loaded, so release
+# 2.2's parasitics are read first, as in the first part; the stage's own extraction follows.
 set_platform_rc
+foreach corner {SS FF} {
+  read_spef -corner $corner $start.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
