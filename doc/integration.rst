@@ -418,9 +418,8 @@ There are 5 full and 266 gate clusters, 2,524 cells in all. The spare-cell repor
 its place and cells, and each spare flop with its leaf and clock gate.
 
 Every spare input is tied to the cluster's ``TIELOx1`` through the net ``spare_<cluster>_tie``,
-every output is open, and the tie nets stay inside their clusters. In run ``spare-2`` 63 of the
-271 tie nets also have short wires on M4 or M5, against the plan's M1 to M3, none of them on M6 or
-above. Each spare flop
+every output is open, and the tie nets stay inside their clusters on M1 to M3 (run ``spare-3``;
+in ``spare-2`` 63 of them also had short wires on M4 or M5). Each spare flop
 (``SDFHx1``) has D, SI and SE on the tie net, QN open, and its clock pin on a clk_pix leaf whose
 buffer stands within 3 um, so that it is already on the clock tree and the skew and tree slew of
 release 2.3 are signed with it. The spare flops are outside the eight scan chains, whose lengths

@@ -211,8 +211,10 @@ faults judge one rule. The fault scripts were each run on a copy of the database
 the whole report, before ``reach`` was split into ``reach_full`` and ``reach_gate``, and each
 produced the FAIL line of its item, the reach fault then by removing full clusters. The release
 bars of the configuration on run ``spare-2`` had not finished when this was written
-(``runs/spare-2.rst``). ``tie_layers`` has no planted fault, since it fails on the clean
-database too. The configuration carries release 2.2's planted faults over to the spare-cell
+(``runs/spare-2.rst``). ``tie_layers`` passes on the database of run ``spare-3``, and its planted fault
+``spare_tie_above_m3`` gives one tie net an M4 wire; on a copy of ``spare-3``'s database the
+report, judging that item alone, gave ``spares: FAIL tie_layers: spare_f0_tie has a wire on M4 at
+(1.464, 46.023) um``. It has not yet run in the release bars. The configuration carries release 2.2's planted faults over to the spare-cell
 database through ``tests/faults/on_spare.sh``, which, like ``on_dark.sh``, calls
 ``tests/faults/on_eco.sh`` with the ECO's database stem and report folder. The scan check counts
 the scan flops of the netlist and fails unless each is in a chain or named by ``OUTSIDE``

@@ -620,6 +620,14 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,857.3 um2
      - ``spare-2.rst``
+   * - ``spare-3``
+     - ``make spare`` with the tie nets routed again under covers in a second process: no tie net above M3 (report passes ``tie_layers``, fails full reach); rule check 0, 0, 0; not signed off
+     - +24.5 ps (stage report)
+     - +17.7 ps (stage report, FF)
+     -
+     - 0 in the flow
+     -
+     - ``spare-3.rst``
 
 Release history
 ---------------

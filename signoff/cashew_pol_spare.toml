@@ -262,3 +262,11 @@ command = "env SPARE_ITEMS=mix ODB=build/spare/9_spare.odb SPEF=build/spare/9_sp
 says = "spares: FAIL mix:"
 needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
 release = true
+
+[[fault]]
+name = "spare_tie_above_m3"
+build = "openroad -no_init -exit tests/faults/spare_tie_above_m3.tcl"
+command = "env SPARE_ITEMS=tie_layers ODB=build/spare/9_spare.odb SPEF=build/spare/9_spare.spef BUILD_DIR=build/spare openroad -no_init -exit scripts/check_spares.tcl"
+says = "spares: FAIL tie_layers:"
+needs = ["build/spare/9_spare.odb", "build/spare/9_spare.spef", "build/spare/reports/scan_chains.txt"]
+release = true

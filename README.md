@@ -19,7 +19,7 @@ passing. Every figure below is from `signoff-15` at a6c32f9 unless the last colu
 run, and release 2.1.1 gave the same figures in `signoff-12` to `signoff-14`. All rest on the
 SRAM's typical-only view with a 10% derate, so they are estimates in that sense. Release 2.3,
 spare cells for metal-only changes, is built and not signed off (see Open), and its figures are in
-`runs/spare-2.rst`. The repository's head is later than a6c32f9, and the release 2.3 work since then
+`runs/spare-2.rst` and `runs/spare-3.rst`. The repository's head is later than a6c32f9, and the release 2.3 work since then
 leaves the build of releases 2.1.1 and 2.2 as it was: their DEF and netlist rebuilt at d5204c2 equal
 those of `signoff-15`.
 
@@ -71,16 +71,18 @@ Closed:
 
 Open:
 
-- Release 2.3, the spare cells for metal-only changes, is built (run `spare-2`) but not signed
-  off, so release 2.2 stays the hand-off. The spare-cell report fails two items. The full
-  clusters, which need a clk_pix leaf with room for their spare flops (at most 10 sinks with them),
-  reach only 1,094 of 8,601 registers within 25 um, because the tree stage filled its leaves to
-  12 sinks (review SP-7; the plan, Spare cells, gives three forms of the room rule, none of which
-  reaches every register). And 63 of the 271 tie nets have wires on M4 or M5, against M1 to M3.
-  Both misses stand in `signoff/pending`. Every register has a gate cluster within 12 um, and the
-  sign-off command passed under the configuration of 2.3 with every other own check. Release 2.3
-  has not yet been through one clean `make signoff` with the other two releases, and its release
-  bars were still running when this README was written (`runs/spare-2.rst`).
+- Release 2.3, the spare cells for metal-only changes, is built (run `spare-3`, stage at a4105e2)
+  but not signed off, so release 2.2 stays the hand-off. The spare-cell report fails one item: the
+  full clusters, which need a clk_pix leaf with room for their spare flops (at most 10 sinks with
+  them), reach only 1,094 of 8,601 registers within 25 um, because the tree stage filled its leaves
+  to 12 sinks, and a new spare leaf buffer would tap a FIXED clock wire (review SP-7; the plan,
+  Spare cells, gives three forms of the room rule, none of which reaches every register). That miss
+  stands in `signoff/pending`. The tie nets, 63 of which had wires on M4 or M5 in `spare-2`, are on
+  M1 to M3 in `spare-3`, and the rule check gives 0, 0, 0 on its layout. Every register has a gate
+  cluster within 12 um. The sign-off command passed under the configuration of 2.3 with every other
+  own check on `spare-2` (`runs/spare-2.rst`); `spare-3` has not been through `make signoff-spare`
+  or the release bars, and release 2.3 has not been through one clean `make signoff` with the other
+  two releases. No release bars of the configuration of 2.3 have finished yet.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
   confirmation (integration notes, Power and IR drop). On the new outline only the array position
   used at sign-off was analysed.
@@ -99,7 +101,7 @@ Open:
 | 2.1 | 7e20563 | `signoff-13` | The layout of 2.0, signed off with the targeted capture check. The views' first line names the database's sha256. |
 | 2.1.1 | 7f8ebba | `signoff-14` | The layout of 2.0. The views' first line names the sha256 of the signed DEF and netlist. |
 | 2.2 | a6c32f9 | `signoff-15` | Register `DARK_LEVEL` at address 2 and no pin, with the same outline, pins and port budgets. Scan chains are six flops longer, the abstract has 99 more M7 shapes, and the models' input constraints moved by up to 12.8 ps. |
-| 2.3 (not signed off) | fd0a57d | `spare-2` (development checkout) | 2,524 spare cells (5 full and 266 gate clusters, 10 spare flops on clk_pix leaves) as a placement ECO on 2.2, with no change of function, pins, outline or chains. The spare-cell report fails the full clusters' reach and 63 tie nets' layers, so 2.2 stays the hand-off. Views in `views/release-2.3/`. |
+| 2.3 (not signed off) | a4105e2 | `spare-3` (development checkout) | 2,524 spare cells (5 full and 266 gate clusters, 10 spare flops on clk_pix leaves) as a placement ECO on 2.2, with no change of function, pins, outline or chains; tie nets on M1 to M3. The spare-cell report fails the full clusters' reach, so 2.2 stays the hand-off. Views in `views/release-2.3/`, from `spare-3`. |
 
 Release 2.2 is handed off as the ECO database `build/eco/8_dark.odb` on release 2.1.1's signed
 `build/cashew_pol/7_eco.odb`. The chip team receives the LEF, the Liberty models at SS, TT and FF
