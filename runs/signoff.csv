@@ -37,7 +37,7 @@ cashew_pol-spare,hold_slack_ns,0.017673
 cashew_pol-spare,max_delays_ns,1
 cashew_pol-spare,period_ns,1
 cashew_pol-spare,power_mw,63.8787
-cashew_pol-spare,setup_slack_ns,0.024749
+cashew_pol-spare,setup_slack_ns,0.024465
 cashew_pol-spare,synth_cells,68404
 cashew_pol-spare,timed_endpoints,46619
-cashew_pol-spare,wire_length_um,494117
+cashew_pol-spare,wire_length_um,494130

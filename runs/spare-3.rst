@@ -89,7 +89,23 @@ equals this run's):
 Every other item of the report passed as in ``spare-2``. ``reach_full`` stays the miss of review
 SP-7.
 
-What was not run: ``make signoff-spare`` (the sign-off command and the own checks of release 2.2)
-and the release bars on this database, and ``make signoff`` from a clean checkout.
+Sign-off
+--------
+
+``make signoff-spare`` on this database in the development checkout (started after commit e7dcaf0):
+
+::
+
+    SIGNOFF PASS cashew_pol-spare: 30 passed; not applicable: antenna, levels, faults, record
+
+Goals: 2,524 cells added, 0 removed, moved or resized, 285 nets rerouted (bound 431). Setup at SS
++24.5 ps func and +602.3 ps shift; hold +41.0, +26.1 and +17.7 ps at SS, TT and FF. Wire length
+494,130 um. The own checks that had finished when this record was written passed: the ECO check of
+release 2.2, rules (0, 0, 0), skew (66.9, 49.6, 41.0 ps at SS, TT, FF in both modes) and tree slew
+(58.7 ps at SS), Vt share (0.15%), SRAM power, floorplan, latency and four-state on the patched
+copy, and scan shift (0 errors). The spare-cell report failed ``reach_full`` alone. The capture
+check was still running, so its result is not recorded here.
+
+What was not run: the release bars on this database, and ``make signoff`` from a clean checkout.
 
 No layout picture was made of ``spare-3``; ``spare-2-clusters.png`` shows the same cells and places.
