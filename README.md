@@ -80,8 +80,8 @@ Open:
   stands in `signoff/pending`. The tie nets, 63 of which had wires on M4 or M5 in `spare-2`, are on
   M1 to M3 in `spare-3`, and the rule check gives 0, 0, 0 on its layout. Every register has a gate
   cluster within 12 um. On `spare-3` the sign-off command passed under the configuration of 2.3
-  (30 passed, goals at 2,524 cells and 285 nets, setup +24.5 ps SS, hold +17.7 ps FF), with every
-  own check that had finished passing; its capture check had not finished (`runs/spare-3.rst`).
+  (30 passed, goals at 2,524 cells and 285 nets, setup +24.5 ps SS, hold +17.7 ps FF), and every
+  own check of release 2.2 passed on it, capture included (`runs/spare-3.rst`).
   Release 2.3 has not been through one clean `make signoff` with the other two releases, and no
   release bars of its configuration have finished.
 - The bump map behind the IR feed points (16 um pads, 50 um per rail) needs the top-level owner's
