@@ -628,6 +628,14 @@ typical-only view and is an estimate.
      - 0 in the flow
      -
      - ``spare-3.rst``
+   * - ``signoff-16``
+     - ``make signoff`` of the three releases from an empty build folder: 2.1.1 and 2.2 signed off (SIGNOFF PASS, 29 and 30 passed, own checks pass); the spare branch stopped by the out-of-memory killer beside the release bars and run again with ``make signoff-spare`` (SIGNOFF PASS, 30 passed; report fails full reach, 7,507 registers); DEF and netlist of all three equal those of ``signoff-15`` and ``spare-3``
+     - +24.5 ps func SS, +602.3 ps shift SS (2.2: +25.0, +602.3 ps)
+     - +17.7 ps (func and shift, FF)
+     - 0 (base's global route)
+     - 0 in the flow, 0 at sign-off
+     - 10,857.3 um2 (2.2: 10,659.9 um2)
+     - ``signoff-16.rst``
 
 Release history
 ---------------
@@ -767,5 +775,9 @@ release 2.2 whose DEF and netlist equal those that the views of 2.2 name. ``spar
 sign-off command under its configuration, and every own check of release 2.2 passed on its
 database, but the spare-cell report fails the full clusters' reach (review SP-7) and the tie
 nets' layers, so release 2.3 is not signed off and 2.2 stays the hand-off. Its views are in
-``views/release-2.3/``. ``make signoff`` of the three releases from a clean checkout has not been
-run.
+``views/release-2.3/``. Run ``spare-3`` put every tie net on M1 to M3. In ``signoff-16``, ``make
+signoff`` of commit 85818be from an empty build folder, releases 2.1.1 and 2.2 came back with the
+DEF and netlist of ``signoff-15`` and signed off again, and release 2.3 came back with those of
+``spare-3`` and passed the sign-off command and every own check but the spare-cell report's
+full-cluster reach. Its branch was run a second time after the machine ran out of memory, so it
+was not signed in the one command. Release 2.1.1's release bars passed in the same checkout.
