@@ -780,4 +780,5 @@ signoff`` of commit 85818be from an empty build folder, releases 2.1.1 and 2.2 c
 DEF and netlist of ``signoff-15`` and signed off again, and release 2.3 came back with those of
 ``spare-3`` and passed the sign-off command and every own check but the spare-cell report's
 full-cluster reach. Its branch was run a second time after the machine ran out of memory, so it
-was not signed in the one command. Release 2.1.1's release bars passed in the same checkout.
+was not signed in the one command. The release bars of 2.1.1 and 2.2 passed in the same checkout (31 and 32 passed, faults 14 of 14
+and 17 of 17), and those of 2.3 were stopped unfinished.

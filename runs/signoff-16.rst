@@ -190,8 +190,24 @@ Release 2.1.1's configuration, started at 06:03 beside ``make signoff`` and fini
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS cashew_pol: 31 passed; not applicable: frozen, antenna, levels
 
-The bars of releases 2.2 (from 07:01) and 2.3 (from 07:38) were still planting their faults when
-this was written. Every other check of both had passed.
+Release 2.2's configuration, from 07:01 to 09:17:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 165 s
+   PASS  equiv        6 of 6 items passed, 1904 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       17 of 17 items passed, 4878 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cashew_pol-dark: 32 passed; not applicable: antenna, levels
+
+Release 2.3's configuration, started at 07:38 at three jobs, had passed every check but ``faults``
+and ``record`` (``goals`` 9 of 9, ``frozen`` 10 of 10, ``rebuilt`` 5 of 5) and had planted 17 of its
+26 faults by 09:35, when the run was stopped at the end of the working session. Its bars have not
+finished, so the faults of the spare-cell report, ``spare_tie_above_m3`` among them, have not been
+judged in a release run.
 
 Before and after
 ----------------
@@ -300,4 +316,5 @@ Not met or not checked
 
 - ``reach_full`` of the spare-cell report (review SP-7), which keeps release 2.3 from sign-off.
 - Release 2.3 was signed in a second command on the same build, not in the one ``make signoff``.
+- The release bars of release 2.3 did not finish (above).
 - The bump map of the IR analysis is still the assumed one.

@@ -70,6 +70,8 @@ Open:
   were tried (runs `spare-1`, `spare-2`, and the plan's count at 12 and 14 sinks), and none reaches
   every register: the best under the rule is this one, and 14 sinks would still leave 2,764
   registers out of reach. The miss stands in `signoff/pending`, and 2.2 stays the hand-off.
+- The release bars of 2.3 have not finished (17 of 26 planted faults run in `signoff-16`), and 2.3
+  was signed in a second command on the same build rather than in one `make signoff`.
 - The bump map behind the IR feed points needs the top-level owner's confirmation (integration
   notes, Power and IR drop).
 - The capture check runs without SRAM delays and without timing checks in Icarus, and outside the
