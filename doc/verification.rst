@@ -214,7 +214,7 @@ bars of the configuration on run ``spare-2`` had not finished when this was writ
 (``runs/spare-2.rst``). ``tie_layers`` passes on the database of run ``spare-3``, and its planted fault
 ``spare_tie_above_m3`` gives one tie net an M4 wire; on a copy of ``spare-3``'s database the
 report, judging that item alone, gave ``spares: FAIL tie_layers: spare_f0_tie has a wire on M4 at
-(1.464, 46.023) um``. It has not yet run in the release bars. The configuration carries release 2.2's planted faults over to the spare-cell
+(1.464, 46.023) um``. It has not yet run in the release bars: those of run ``signoff-16`` passed every other check and were stopped with 17 of the configuration's 26 faults planted (``runs/signoff-16.rst``). The configuration carries release 2.2's planted faults over to the spare-cell
 database through ``tests/faults/on_spare.sh``, which, like ``on_dark.sh``, calls
 ``tests/faults/on_eco.sh`` with the ECO's database stem and report folder. The scan check counts
 the scan flops of the netlist and fails unless each is in a chain or named by ``OUTSIDE``
