@@ -191,6 +191,7 @@ signoff-base: $(SIGNED).odb views
 	run sram_power python3 scripts/check_sram_power.py $(BUILD)/reports/power_instances.tsv $(SIGNOFF_CONFIG); \
 	run floorplan env CHECK_DB=$(SIGNED).odb $(OPENROAD) scripts/check_floorplan.tcl; \
 	run latency tests/latency/run.sh; \
+	run egress tests/egress/run.sh; \
 	run xcheck tests/xcheck/run.sh; \
 	run scan env NETLIST=$(SIGNED).v tests/scan/run.sh; \
 	run capture env NETLIST=$(SIGNED).v SPEF=$(SIGNED).spef tests/capture/run.sh; \
@@ -506,6 +507,7 @@ signoff-spare: $(SPARED).odb $(ECO)/1_synth.v spare-views
 # Continuous integration
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+	tests/egress/run.sh
 	$(MAKE) --no-print-directory eco-source
 	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci-dark
 	signoff validate $(SPARE_CONFIG)

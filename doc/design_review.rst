@@ -20,7 +20,8 @@ section on the change, the interface, the ingress, divider, packer and top RTL, 
 sign-off configuration (DM-1 to DM-6). The spare cells of release 2.3 were reviewed on the plan's
 section before the stage was written (SP-1 to SP-6). SP-7 came from the stage's plan on release
 2.2's database (run ``spare-plan-1``), and the changed plan with its stage and configuration was
-reviewed on that plan's files (SR-1 to SR-7). Bench runs are named
+reviewed on that plan's files (SR-1 to SR-7). IF-1 came from a bench of the FIFO and egress
+(run ``egress-1``). Bench runs are named
 by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level testbench).
 
 .. list-table::
@@ -448,3 +449,8 @@ by their plusargs (``test=stalls`` is the run ``+test=stalls`` of the top-level 
      - minor
      - Ties and changed leaves are routed on M2 and M3, and the cut nets, with the kept wires left cut on a pin, on M2 to M5 in a second round.
      - run ``spare-2``
+   * - IF-1
+     - A receiver keeps the stall count at 12 through every window and holds ``out_ready`` low in blanking, which the count did not charge. At 625 MHz the FIFO overflows in line 2 to 5 for two of six ``clk_fab`` phases, because a window that overlaps 639 ``clk_fab`` cycles counts 511.2 of its 512 beats and the shortfall is carried from line to line. With ``clk_fab`` 0.5% slow, beats arrive at 0.804 per cycle and the FIFO overflows at a count of 11 even with ``out_ready`` high in blanking.
+     - serious
+     - Every low cycle counts, in blanking too, a cycle that overlaps the window counts as inside it, and the budget is 12 beats with ``clk_fab`` from 625 MHz to 0.5% above it and 9 beats with it up to 0.5% below, each with at least a beat of margin in the runs.
+     - ``tests/egress/run.sh``, run ``egress-1``

@@ -191,10 +191,10 @@ without ``out_last``, and the next beat that arrives carries ``out_first``. ``st
 (bit 0 parity, bit 1 overflow, bit 2 framing), and the flags stay set until a ``STATUS_CLEAR``
 packet or a clk_pix reset.
 
-``out_ready`` may be low for at most 15 ``clk_fab`` cycles in a row from an empty FIFO while a line's
-beats are being written, which is from 29 to 1,051 ``clk_pix`` cycles after its start-of-line word.
-Stalls add up: count 0.8 beats for each low cycle in that window and take away 0.2 for each high
-cycle (1.0 outside it). The FIFO loses nothing while that count stays at or under 12 beats.
+``out_ready`` may be low for at most 15 ``clk_fab`` cycles in a row from an empty FIFO, or 11 where
+``clk_fab`` can run up to 0.5% slow. Stalls add up, in blanking too, and the interface document
+gives the count that bounds them, with the clock rates for which it holds, under FIFO and the stall
+budget.
 
 Scan
 ----

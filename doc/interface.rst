@@ -180,7 +180,8 @@ Lines
 A line is a start-of-line word followed by exactly 1,023 pixel words, in 1,024 consecutive cycles.
 Between lines there is blanking, nominally 80 cycles, in which ``pix_valid`` may be low or
 configuration packets may be sent. Blanking must be at least 16 cycles, counted from the cycle after
-the last pixel word to the cycle before the next start-of-line word.
+the previous line's last pixel word to the cycle before the next start-of-line word. A pixel word
+outside a line does not count.
 
 A line is sent out (emitted) when, at its start-of-line word, the calibration-enable bit is set and
 the aligner is primed, which means that the priming count is at least the line delay. The count rises
@@ -365,7 +366,9 @@ Status flags
 
 The flags are sticky in the clk_pix domain and are cleared by a clk_pix reset or by
 ``STATUS_CLEAR``. Each bit is synchronized separately into clk_fab and reaches ``stat_err`` within
-four ``clk_fab`` cycles of its change. ``stat_err`` is 0 while clk_fab logic is in reset.
+four ``clk_fab`` cycles of its change. ``stat_err`` is 0 while clk_fab logic is in reset. A framing
+error sets its flag in the ``clk_pix`` cycle after the input port register takes the word that causes
+it (or the cycle with ``pix_valid`` low that cuts a line).
 
 Calibration memory
 ------------------
@@ -378,7 +381,11 @@ word[12g + 11 : 12g]}`` have even parity, for ``g`` = 0 to 8. The loader supplie
 
 The memory keeps its contents through both resets and holds no defined value at power-up. A word is
 checked whenever it is read for an emitted line, which needs ``cal_enable``. A word that fails
-parity sets the parity flag and is still used as read.
+parity sets the parity flag and is still used as read. An emitted line reads the word of every column
+whose pixel word arrived, whether or not the column's beat leaves the block, and no other, except
+that a clk_pix reset stops the reads in flight and clears the flag. For example, a line cut after 101
+words reads columns 0 to 201, although columns 200 and 201 are in no complete beat, and a complete
+line whose beats are cut by a FIFO overflow or a clk_fab reset reads all 2,048.
 
 A calibration load that arrives in blanking, even in the last cycle before a start-of-line word,
 is written before any read for the following line, so that line uses the new word. The memory ports
@@ -452,18 +459,23 @@ A site is written into the output FIFO at most 42 ``clk_pix`` cycles after the i
 took the word that carried its line B sample. The block takes a word every ``clk_pix`` cycle, so with
 1,024 active and 80 blanking cycles a line it sustains 905.8 kHz lines, or 0.8 beats per ``clk_fab``
 cycle during active pixels. The egress sends one beat per ``clk_fab`` cycle while ``out_ready`` is
-high.
+high. With nothing ahead of it, a beat raises ``out_valid`` at the third rising edge of ``clk_fab``
+after its FIFO write, or the fourth where the write lands in the flops' setup window.
 
 FIFO and the stall budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Beats cross to clk_fab through a FIFO of 16 entries. Beats of a line are written into it from 29 to
-1,051 ``clk_pix`` cycles after the line's start-of-line word was taken, so that is the window in
-which the FIFO fills, not the line's input. Let a stall count ``B`` start at 0, rise by 0.8 for each
-``clk_fab`` cycle with ``out_ready`` low inside that window, and fall by 0.2 for each cycle with it
-high inside the window (by 1.0 outside it), never below 0. No beat is lost while ``B`` stays at or below
-12 beats. For example, 15 cycles low, 60 high and 15 low is safe, and 15 low, 15 high and 15 low is
-not. The 12 leave 4 entries for the pointer synchronizers and the write burst.
+Beats cross to clk_fab through a FIFO of 16 entries, and the egress holds two more in its output and
+skid registers. Beats of a line are written into the FIFO from 29 to 1,051 ``clk_pix`` cycles after
+the line's start-of-line word was taken, so that is the window in which the FIFO fills, not the
+line's input. Let a stall count ``B`` start at 0, rise by 0.8 for each ``clk_fab`` cycle with
+``out_ready`` low, inside the window or outside it, and fall by 0.2 for each cycle with it high inside
+the window (by 1.0 outside it), never below 0. A ``clk_fab`` cycle that overlaps the window counts as
+inside it. With ``clk_pix`` at 1.0 GHz and ``clk_fab`` from 625 MHz to 0.5% above it, no beat is lost
+while ``B`` stays at or below 12 beats. For example, 15 cycles low, 60 high and 15 low is safe, and
+15 low, 15 high and 15 low is not. The 12 leave the rest of the storage for the pointer synchronizers
+and the write burst. With ``clk_fab`` up to 0.5% below 625 MHz, ``B`` must stay at or below 9 beats,
+because beats then arrive at up to 0.804 per cycle against the 0.8 that ``B`` counts.
 
 FIFO overflow
 ~~~~~~~~~~~~~
@@ -494,10 +506,12 @@ clocks must run during a reset. A reset must stay low for at least 32 ``clk_pix`
        The FIFO is cleared through the handshake below. clk_pix logic keeps running, so the line in
        progress is cut.
 
-The word sampled at the third rising edge of ``clk_pix`` after ``rst_pix_n`` rises is the first one
-taken. Since the reset is asynchronous, a rise within the flops' setup window can move this by one
-edge. Configuration packets are taken from then on, and pixel words from the next start-of-line
-word. No beat leaves until ``cal_enable`` is set and the aligner is primed, so the first line after a
+Words sampled from the third rising edge of ``clk_pix`` after ``rst_pix_n`` falls are dropped, and a
+word at the first or second edge may be taken or dropped. The word sampled at the third rising edge
+of ``clk_pix`` after ``rst_pix_n`` rises is the first one taken. Since the reset is asynchronous, a
+rise within the flops' setup window can move this by one edge. Configuration packets are taken from
+then on. Pixel words before the next start-of-line word are outside a line (see Framing errors). No
+beat leaves until ``cal_enable`` is set and the aligner is primed, so the first line after a
 clk_pix reset that can be emitted is the one that starts after the line delay's count of complete
 lines, and after the packet that sets ``cal_enable``.
 

@@ -60,7 +60,7 @@ the odd one, so each lane sees 1,024 columns a line, one a cycle.
    * - egress
      - ``pol_egress``
      - 1
-     - registered valid/ready output, status synchronizers
+     - registered valid/ready output with a skid register, status synchronizers
 
 Cells and macros are kept out of the units by wrappers: ``pol_sram_256x128``, ``pol_clock_gate``,
 ``pol_clock_mux``, ``pol_sync`` and ``pol_reset_sync``.
@@ -213,6 +213,13 @@ pixels it fills at 0.8 beats per ``clk_fab`` cycle while ``out_ready`` is low an
 per cycle while it is high. Up to 4 entries are taken by the pointer synchronizers, which show the
 write side a read pointer that is two to three cycles old, and by the burst of the write side. That
 leaves a budget of 12 beats, which is 15 ``clk_fab`` cycles of ``out_ready`` low from an empty FIFO.
+The egress's output and skid registers hold two more beats. The bench of the FIFO and egress loses
+no beat at 625 MHz up to a count of 13.0 and loses beats from 13.2 on (run ``egress-1``), so the
+budget has one beat of margin. A low cycle in blanking must count as well, since otherwise the
+fraction of a beat by which a window's count falls short of its 512 beats is carried from line to
+line. With ``clk_fab`` 0.5% slow, beats arrive at 0.804 per cycle, which over the 636 cycles of a
+window is about 2.5 beats more than the count shows. There the bench loses no beat up to 10.4 and
+loses beats from 10.6 on, so the budget there is 9 beats, which keeps at least a beat of margin.
 
 Size
 ----

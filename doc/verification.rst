@@ -159,6 +159,12 @@ Own scripts
    * - ``tests/latency/run.sh``
      - cycles from the input port register to the FIFO write for every column of the workload, for
        both lanes, against 42
+   * - ``tests/egress/run.sh``
+     - the FIFO and egress in Verilator, written to in each line's window: ``out_valid`` at the third
+       ``clk_fab`` edge after a write into an empty FIFO (64 writes at eight phases), 18 beats kept
+       and the rest of the line dropped with ``out_ready`` low through a line, and no beat lost with
+       receivers that keep the interface's stall count at its limit, at 625 MHz and 0.5% fast (12
+       beats) and 0.5% slow (9 beats), six phases each
    * - ``tests/xcheck/run.sh``
      - a four-state Icarus run from all-X registers with both resets at minimum length and a line
        before calibration is loaded: no control output is unknown at any clk_fab edge after reset
@@ -391,9 +397,19 @@ Not tested
 
 - The beat that holds the last column of a line cut by a clk_pix reset, and how many of that line's
   beats are lost. The specification leaves both open.
-- The parity flag for a cut line when the table holds a bad word, because the prefetch depth decides
-  which columns are read. The model refuses such a case.
-- ``period_ns`` other than 1.0 and clocks drifting against each other. clk_fab is exactly 1.6 ns,
-  so the clocks repeat their relation every 8 ns, and the reset sweeps vary the phase on purpose.
+- The parity flag for a cut line when the table holds a bad word. The model refuses such a case.
+- A pixel word outside a line less than 16 cycles before a start-of-line word that comes after full
+  blanking.
+- The edge from which words are dropped after ``rst_pix_n`` falls, and the edge at which a framing
+  error sets its flag. The bench checks the beats and flags that follow, not the edges.
+- ``period_ns`` other than 1.0 and clocks drifting against each other in the top-level bench.
+  clk_fab is exactly 1.6 ns there, so the clocks repeat their relation every 8 ns, and the reset
+  sweeps vary the phase on purpose. Only the bench of the FIFO and egress runs clk_fab 0.5% fast and
+  slow.
+- ``out_valid`` at the fourth ``clk_fab`` edge after a write that lands in the synchronizer's setup
+  window, which a zero-delay simulation cannot show.
+- A bound on the stall budget for every pattern of ``out_ready``. The bench of the FIFO and egress
+  tries set and random receivers, which lost no beat up to 1.0 beat above the budget at 625 MHz and
+  0.5% fast and 1.4 beats above it at 0.5% slow (run ``egress-1``).
 - Resets shorter than the minimum length.
 - What the capture check leaves out, as listed in its section above.

@@ -636,6 +636,14 @@ typical-only view and is an estimate.
      - 0 in the flow, 0 at sign-off
      - 10,857.3 um2 (2.2: 10,659.9 um2)
      - ``signoff-16.rst``
+   * - ``egress-1``
+     - bench of the FIFO and egress against the interface's stall budget (the budget as first written fails at 625 MHz and 0.5% slow; the corrected budget passes, 74 runs)
+     -
+     -
+     -
+     -
+     -
+     - ``egress-1.rst``
 
 Release history
 ---------------

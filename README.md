@@ -92,6 +92,10 @@ Open:
 The chip team receives the LEF, the Liberty models at SS, TT and FF and the pin order of the
 hand-off in `views/release-2.2/`, rebuilds the GDS, netlist, SPEF and constraints with
 `make dark-views`, and reads the integration notes. The rule reports of 2.2 and 2.3 are in `runs/rules-signoff-16.txt`.
+The stall budget in the interface document now charges every cycle of `out_ready` low, in blanking
+too, and is 9 beats where `clk_fab` can run up to 0.5% slow (review IF-1, run `egress-1`). The
+block is unchanged, so this holds for every release, and the interface document and integration
+notes of this commit supersede those of the release commits.
 
 ## Building and testing
 
@@ -101,14 +105,14 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS ASAP7 platfo
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: design, bench, coverage and mutants (and the lock where one is found), the patched copy of 2.2, the flow through placement, early sign-off and the floorplan check |
+| `make ci` | the test command of `.ci/run`: design, bench, coverage and mutants (and the lock where one is found), the FIFO and egress bench, the patched copy of 2.2, the flow through placement, early sign-off and the floorplan check |
 | `make signoff` | builds and signs off 2.1.1, 2.2 and 2.3 in turn, each under its configuration in `signoff/` with our own checks, each ECO beside the previous sign-off; logs in `build/logs/` |
 | `signoff run signoff/cashew_pol.toml --release -j 6 --out build/signoff/release` | the release bars, run after `make signoff` in the same checkout, and the same for `cashew_pol_dark.toml` and `cashew_pol_spare.toml` with `-j 3` and their own `--out` |
 | `make place`, `make final`, `make eco` | release 2.1.1: synthesis to placement, then clock trees, routing and GDS, then the timing ECO whose result is the signed database |
 | `make dark`, `make spare` | the ECO of 2.2 on that database, then the spare cells of 2.3 on it |
 | `make views`, `make dark-views`, `make spare-views` | the views of each release, checked against each other and the track grids (`update-` targets copy them into `views/`) |
 | `make pictures`, `make dark-pictures`, `make spare-pictures` | layout pictures |
-| `tests/latency/run.sh`, `tests/xcheck/run.sh`, `tests/scan/run.sh`, `tests/capture/run.sh` | latency, four-state reset, scan shift and capture with back-annotated delays |
+| `tests/latency/run.sh`, `tests/egress/run.sh`, `tests/xcheck/run.sh`, `tests/scan/run.sh`, `tests/capture/run.sh` | latency, the FIFO and egress against the stall budget, four-state reset, scan shift and capture with back-annotated delays |
 
 `build/` is a plain folder or a link to an empty one, and a stage is redone when the content of its
 inputs changes. A release run starts from an empty build folder in a clone placed where the locked
