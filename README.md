@@ -95,7 +95,7 @@ hand-off in `views/release-2.2/`, rebuilds the GDS, netlist, SPEF and constraint
 The stall budget in the interface document now charges every cycle of `out_ready` low, in blanking
 too, and is 9 beats where `clk_fab` can run up to 0.5% slow (review IF-1, run `egress-1`). The
 block is unchanged, so this holds for every release, and the interface document and integration
-notes of this commit supersede those of the release commits.
+notes from commit d5f1a1e on supersede those of the release commits.
 
 ## Building and testing
 
